@@ -1,0 +1,533 @@
+Aragats-DBA interface
+=====================
+
+This document defines what is seen at the ports and registers of ``dba_top``.
+It is complete enough to write a testbench and a reference model from.
+Times are in cycles of the clock named for each port.
+
+Ports
+-----
+
+Channel ``c`` is 0 to 3. Channel 0 is the southmost on the east and west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``req{c}_valid``
+     - in
+     - 1
+     - core
+     - west
+     - A request is offered
+   * - ``req{c}_data``
+     - in
+     - 48
+     - core
+     - west
+     - Request word, see `Request word`_
+   * - ``req{c}_ready``
+     - out
+     - 1
+     - core
+     - west
+     - The channel accepts the request offered in this cycle
+   * - ``map{c}_valid``
+     - out
+     - 1
+     - core
+     - east
+     - A map beat is offered
+   * - ``map{c}_first``
+     - out
+     - 1
+     - core
+     - east
+     - The beat is the first of a map
+   * - ``map{c}_last``
+     - out
+     - 1
+     - core
+     - east
+     - The beat is the end beat of a map
+   * - ``map{c}_data``
+     - out
+     - 64
+     - core
+     - east
+     - Allocation structure or end beat
+   * - ``map{c}_ready``
+     - in
+     - 1
+     - core
+     - east
+     - The framer takes the beat offered in this cycle
+   * - ``ahb_hsel`` ``ahb_haddr[15:0]`` ``ahb_htrans[1:0]`` ``ahb_hwrite`` ``ahb_hsize[2:0]`` ``ahb_hwdata[31:0]`` ``ahb_hready``
+     - in
+     -
+     - fabric
+     - south
+     - AHB-Lite subordinate inputs
+   * - ``ahb_hrdata[31:0]`` ``ahb_hreadyout`` ``ahb_hresp``
+     - out
+     -
+     - fabric
+     - south
+     - AHB-Lite subordinate outputs
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - Core clock, 800 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Core reset, active low
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - south
+     - Fabric clock, 200 MHz, asynchronous to the core clock
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Fabric reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - Bypasses the reset synchronizers from the reset pins
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     - both
+     - south
+     - Scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - both
+     - south
+     - Scan chain outputs, low until the chains are stitched
+
+Handshakes follow the usual valid/ready rule: a transfer happens in a cycle in which valid and ready are both high.
+``req{c}_ready`` comes straight from a register and does not depend on ``req{c}_valid``.
+A map beat, once offered, stays offered with the same contents until it is taken.
+
+Request word
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 6:0
+     - ``onu``
+     - ONU index, the address of the ONU table entry
+   * - 20:7
+     - ``alloc_id``
+     - Alloc-ID
+   * - 36:21
+     - ``grant``
+     - Grant in 4-byte words, 0 to 65,535
+   * - 37
+     - ``dbru``
+     - DBRu flag of the allocation
+   * - 38
+     - ``ploamu``
+     - PLOAMu flag of the allocation
+   * - 39
+     - ``fwi``
+     - Forced wake-up indication
+   * - 47:40
+     -
+     - Ignored
+
+Allocation structure
+--------------------
+
+Every allocation structure on ``map{c}_data`` is one accepted request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:50
+     - ``alloc_id``
+     - From the request
+   * - 49
+     - ``dbru``
+     - From the request
+   * - 48
+     - ``ploamu``
+     - From the request
+   * - 47:31
+     - ``start_time``
+     - Burst StartTime in words, or all ones (0x1FFFF) for a structure that continues the burst of the previous one
+   * - 30:15
+     - ``grant_size``
+     - The request's grant in words
+   * - 14
+     - ``fwi``
+     - From the request
+   * - 13:12
+     - ``profile``
+     - The burst profile chosen for the burst
+   * - 11:0
+     - ``hec``
+     - CRC-12 of bits 63:12
+
+The HEC is the CRC with generator x^12 + x^11 + x^3 + x^2 + x + 1 (0x80F), register cleared to zero, over bits 63 down to 12 in that order, with no final inversion.
+For example the structure with ``alloc_id`` 1 and every other field zero has bits 63:12 equal to 0x0004000000000, and its HEC is computed over those 52 bits.
+
+Map framing
+-----------
+
+Each frame's map on one channel is a sequence of beats:
+
+1. Zero or more allocation structures. The first beat of the map has ``map{c}_first`` set.
+2. One end beat with ``map{c}_last`` set. Its data is the number of allocation structures in the map in bits 15:0, with bits 63:16 zero.
+
+An empty map is a single beat with both ``map{c}_first`` and ``map{c}_last`` set and data zero.
+Maps follow each other in frame order, so the framer can find the frame boundary after any stall.
+
+Within a map, bursts appear in the order in which they were placed, which is ascending StartTime.
+Within a burst, the structures appear from the newest request back to the oldest.
+The first structure of a burst carries the burst's StartTime, and each later one carries 0x1FFFF.
+Every structure of a burst carries the burst's profile.
+
+Burst cost and placement
+------------------------
+
+A burst is every counted request of one ONU in one frame (see `Merging`_).
+Its words ``W`` are the sum of the grants of its counted records.
+For each profile ``p`` in the ONU's eligibility mask the cost is::
+
+    cost(p) = guard(p) + preamble + delimiter + W + fec(p) * ceil(W / K(p)) * P(p)
+
+where ``preamble`` and ``delimiter`` come from the ONU's configuration word, and ``fec(p)`` is 1 when the profile has FEC enabled, else 0.
+The cheapest eligible profile is chosen, and the lowest profile number wins a tie.
+A burst whose ONU has no eligible profile is dropped.
+
+Bursts are placed in drain order (see `Frame close`_).
+The first starts at StartTime 0.
+A burst fits if ``start + cost <= frame_end``.
+A burst that fits gets StartTime ``start``, and ``start`` grows by its cost.
+A burst that does not fit is deferred, and ``start`` is unchanged, so a later, smaller burst can still fit.
+A burst with one record whose cost alone exceeds ``frame_end`` is dropped.
+Dropped bursts lose their counted records.
+They are counted in the channel's ``DROPPED`` register.
+
+Merging
+-------
+
+Every accepted request becomes one record in the channel's map store.
+The first request of an ONU in a frame opens its burst.
+A later request of the same ONU in the same frame is counted if the burst's words are zero or if the words plus its grant do not exceed ``burst_words_max``.
+A counted request adds its grant to the burst.
+A request that is not counted is a carried record: it adds nothing to the burst, is not sent in this frame's map, and rejoins the next frame as described under `Returned records`_.
+Requests of the same ONU on consecutive cycles are merged without a stall.
+
+A channel accepts at most ``128 - R`` requests in a frame, where ``R`` is the number of records returned into that frame.
+When they are used, ``req{c}_ready`` stays low until the next close.
+
+Frame close
+-----------
+
+A close request comes from the frame timer every ``FRAME_CYCLES`` core cycles, or from a write of ``CMD.CLOSE``.
+The frame timer counts core cycles from 0 after a core reset and after each write of ``FRAME_CYCLES`` or ``CTRL``.
+When it reaches ``FRAME_CYCLES - 1`` it raises a close request and counts from 0 again.
+A close request is held in each channel until the channel is free, which is when the previous frame's map has been handed to the output stage completely (end beat included) and all of that frame's returned records have been merged.
+A close request that finds the channel not free, or that arrives while one is held, is counted in ``HELD_CLOSES``.
+Several held requests make one close.
+
+At a close of frame ``F``:
+
+1. ``req{c}_ready`` goes low from the next cycle for the close hold.
+   Requests accepted up to and including the close cycle belong to ``F``.
+2. ``frame_end``, ``burst_words_max`` and the channel enable are loaded from their registers.
+   The profile set is loaded as a whole from the profile registers if ``CMD.PROFILE_COMMIT`` has been written since the last write to a profile register and no reciprocal is being computed; otherwise the channel keeps its whole previous set.
+3. Each burst of ``F`` is drained, costed and placed in the order in which the bursts opened, except that bursts reopened into ``F`` come first (see `Returned records`_).
+4. Then the reopen operations are done, and the hold ends.
+
+The hold lasts at most about 400 core cycles.
+The first beat of the map of ``F`` appears on ``map{c}_valid`` at most 16 core cycles after the close if the framer is ready.
+The close cycle is the last cycle before ``req{c}_ready`` goes low for the hold.
+
+The map of ``F`` streams out during ``F + 1``.
+If the framer is ready, one beat leaves every cycle, except in cycles in which new records are written to the map store.
+
+Returned records
+----------------
+
+The records of a deferred burst, and every carried record, rejoin the next frame.
+
+At the end of the drain of ``F``, the channel reopens each ONU that has records to return: first each deferred burst's ONU, in drain order, then the ONU of each other burst (placed or dropped) that has carried records, in drain order.
+A reopened ONU is open in ``F + 1`` with no words yet, and it stands first in ``F + 1``'s drain order, in the order in which it was reopened.
+Slots for the returned records are reserved in ``F + 1``.
+
+After the hold, the returned records are merged into ``F + 1`` as if they were requests, in the order in which they were accepted, ahead of new requests.
+A new request of a reopened ONU waits until every returned record of the channel has been merged, so that an ONU's requests are always merged in the order in which they were accepted.
+A new request of any other ONU does not wait.
+A returned record that is not counted in ``F + 1`` is carried again.
+
+ONU table
+---------
+
+Each channel has 128 ONU entries. Each holds a configuration word, which software writes, and a state word, which the channel writes.
+
+Configuration word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``eligible``
+     - Bit ``p`` set: profile ``p`` is eligible for this ONU
+   * - 11:4
+     - ``preamble``
+     - Preamble length in words
+   * - 15:12
+     - ``delimiter``
+     - Delimiter length in words
+   * - 31:16
+     - ``eq_delay``
+     - Equalization delay, held for software and not used by the scheduler
+
+State word, meaningful only while the ONU's burst is open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 16:0
+     - ``words``
+     - Burst words counted so far
+   * - 23:17
+     - ``records``
+     - Counted records, modulo 128
+   * - 30:24
+     - ``tail``
+     - Map store slot of the newest counted record
+   * - 31
+     - ``carried``
+     - The burst has carried records
+
+The table's contents are undefined after power-up and are kept over a core reset.
+Software must write every ONU's configuration word before traffic for it starts.
+
+Registers
+---------
+
+The registers are on the AHB-Lite port, 32 bits wide, at word addresses.
+Every access is made in the core domain through the bus bridge.
+Reads of bits not listed return zero, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0xDBA001nn
+     - nn is ``CANDIDATES``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000010F
+     - 3:0 channel enables, 8 frame timer enable
+   * - 0x008
+     - ``CMD``
+     - WO
+     - 0
+     - 0 ``CLOSE``, 1 ``PROFILE_COMMIT``; reads return zero
+   * - 0x00C
+     - ``FRAME_CYCLES``
+     - RW
+     - 100000
+     - 19:0 frame period in core cycles, at least 1024
+   * - 0x010
+     - ``FRAME_END``
+     - RW
+     - 97656
+     - 16:0 frame length in words
+   * - 0x014
+     - ``BURST_WORDS_MAX``
+     - RW
+     - 65535
+     - 16:0 largest burst in words
+   * - 0x018
+     - ``STATUS``
+     - RO
+     - 0
+     - 3:0 close held per channel, 7:4 map streaming per channel, 8 profile set committed, 9 reciprocal busy
+   * - 0x020
+     - ``ONU_SELECT``
+     - RW
+     - 0
+     - 6:0 ONU index, 9:8 channel
+   * - 0x024
+     - ``ONU_CONFIG``
+     - RW
+     - table
+     - Configuration word of the selected ONU
+   * - 0x028
+     - ``ONU_STATE``
+     - RO
+     - table
+     - State word of the selected ONU
+   * - 0x040 + 16p
+     - ``PROFILE_GUARD``
+     - RW
+     - 0
+     - 7:0 guard words, 8 FEC enable
+   * - 0x044 + 16p
+     - ``PROFILE_CODE``
+     - RW
+     - 0x005401C8
+     - 9:0 K in words (64 to 1023), 23:16 P in words
+   * - 0x048 + 16p
+     - ``PROFILE_RECIP``
+     - RO
+     - 0x00047DC2
+     - 21:0 reciprocal of K
+   * - 0x080 + 32c
+     - ``FRAMES``
+     - RO
+     - 0
+     - 15:0 closes done by channel ``c``
+   * - 0x084 + 32c
+     - ``HELD_CLOSES``
+     - RO
+     - 0
+     - 15:0 close requests held
+   * - 0x088 + 32c
+     - ``DROPPED``
+     - RO
+     - 0
+     - 15:0 bursts dropped
+   * - 0x08C + 32c
+     - ``DEFERRED``
+     - RO
+     - 0
+     - 15:0 bursts deferred
+   * - 0x090 + 32c
+     - ``CARRIED``
+     - RO
+     - 0
+     - 15:0 records written as carried
+   * - 0x094 + 32c
+     - ``ACCEPTED``
+     - RO
+     - 0
+     - 15:0 requests accepted
+
+Profile ``p`` is 0 to 3, channel ``c`` is 0 to 3.
+Counters wrap at 65,536 and are cleared only by a core reset.
+A write of ``K`` below 64 stores 64.
+The reset value of ``K`` is 456 and of ``P`` is 84.
+``PROFILE_RECIP`` reads ``floor(2^27 / K) + 1`` once the computation started by the last write of ``PROFILE_CODE`` has ended, which takes at most 32 core cycles; ``STATUS`` bit 9 is set meanwhile.
+A profile's FEC enable is ignored for a burst unless set, and ``K`` and ``P`` are then unused.
+
+Writing ``CMD.PROFILE_COMMIT`` sets ``STATUS`` bit 8. Any write to ``PROFILE_GUARD`` or ``PROFILE_CODE`` clears it.
+It is set after reset, with the reset values as the active set of every channel.
+
+A read of ``ONU_CONFIG`` or ``ONU_STATE`` and a write of ``ONU_CONFIG`` are done by the selected channel's merge pipeline.
+They wait while that channel's close hold lasts, so the AHB access can take several hundred core cycles.
+
+``CTRL`` channel enables are loaded at each close. A disabled channel accepts no requests in the following frame, but still merges its returned records and still sends a map, which may be empty.
+
+AHB-Lite behaviour
+------------------
+
+Only 32-bit accesses (``ahb_hsize`` = 2) to the addresses above are served with OKAY.
+Any other size or address gets a two-cycle ERROR response and has no effect.
+``ahb_htrans`` IDLE and BUSY get a zero-wait OKAY.
+Every other access takes several fabric cycles, during which ``ahb_hreadyout`` is low.
+``ahb_hwdata`` is taken in the first cycle of the data phase.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Its effect starts at once at the ports.
+
+A core reset alone:
+
+* drops ``req{c}_ready`` and ``map{c}_valid`` in the same cycle in which ``core_rst_n`` falls, and keeps them low until two core cycles after it rises;
+* empties every channel (requests in flight, open bursts, maps not yet sent and returned records are lost), clears the open vectors, and returns every core register and counter to its reset value;
+* keeps the ONU tables' contents, which are ignored until rewritten;
+* makes an AHB access that needs the core end with ERROR while the core is in reset, as seen through a synchronizer. A write that ends so may or may not have taken effect.
+
+After the release, the core serves an AHB access that is still waiting, and the first map of each channel is that of the first frame after the release.
+
+A fabric reset alone:
+
+* drops ``ahb_hreadyout`` in the same cycle in which ``fabric_rst_n`` falls;
+* aborts the access in progress on the bus side. A write aborted so may or may not take effect in the core;
+* leaves traffic on the request and map ports running.
+
+An address phase that is accepted on the bus while the fabric side is in reset (``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` high) is remembered, and answered with ERROR after the release.
+After a fabric reset, the bus side starts no new access until the core side has finished the access it had, so an abandoned access never completes a new one.
+
+Meeting cases
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Requests of the same ONU on consecutive cycles
+     - Merged in the order accepted, with no stall
+   * - Requests of one ONU on several channels
+     - Independent: each channel has its own table and bursts
+   * - ``ONU_CONFIG`` write against a request of the same ONU
+     - The order is free. A drain of the burst uses the configuration word written before the drain
+   * - ``ONU_CONFIG`` read or write during the close hold
+     - Waits for the end of the hold
+   * - Request in the close cycle
+     - Belongs to the closing frame
+   * - Map store port: record write against map read
+     - The write goes first; the map read waits one cycle
+   * - Close request while the previous map is still streaming
+     - Held and counted, and done when the channel is free
+   * - Profile write during reciprocal computation, or without a commit
+     - The channel keeps its whole previous set at the close
+   * - Returned record against a new request of the same ONU
+     - The returned record is merged first
+   * - AHB access during a core reset
+     - ERROR
+   * - AHB address phase during a fabric reset
+     - Remembered, ERROR after the release

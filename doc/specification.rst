@@ -1,0 +1,460 @@
+Aragats-DBA specification
+=========================
+
+Aragats-DBA turns four streams of upstream grant requests into four 50G-PON bandwidth maps, one for each upstream channel, every 125 us frame.
+Each channel merges the requests of an ONU into one burst, costs the burst under each of the ONU's eligible burst profiles at the frame close, keeps the cheapest, places the bursts back to back in the next upstream frame and streams the allocation structures to the framer.
+The block is one flat level, ``dba_top``, on ASAP7 with the metal stack cut to M1-M7, at 800 MHz, with eight SRAM macros.
+What is seen at the ports and registers is defined in the interface document (Aragats-DBA interface); this document describes how the block is built.
+
+Data flow
+---------
+
+Each channel is one instance of ``dba_channel``.
+Its data flows west to east:
+
+1. ``dba_ingress`` registers the request stream in a two-entry skid buffer.
+2. ``dba_merge`` reads the ONU table, updates the ONU's merge state, writes it back and appends one record to the building half of the map store.
+3. At the close, ``dba_merge`` drains each open burst into ``dba_recost``, which costs it under every eligible profile and keeps the cheapest.
+4. ``dba_place`` gives each burst its StartTime or defers it, and writes one descriptor for it.
+5. ``dba_map_out`` walks each placed burst's records in the map store, formats the allocation structures and drives the map port. It also reads back the records that rejoin the next frame and returns them to ``dba_merge``.
+
+The shared units sit along the south edge: ``dba_ahb`` and ``dba_bridge`` (AHB-Lite and the crossing into the core domain), ``dba_regs`` (registers, profile table and reciprocal computation), ``dba_frame_timer`` and the reset synchronizers.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``core_clk``
+     - 1.25 ns (800 MHz)
+     - Channels, registers, frame timer, core side of the bridge
+   * - ``fabric_clk``
+     - 5 ns (200 MHz)
+     - ``dba_ahb`` and the bus side of the bridge
+
+The two clocks are asynchronous.
+In scan shift mode (``shift``) both clock ports run at 100 MHz.
+
+Every flip-flop has a synchronous reset, or none, because the kit's scan flip-flops have no asynchronous reset.
+The reset of each domain comes from ``dba_reset_sync``, which asserts its output asynchronously when the reset pin falls and releases it on the second rising clock edge after the pin rises.
+Its two stages are the kit's asynchronous-reset flip-flops, which stay out of the scan chains.
+In ``test_mode`` the output follows the reset pin.
+
+The port handshakes are gated by the synchronizer output, so ``req{c}_ready``, ``map{c}_valid`` and ``ahb_hreadyout`` drop in the cycle in which the reset pin falls, and no transfer completes into logic in reset.
+
+Channel
+-------
+
+Ingress
+~~~~~~~
+
+``dba_ingress`` is a two-entry skid buffer whose ``ready`` output is a register.
+The register is computed from the number of requests the channel may still take in the frame, the close hold, the channel enable and the skid occupancy, so that ``req{c}_ready`` depends on no input in the same cycle.
+The channel counts accepted requests in the frame and lowers ``ready`` so that it never accepts more than ``128 - R``.
+
+Merge pipeline
+~~~~~~~~~~~~~~
+
+``dba_merge`` takes one operation a cycle, chosen in this priority:
+
+1. drain token,
+2. reopen,
+3. configuration access (``ONU_CONFIG`` read or write, ``ONU_STATE`` read),
+4. returned record from ``dba_map_out``,
+5. request from the skid buffer.
+
+Configuration accesses, returned records and requests are not taken during the close hold.
+A request is not taken while its ONU has returned records still to merge (see `Returned records`_).
+
+The pipeline has two stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S1
+     - Choose the operation, present its ONU index to the ONU table's read port and register the operation
+   * - S2
+     - Take the table word, or the word of the operation just ahead if it was for the same ONU, read the open bit, compute the new state, write the state word (write mask on bits 63:32) or the configuration word (bits 31:0), write the record to the map store, append to the open list, or send the drained burst to recost
+
+The ONU table's model returns X for a read of the address written in the same cycle, so the forward from the operation one ahead is needed whenever two operations for the same ONU are on consecutive cycles.
+The forward register holds the whole 64-bit entry as written.
+The open vector is in flip-flops, written at the end of S2 and read in S2, so it needs no forward.
+
+Merging a request or returned record in S2:
+
+* open bit clear: the burst opens with ``words = grant``, ``records = 1``, ``tail = slot``, ``carried = 0``. The open bit is set, the ONU is appended to the open list, and the record is written with its head flag set.
+* open bit set and ``words == 0`` or ``words + grant <= burst_words_max``: the record is counted. ``words`` grows by the grant, ``records`` by one, the record is written with ``previous = tail``, and ``tail = slot``.
+* otherwise: the record is carried. ``carried`` is set in the state, the record is written with its carried flag, outside the burst's list, and the channel's carried count grows by one.
+
+A drain token reads the whole entry, clears the open bit and sends the ONU index, configuration and state to recost.
+A reopen writes the state word to zero and sets the open bit, and appends the ONU to the open list.
+A configuration write writes bits 31:0 only. A configuration read returns bits 31:0 and a state read bits 63:32 to ``dba_regs``.
+
+Record slots
+~~~~~~~~~~~~
+
+The map store holds two halves of 128 records. In frame ``F`` the building half is ``F mod 2``, the other half is being walked.
+Returned records are written to slots 0 to ``R - 1`` of the building half, in order, and new requests to slots ``R`` upwards.
+
+A record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0
+     - ONU index
+   * - 20:7
+     - Alloc-ID
+   * - 36:21
+     - Grant
+   * - 37
+     - DBRu
+   * - 38
+     - PLOAMu
+   * - 39
+     - FWI
+   * - 40
+     - Head of its burst's list
+   * - 41
+     - Carried
+   * - 48:42
+     - Slot of the previous counted record of the burst
+   * - 63:49
+     - Zero
+
+Frame close
+~~~~~~~~~~~
+
+``dba_merge`` also holds the close sequencer.
+A close request from ``dba_regs`` is held until the channel is free, that is, when ``dba_map_out`` has handed the previous map's end beat to its output stage and has returned every record of the previous frame.
+At the close, the channel:
+
+1. raises the hold, which stops ingress and configuration accesses. The skid buffer's requests, at most two, still merge into ``F``.
+2. loads its active ``frame_end``, ``burst_words_max``, enable and (if allowed) profile set.
+3. issues one drain token a cycle for each open-list entry, in list order, as long as recost has credit.
+4. waits for the last burst to be placed.
+5. reads the descriptors twice in drain order. The first pass issues a reopen for each deferred burst and the second for each other burst (placed or dropped) with carried records. Each reopen also adds the burst's record count (deferred) to ``R``. The carried count of ``F`` is added to ``R`` as well.
+6. swaps the building half, resets the slot counters, clears the hold, and starts ``dba_map_out`` on the new map.
+
+In fact ``dba_map_out`` starts on the first descriptor as soon as it is written, during the hold, so the first structure does not wait for the drain to end.
+
+A frame with no open bursts gives an empty map at once.
+
+Close to first beat, with the framer ready and no record write in the way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Skid requests enter merge
+     - 2
+   * - First drain token, table read (S1)
+     - 1
+   * - Forward and drain (S2)
+     - 1
+   * - Recost, one pass
+     - 5
+   * - Placement
+     - 1
+   * - Descriptor read and map store read
+     - 1
+   * - Format and HEC
+     - 1
+   * - Output register
+     - 1
+   * - Total
+     - 13
+
+A second recost pass adds one cycle.
+The bound of 16 leaves one more cycle for a first burst that is dropped.
+
+Returned records
+~~~~~~~~~~~~~~~~
+
+Carried records are kept out of their burst's list, so a placed burst's walk never meets them.
+A 128-bit vector marks the ONUs whose burst was deferred in ``F``.
+After the hold of ``F + 1``, ``dba_map_out`` reads the half of ``F`` once more, in slot order, and returns every record that is carried or whose ONU is marked, until ``R`` records have been returned.
+Slot order is the order of acceptance, so an ONU's grants rejoin in the order they were accepted.
+A second 128-bit vector marks the ONUs reopened at the close. A new request of a marked ONU waits at the skid head until the return pass ends, when the vector is cleared.
+
+Recost
+~~~~~~
+
+``dba_recost`` has ``CANDIDATES`` lanes (2 to 4, 3 as planned).
+A burst with ``E`` eligible profiles takes ``ceil(E / CANDIDATES)`` passes of one cycle each, the lowest profile numbers first.
+A lane computes::
+
+    q = (W * recip(p)) >> 27
+    codewords = q + (W != q * K(p))
+    cost = guard(p) + preamble + delimiter + W + fec(p) * codewords * P(p)
+
+where ``recip(p) = floor(2^27 / K(p)) + 1``.
+For ``W`` below 2^17 and ``K`` from 64 to 1023, ``q`` is exactly ``floor(W / K)``, because the error of the reciprocal adds less than ``2^17 / 2^27``, which is below ``1 / 1023``.
+The remainder test is the one correction step.
+The pipeline has five stages: profile select, the two halves of the multiply, the remainder test, and the cost sum with the minimum across lanes and passes.
+Its last stage also forms ``frame_end - cost`` for placement.
+
+Recost takes bursts from an input FIFO of four entries and returns a credit to ``dba_merge`` when it takes one, so the drain never overruns it.
+It holds the channel's active profile set, which it loads at the close.
+
+Placement
+~~~~~~~~~
+
+``dba_place`` keeps ``start`` and, for each burst, sets::
+
+    fits = start <= frame_end - cost
+    next = fits ? start + cost : start
+
+in one cycle, which is the loop that bounds the clock.
+It writes one descriptor a burst into a 128-entry array in drain order: ONU, list tail, StartTime, profile and outcome (placed, deferred or dropped), plus the record count and carried flag for the reopen.
+It sets the ONU's bit in the deferred vector and reports drop and defer events.
+
+Map output
+~~~~~~~~~~
+
+``dba_map_out`` has two readers of the map store's one port, which take cycles that no record write uses.
+
+* The walker takes the descriptors in order. For a placed burst it reads the records from the tail back to the head, one a cycle, using each record's previous-slot field as the next address in the same cycle. Deferred and dropped descriptors are skipped in one cycle each.
+* The return scanner runs after the hold, in slot order, over the previous frame's half (see `Returned records`_). The walker has the port first.
+
+A formatting stage builds the allocation structure and its HEC.
+The output stage is a four-entry FIFO in front of the map port registers at the east edge.
+``map{c}_ready`` reaches only the enable logic of the port registers and the FIFO's read pointer.
+The walker reads only when the FIFO has room for every read in flight.
+
+Shared units
+------------
+
+``dba_regs`` holds every register of the interface document, the pending profile set and one reciprocal divider (``dba_recip``) for each profile, which computes ``floor(2^27 / K) + 1`` in 28 cycles, one quotient bit a cycle.
+It sends each channel its configuration access and collects the channels' event pulses into the counters.
+
+``dba_bridge`` carries one register access at a time from the fabric domain into the core domain with a four-phase request and acknowledge.
+The bus side holds address, write data and direction stable while the request is high. The request is synchronized by three flip-flops into the core domain, and the acknowledge by two into the fabric domain.
+The core side samples the held fields only after it sees the request, and holds the read data stable while it raises the acknowledge.
+Only the request and acknowledge flip-flops are reset; the held fields are not, so a completion seen by the other side always carries real data.
+The core side also sends a ``core busy`` level (from seeing a request until the acknowledge falls again) and its reset state, each through a two-flop synchronizer.
+The bus side starts an access only when both the acknowledge and ``core busy`` are seen low, so after a fabric reset it waits for any access the core side still has.
+It answers an access with ERROR while the core is seen in reset.
+
+``dba_ahb`` is the AHB-Lite subordinate.
+An address phase accepted while the fabric side is in reset is captured by a flip-flop that the fabric reset does not clear, and is answered with ERROR after the release.
+
+``dba_frame_timer`` counts core cycles and raises a close request every ``FRAME_CYCLES``.
+
+Wrappers
+--------
+
+Only the wrappers name kit cells or macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Contents
+   * - ``dba_sram_1r1w_128x64``
+     - ``fakeregfile_128x64``, one read port and one write port with a bit mask, read data valid the cycle after the read
+   * - ``dba_sram_1p_256x64``
+     - ``fakeram_256x64``, one port, read data valid the cycle after the read
+   * - ``dba_clock_gate``
+     - ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+   * - ``dba_sync``
+     - Two or three flip-flops, no reset
+   * - ``dba_reset_sync``
+     - Two ``DFFASRHQNx1_ASAP7_75t_R``, bypass in ``test_mode``
+
+The macros' simulation models are the project's own (sim/models), because the kit's regfile model has other ports. The regfile model returns X for a read of the address written in the same cycle.
+
+Unit interfaces
+---------------
+
+Signals between units are named from the receiving unit's point of view where both sides are listed.
+All are in the core domain and change on the rising edge of ``core_clk``.
+
+``dba_channel`` ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1
+     - Core clock, synchronous reset (active low), clock gate test enable
+   * - ``req_valid``, ``req_data``, ``req_ready``
+     - in, in, out
+     - 1, 48, 1
+     - Request stream (``req_ready`` already gated by ``rst_n``)
+   * - ``map_valid``, ``map_first``, ``map_last``, ``map_data``, ``map_ready``
+     - out, out, out, out, in
+     - 1, 1, 1, 64, 1
+     - Map port (``map_valid`` already gated by ``rst_n``)
+   * - ``close_request``
+     - in
+     - 1
+     - One-cycle pulse, a close is requested
+   * - ``pending_enable``, ``pending_frame_end``, ``pending_burst_words_max``
+     - in
+     - 1, 17, 17
+     - Values loaded at the close
+   * - ``pending_profiles``
+     - in
+     - 196
+     - Four profiles of 49 bits, profile ``p`` at bits ``49p + 48 : 49p``: 7:0 guard, 8 FEC, 18:9 K, 26:19 P, 48:27 reciprocal
+   * - ``profiles_loadable``
+     - in
+     - 1
+     - The pending set is committed and no reciprocal is busy
+   * - ``config_valid``, ``config_write``, ``config_state``, ``config_onu``, ``config_wdata``
+     - in
+     - 1, 1, 1, 7, 32
+     - Configuration access, held until ``config_done``. ``config_state`` reads the state word
+   * - ``config_done``, ``config_rdata``
+     - out
+     - 1, 32
+     - One-cycle pulse with the read data
+   * - ``event_close``, ``event_held``, ``event_dropped``, ``event_deferred``, ``event_carried``, ``event_accepted``
+     - out
+     - 1 each
+     - One-cycle pulses for the counters
+   * - ``close_held``, ``map_streaming``
+     - out
+     - 1 each
+     - Status bits
+
+``dba_recost`` ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1
+     -
+   * - ``load_profiles``, ``pending_profiles``
+     - in
+     - 1, 196
+     - Load the active set (pulse at the close, only when loadable)
+   * - ``frame_end``
+     - in
+     - 17
+     - Active frame end, stable during the drain
+   * - ``burst_valid``
+     - in
+     - 1
+     - A drained burst, no backpressure
+   * - ``burst_onu``, ``burst_words``, ``burst_records``, ``burst_tail``, ``burst_carried``
+     - in
+     - 7, 17, 7, 7, 1
+     - From the state word
+   * - ``burst_eligible``, ``burst_preamble``, ``burst_delimiter``
+     - in
+     - 4, 8, 4
+     - From the configuration word
+   * - ``burst_last``
+     - in
+     - 1
+     - The last burst of the drain
+   * - ``credit``
+     - out
+     - 1
+     - Pulse when a burst leaves the input FIFO; four credits after reset
+   * - ``cost_valid``
+     - out
+     - 1
+     - A costed burst
+   * - ``cost_value``, ``cost_limit``, ``cost_profile``, ``cost_none``
+     - out
+     - 20, 21, 2, 1
+     - Cheapest cost, ``frame_end - cost`` (two's complement), its profile, no eligible profile
+   * - ``cost_onu``, ``cost_records``, ``cost_tail``, ``cost_carried``, ``cost_last``
+     - out
+     - 7, 7, 7, 1, 1
+     - Carried through from the burst
+
+Bursts leave recost in the order they enter.
+
+Wrapper ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+   * - ``dba_sram_1r1w_128x64``
+     - ``clk``, ``read_enable``, ``read_address[6:0]``, ``read_data[63:0]``, ``write_enable``, ``write_address[6:0]``, ``write_data[63:0]``, ``write_mask[63:0]``
+   * - ``dba_sram_1p_256x64``
+     - ``clk``, ``enable``, ``write``, ``address[7:0]``, ``write_data[63:0]``, ``read_data[63:0]``
+   * - ``dba_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+   * - ``dba_sync`` (``WIDTH``, ``STAGES``)
+     - ``clk``, ``d``, ``q``
+   * - ``dba_reset_sync``
+     - ``clk``, ``rst_pin_n``, ``test_mode``, ``rst_n``
+   * - ``dba_recip``
+     - ``clk``, ``rst_n``, ``start``, ``divisor[9:0]``, ``busy``, ``reciprocal[21:0]``
+
+Stored state
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Each channel
+     - Contents
+   * - ONU table
+     - ``fakeregfile_128x64``
+     - Configuration and state words
+   * - Map store
+     - ``fakeram_256x64``
+     - Two halves of 128 records
+   * - Open vector
+     - 128 flip-flops
+     - Burst open in the current frame
+   * - Reopened vector
+     - 128 flip-flops
+     - ONU waits for its returned records
+   * - Deferred vector
+     - 128 flip-flops
+     - ONU's burst deferred at the last close
+   * - Open list
+     - 128 x 7 flip-flops
+     - Drain order
+   * - Descriptor array
+     - 128 x 44 flip-flops
+     - ONU, tail, StartTime, profile, outcome, records, carried
+   * - Active profile set
+     - 196 flip-flops
+     - Loaded at the close
+
+Clock gating covers the open list and descriptor entries (one gate an entry), the recost lanes, the merge pipeline, the output stage and the registers.
+
+Test
+----
+
+Full scan uses the kit's mux-scan flip-flop (SDFH), swapped in and stitched by the flow's own scripts into 16 chains: 15 core chains by region and one fabric chain. No chain crosses a clock domain or ends on a synchronizer's first stage.
+Every clock gate takes ``scan_en`` as its test enable.
+In ``test_mode`` the reset synchronizers pass the reset pins through.
+The scan outputs are tied low in the RTL until the chains are stitched.
+
+Size
+----
+
+The plan's estimate is about 21,000 flip-flops and about 60,000 cells at three lanes.
+The cell count of the first synthesis at each lane count is recorded in the runs table, and ``CANDIDATES`` is set to the count nearest 48,000 within 2 to 4.
