@@ -237,6 +237,7 @@ A burst fits if ``start + cost <= frame_end``.
 A burst that fits gets StartTime ``start``, and ``start`` grows by its cost.
 A burst that does not fit is deferred, and ``start`` is unchanged, so a later, smaller burst can still fit.
 A burst with one record whose cost alone exceeds ``frame_end`` is dropped.
+A burst of several records that costs more than ``frame_end`` is deferred in every frame, so software must set ``burst_words_max`` low enough that a burst of that size fits a frame under the ONU's costliest profile.
 Dropped bursts lose their counted records.
 They are counted in the channel's ``DROPPED`` register.
 
@@ -246,6 +247,7 @@ Merging
 Every accepted request becomes one record in the channel's map store.
 The first request of an ONU in a frame opens its burst.
 A later request of the same ONU in the same frame is counted if the burst's words are zero or if the words plus its grant do not exceed ``burst_words_max``.
+The ``burst_words_max`` loaded at the close of frame ``F`` governs merging in ``F + 1``, while the ``frame_end`` and profile set loaded at that close govern the drain of ``F``.
 A counted request adds its grant to the burst.
 A request that is not counted is a carried record: it adds nothing to the burst, is not sent in this frame's map, and rejoins the next frame as described under `Returned records`_.
 Requests of the same ONU on consecutive cycles are merged without a stall.
@@ -332,7 +334,7 @@ State word, meaningful only while the ONU's burst is open:
      - Burst words counted so far
    * - 23:17
      - ``records``
-     - Counted records, modulo 128
+     - Counted records, modulo 128. A drained burst has at least one, so 0 then means 128
    * - 30:24
      - ``tail``
      - Map store slot of the newest counted record
@@ -382,7 +384,7 @@ Reads of bits not listed return zero, and writes to them are ignored.
      - ``FRAME_END``
      - RW
      - 97656
-     - 16:0 frame length in words
+     - 16:0 frame length in words, at most 131,070 so that no StartTime reads as 0x1FFFF
    * - 0x014
      - ``BURST_WORDS_MAX``
      - RW
@@ -456,6 +458,10 @@ Reads of bits not listed return zero, and writes to them are ignored.
 
 Profile ``p`` is 0 to 3, channel ``c`` is 0 to 3.
 Counters wrap at 65,536 and are cleared only by a core reset.
+``ACCEPTED`` counts requests taken at the port, not returned records.
+``CARRIED`` counts every record written as carried, including a returned record carried again.
+``DEFERRED`` counts each deferral, so a burst deferred twice counts twice.
+``DROPPED`` counts bursts, not records.
 A write of ``K`` below 64 stores 64.
 The reset value of ``K`` is 456 and of ``P`` is 84.
 ``PROFILE_RECIP`` reads ``floor(2^27 / K) + 1`` once the computation started by the last write of ``PROFILE_CODE`` has ended, which takes at most 32 core cycles; ``STATUS`` bit 9 is set meanwhile.

@@ -89,7 +89,7 @@ The open vector is in flip-flops, written at the end of S2 and read in S2, so it
 Merging a request or returned record in S2:
 
 * open bit clear: the burst opens with ``words = grant``, ``records = 1``, ``tail = slot``, ``carried = 0``. The open bit is set, the ONU is appended to the open list, and the record is written with its head flag set.
-* open bit set and ``words == 0`` or ``words + grant <= burst_words_max``: the record is counted. ``words`` grows by the grant, ``records`` by one, the record is written with ``previous = tail``, and ``tail = slot``.
+* open bit set and ``words == 0`` or ``words + grant <= burst_words_max``: the record is counted. ``words`` grows by the grant, ``records`` by one, the record is written with ``previous = tail``, and ``tail = slot``. If ``records`` was 0 (a reopened burst's first record) the record is written with its head flag set, so the walker stops there.
 * otherwise: the record is carried. ``carried`` is set in the state, the record is written with its carried flag, outside the burst's list, and the channel's carried count grows by one.
 
 A drain token reads the whole entry, clears the open bit and sends the ONU index, configuration and state to recost.
@@ -141,7 +141,7 @@ At the close, the channel:
 2. loads its active ``frame_end``, ``burst_words_max``, enable and (if allowed) profile set.
 3. issues one drain token a cycle for each open-list entry, in list order, as long as recost has credit.
 4. waits for the last burst to be placed.
-5. reads the descriptors twice in drain order. The first pass issues a reopen for each deferred burst and the second for each other burst (placed or dropped) with carried records. Each reopen also adds the burst's record count (deferred) to ``R``. The carried count of ``F`` is added to ``R`` as well.
+5. reads the descriptors twice in drain order. The first pass issues a reopen for each deferred burst and the second for each other burst (placed or dropped) with carried records. Each reopen also adds the burst's record count (deferred) to ``R``, where a count of 0 means 128. The carried count of ``F`` is added to ``R`` as well.
 6. swaps the building half, resets the slot counters, clears the hold, and starts ``dba_map_out`` on the new map.
 
 In fact ``dba_map_out`` starts on the first descriptor as soon as it is written, during the hold, so the first structure does not wait for the drain to end.
