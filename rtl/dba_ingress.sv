@@ -1,0 +1,116 @@
+// Request skid buffer
+
+module dba_ingress (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // Request port
+    input  logic        req_valid,
+    input  logic [47:0] req_data,
+    output logic        req_ready,
+
+    // Skid head towards merge
+    output logic        head_valid,
+    output logic [39:0] head_request,
+    input  logic        head_take,
+
+    // Frame control from the close sequencer
+    input  logic        hold_next,
+    input  logic        frame_start,
+    input  logic        enable,
+    input  logic [7:0]  returned_total,
+
+    output logic        event_accepted
+);
+
+  logic        ready;
+  logic [1:0]  count;
+  logic [39:0] entry_head;
+  logic [39:0] entry_tail;
+  logic [7:0]  accepted;
+  logic [7:0]  slot_limit;
+  logic        push;
+  logic        room_next;
+  logic        below_limit_next;
+
+  // Gate the handshake with the reset, which asserts at once
+  assign req_ready = ready && rst_n;
+  assign push = req_valid && req_ready;
+
+  assign head_valid = count != 2'd0;
+  assign head_request = entry_head;
+
+  // Load a free entry from the port whether or not a request arrives, so that req_valid stays out of
+  // the data enables. An entry loaded without a push is not counted.
+  always_ff @(posedge clk) begin
+    if (count == 2'd0 || (count == 2'd1 && head_take)) begin
+      entry_head <= req_data[39:0];
+    end else if (head_take && count == 2'd2) begin
+      entry_head <= entry_tail;
+    end
+    if (count != 2'd2) begin
+      entry_tail <= req_data[39:0];
+    end
+  end
+
+  // Count the entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+    end else if (push && !head_take) begin
+      count <= count + 2'd1;
+    end else if (head_take && !push) begin
+      count <= count - 2'd1;
+    end
+  end
+
+  // Count the requests accepted in the frame
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted <= 8'd0;
+    end else if (frame_start) begin
+      accepted <= 8'd0;
+    end else if (push) begin
+      accepted <= accepted + 8'd1;
+    end
+  end
+
+  assign slot_limit = 8'd128 - returned_total;
+
+  // Look one cycle ahead for room and slots, so that ready is a register
+  always_comb begin
+    case (count)
+      2'd0: room_next = 1'b1;
+      2'd1: room_next = !(push && !head_take);
+      default: room_next = head_take;
+    endcase
+  end
+
+  always_comb begin
+    if (frame_start) begin
+      below_limit_next = slot_limit != 8'd0;
+    end else if (push) begin
+      below_limit_next = accepted + 8'd1 < slot_limit;
+    end else begin
+      below_limit_next = accepted < slot_limit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= !hold_next && enable && room_next && below_limit_next;
+    end
+  end
+
+  // Report each accepted request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_accepted <= 1'b0;
+    end else begin
+      event_accepted <= push;
+    end
+  end
+
+endmodule
