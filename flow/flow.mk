@@ -1,0 +1,112 @@
+# Aragats-DBA flow through placement
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+FLOW_PLATFORM := $(FLOW_BUILD)/platform
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+export FLOW_HOME FLOW_BUILD FLOW_PLATFORM
+
+SYNTH_DIR := $(FLOW_BUILD)/synth
+NETLIST := $(SYNTH_DIR)/dba_top.v
+LAYOUT_LEFS := $(FLOW_PLATFORM)/asap7_tech_m7.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+STAGE_COMMON := flow/settings.tcl flow/libraries.tcl sdc/dba_func.sdc sdc/dba_ports.sdc tools/tools.mk
+
+# A stage is redone only when the checksum of its inputs and command changes, so each
+# checksum is taken after the stage before it has been brought up to date.
+define checksum
+	@mkdir -p $(dir $@)
+	@{ echo '$(TOOL_VERSIONS) $(1)'; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: synth floorplan place picture ci-flow FORCE
+FORCE:
+
+synth: $(NETLIST)
+floorplan: $(FLOW_BUILD)/3_scan.odb
+place: $(FLOW_BUILD)/5_place.odb
+picture: $(FLOW_BUILD)/placed.png
+
+# Technology with the stack cut to M7
+$(FLOW_BUILD)/platform.sum: FORCE
+	$(call checksum,platform,flow/tech/reduce_stack.py)
+$(FLOW_PLATFORM)/asap7_tech_m7.lef: $(FLOW_BUILD)/platform.sum
+	python3 flow/tech/reduce_stack.py --out $(FLOW_PLATFORM)
+
+# Synthesis
+$(FLOW_BUILD)/synth.sum: FORCE $(FLOW_PLATFORM)/asap7_tech_m7.lef
+	$(call checksum,synth $(RTL_FILES),$(RTL_FILES) tools/synth.tcl sdc/dba_func.sdc sdc/dba_ports.sdc)
+$(NETLIST): $(FLOW_BUILD)/synth.sum
+	@test -n "$(RTL_FILES)" || { echo "flow: no RTL files"; exit 1; }
+	rm -rf $(SYNTH_DIR)
+	FLOW_TECH_LEF=$(FLOW_PLATFORM)/asap7_tech_m7.lef $(call synthesize,$(SYNTH_DIR),sdc/dba_func.sdc,$(RTL_FILES)) > $(FLOW_BUILD)/synth.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/synth.log; exit 1; }
+	@$(call synthesis_summary,$(FLOW_BUILD)/synth.log)
+
+# Floorplan, macros and pins
+$(FLOW_BUILD)/floorplan.sum: FORCE $(NETLIST)
+	$(call checksum,floorplan,$(NETLIST) $(STAGE_COMMON) flow/floorplan.py flow/pins.py flow/flow_settings.py flow/floorplan.tcl $(LAYOUT_LEFS))
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/floorplan.sum
+	mkdir -p $(FLOW_BUILD)/floorplan
+	python3 flow/floorplan.py --settings flow/settings.tcl --netlist $(NETLIST) --lef $(wordlist 2,5,$(LAYOUT_LEFS)) --out $(FLOW_BUILD)/floorplan
+	python3 flow/pins.py --settings flow/settings.tcl --plan $(FLOW_BUILD)/floorplan/plan.json --netlist $(NETLIST) --out $(FLOW_BUILD)/floorplan
+	FLOW_NETLIST=$(NETLIST) $(call lay_out,flow/floorplan.tcl) > $(FLOW_BUILD)/1_floorplan.log 2>&1 || { tail -20 $(FLOW_BUILD)/1_floorplan.log; exit 1; }
+
+# Taps and power grid
+$(FLOW_BUILD)/grid.sum: FORCE $(FLOW_BUILD)/1_floorplan.odb
+	$(call checksum,grid,$(FLOW_BUILD)/1_floorplan.def flow/settings.tcl flow/grid.tcl)
+$(FLOW_BUILD)/2_grid.odb: $(FLOW_BUILD)/grid.sum
+	$(call lay_out,flow/grid.tcl) > $(FLOW_BUILD)/2_grid.log 2>&1 || { tail -20 $(FLOW_BUILD)/2_grid.log; exit 1; }
+	@grep -h "WARNING" $(FLOW_BUILD)/2_grid.log || true
+
+# Scan flop swap
+$(FLOW_BUILD)/scan.sum: FORCE $(FLOW_BUILD)/2_grid.odb
+	$(call checksum,scan,$(FLOW_BUILD)/2_grid.def flow/scan_swap.tcl)
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/scan.sum
+	$(call lay_out,flow/scan_swap.tcl) > $(FLOW_BUILD)/3_scan.log 2>&1 || { tail -20 $(FLOW_BUILD)/3_scan.log; exit 1; }
+	@grep -h "scan_swap:" $(FLOW_BUILD)/3_scan.log
+
+# Global placement and scan stitching
+$(FLOW_BUILD)/gplace.sum: FORCE $(FLOW_BUILD)/3_scan.odb
+	$(call checksum,gplace,$(FLOW_BUILD)/3_scan.def $(STAGE_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/output_registers.tcl)
+$(FLOW_BUILD)/4_gplace.odb: $(FLOW_BUILD)/gplace.sum
+	$(call lay_out,flow/global_place.tcl) > $(FLOW_BUILD)/4_gplace.log 2>&1 || { tail -20 $(FLOW_BUILD)/4_gplace.log; exit 1; }
+	@grep -h "GPL-1019\|GPL-0106\|scan_stitch:.*other clock" $(FLOW_BUILD)/4_gplace.log
+
+# Repair and detailed placement
+$(FLOW_BUILD)/place.sum: FORCE $(FLOW_BUILD)/4_gplace.odb
+	$(call checksum,place,$(FLOW_BUILD)/4_gplace.def $(STAGE_COMMON) flow/place.tcl flow/unit_timing.tcl)
+$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/place.sum
+	$(call lay_out,flow/place.tcl) > $(FLOW_BUILD)/5_place.log 2>&1 || { tail -20 $(FLOW_BUILD)/5_place.log; exit 1; }
+	@grep -h "^worst slack\|^tns\|utilization" $(FLOW_BUILD)/5_place.log
+
+# Picture
+$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/5_place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/5_place.def PICTURE_PNG=$@ $(call draw,flow/picture.tcl) > $(FLOW_BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+# CI: the flow through placement, its checks, and equivalence with the RTL
+ci-flow: $(FLOW_BUILD)/5_place.odb
+	for mode in func shift grid; do \
+		CHECK_MODE=$$mode CHECK_DATABASE=$(FLOW_BUILD)/5_place.odb $(call lay_out,checks/flow_check.tcl) > $(FLOW_BUILD)/flow_check_$$mode.log 2>&1; \
+		status=$$?; grep -h "flow_check:" $(FLOW_BUILD)/flow_check_$$mode.log; test $$status -eq 0 || exit 1; \
+	done
+	python3 checks/floorplan_check.py --settings flow/settings.tcl --floorplan $(FLOW_BUILD)/3_scan.def --placed $(FLOW_BUILD)/5_place.def \
+		--tech-lef $(FLOW_PLATFORM)/asap7_tech_m7.lef --lef $(wordlist 2,5,$(LAYOUT_LEFS))
+	$(call prove_equal,$(FLOW_BUILD)/equivalence,$(FLOW_BUILD)/5_place.v,$(SYNTH_DIR)/stages,$(RTL_FILES))
+
+# Early sign-off of the constraints and taps on the placed layout
+.PHONY: early
+early: $(FLOW_BUILD)/5_place.odb
+	signoff run signoff/dba.toml --early $(FLOW_BUILD)/5_place.def
+
+# Static drop estimate of the grid on the placed block, at default activity and without a clock tree
+.PHONY: grid-drop
+grid-drop: $(FLOW_BUILD)/5_place.odb
+	$(call lay_out,flow/grid_drop.tcl) > $(FLOW_BUILD)/grid_drop.log 2>&1 || { tail -20 $(FLOW_BUILD)/grid_drop.log; exit 1; }
+	@grep -h "Net  \|Worstcase IR drop\|Average IR drop\|Percentage" $(FLOW_BUILD)/grid_drop.log

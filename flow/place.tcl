@@ -1,0 +1,37 @@
+# Repair and detailed placement
+
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set tech $::env(FLOW_PLATFORM)
+read_db $build/4_gplace.odb
+source flow/libraries.tcl
+read_sdc sdc/dba_func.sdc
+source $tech/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Repair setup on ideal clocks
+repair_timing -setup -verbose
+
+# Legalize
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+global_connect
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 40 -format full_clock_expanded -digits 1 > $build/place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_electrical.txt
+source flow/unit_timing.tcl
+report_design_area
+
+write_db $build/5_place.odb
+write_def $build/5_place.def
+write_verilog $build/5_place.v
