@@ -125,7 +125,7 @@ def check_macros(report, layout, lef, settings):
     return found
 
 
-def check_keepouts(report, layout, lef, settings, found):
+def check_keepouts(report, layout, floorplan, lef, settings, found):
     halo = settings["macro_halo"]
     macro_boxes = []
     for channel in found:
@@ -141,12 +141,12 @@ def check_keepouts(report, layout, lef, settings, found):
                 intruders.append(f"{name} in the halo of {macro}")
     report.check("macro_halo", not intruders, f"{len(intruders)} cells within {halo} um of a macro {intruders[:3]}")
 
-    # A partial blockage on each macro's pin face, holding its density
+    # A partial blockage on each macro's pin face in the floorplan, holding its density through global placement
     faces = 0
     crowded = []
     for macro, master, halo_box, macro_box in macro_boxes:
         east = master == ONU_TABLE
-        facing = [blockage for blockage in layout.blockages if blockage["density"] > 0
+        facing = [blockage for blockage in floorplan.blockages if blockage["density"] > 0
                   and (abs(blockage["box"][0] - halo_box[2]) < 0.5 if east else abs(blockage["box"][2] - halo_box[0]) < 0.5)
                   and blockage["box"][1] <= macro_box[1] and blockage["box"][3] >= macro_box[3]]
         if not facing:
@@ -397,7 +397,7 @@ def main():
     print(f"floorplan_check: reading {args.placed}", flush=True)
     placed = Def(args.placed)
     found = check_macros(report, placed, lef, settings)
-    check_keepouts(report, placed, lef, settings, found)
+    check_keepouts(report, placed, floorplan, lef, settings, found)
     check_pins(report, placed, settings)
     check_output_column(report, placed, lef, found)
     check_scan(report, placed, lef, settings)

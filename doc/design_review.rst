@@ -83,7 +83,7 @@ Test names are the testbench's runs (see the testbench guide) and the directed c
    * - C3
      - Carried records returning newest first let an ONU's oldest grant be carried for ever.
      - major
-     - Returned records merge in slot order, which is acceptance order, and a new request of a reopened ONU waits for the return pass.
+     - Returned records merge in slot order, which is acceptance order, at the end of the close hold and ahead of every new request.
      - Case ``carried_order``
    * - C4
      - A close during the reciprocal computation mixes the new FEC enable with the old K and P.

@@ -272,9 +272,9 @@ At a close of frame ``F``:
 2. ``frame_end``, ``burst_words_max`` and the channel enable are loaded from their registers.
    The profile set is loaded as a whole from the profile registers if ``CMD.PROFILE_COMMIT`` has been written since the last write to a profile register and no reciprocal is being computed; otherwise the channel keeps its whole previous set.
 3. Each burst of ``F`` is drained, costed and placed in the order in which the bursts opened, except that bursts reopened into ``F`` come first (see `Returned records`_).
-4. Then the reopen operations are done, and the hold ends.
+4. Then the reopen operations are done, the returned records are merged (see `Returned records`_), and the hold ends.
 
-The hold lasts at most about 400 core cycles.
+The hold lasts at most about 700 core cycles, and a few tens in ordinary traffic.
 The first beat of the map of ``F`` appears on ``map{c}_valid`` at most 16 core cycles after the close if the framer is ready.
 The close cycle is the last cycle before ``req{c}_ready`` goes low for the hold.
 
@@ -290,9 +290,7 @@ At the end of the drain of ``F``, the channel reopens each ONU that has records 
 A reopened ONU is open in ``F + 1`` with no words yet, and it stands first in ``F + 1``'s drain order, in the order in which it was reopened.
 Slots for the returned records are reserved in ``F + 1``.
 
-After the hold, the returned records are merged into ``F + 1`` as if they were requests, in the order in which they were accepted, ahead of new requests.
-A new request of a reopened ONU waits until every returned record of the channel has been merged, so that an ONU's requests are always merged in the order in which they were accepted.
-A new request of any other ONU does not wait.
+Before the hold ends, the returned records are merged into ``F + 1`` as if they were requests, in the order in which they were accepted, so they come ahead of every new request and an ONU's requests are always merged in the order in which they were accepted.
 A returned record that is not counted in ``F + 1`` is carried again.
 
 ONU table
@@ -531,8 +529,8 @@ Meeting cases
      - Held and counted, and done when the channel is free
    * - Profile write during reciprocal computation, or without a commit
      - The channel keeps its whole previous set at the close
-   * - Returned record against a new request of the same ONU
-     - The returned record is merged first
+   * - Returned record against a new request
+     - The returned record is merged first, during the close hold
    * - AHB access during a core reset
      - ERROR
    * - AHB address phase during a fabric reset

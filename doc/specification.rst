@@ -44,7 +44,9 @@ The reset of each domain comes from ``dba_reset_sync``, which asserts its output
 Its two stages are the kit's asynchronous-reset flip-flops, which stay out of the scan chains.
 In ``test_mode`` the output follows the reset pin.
 
-The port handshakes are gated by the synchronizer output, so ``req{c}_ready``, ``map{c}_valid`` and ``ahb_hreadyout`` drop in the cycle in which the reset pin falls, and no transfer completes into logic in reset.
+The port handshakes are gated by a synchronizer output, so ``req{c}_ready``, ``map{c}_valid`` and ``ahb_hreadyout`` drop in the cycle in which the reset pin falls, and no transfer completes into logic in reset.
+The core domain has a second synchronizer of its own for the request and map handshakes. Its output reaches only those eight gates, so the assertion path to the ports does not pass through the buffer tree that fans the core reset out to every register.
+The two core synchronizers can release a cycle apart, which is harmless, because the gated signals come from registers that the other synchronizer holds in reset.
 
 Channel
 -------
@@ -67,8 +69,7 @@ Merge pipeline
 4. returned record from ``dba_map_out``,
 5. request from the skid buffer.
 
-Configuration accesses, returned records and requests are not taken during the close hold.
-A request is not taken while its ONU has returned records still to merge (see `Returned records`_).
+Configuration accesses and requests are not taken during the close hold, and returned records only in its last phase.
 
 The pipeline has two stages.
 
@@ -142,7 +143,8 @@ At the close, the channel:
 3. issues one drain token a cycle for each open-list entry, in list order, as long as recost has credit.
 4. waits for the last burst to be placed.
 5. reads the descriptors twice in drain order. The first pass issues a reopen for each deferred burst and the second for each other burst (placed or dropped) with carried records. Each reopen also adds the burst's record count (deferred) to ``R``, where a count of 0 means 128. The carried count of ``F`` is added to ``R`` as well.
-6. swaps the building half, resets the slot counters, clears the hold, and starts ``dba_map_out`` on the new map.
+6. swaps the building half and resets the slot counters.
+7. takes the ``R`` returned records from ``dba_map_out``'s return scan, then clears the hold.
 
 In fact ``dba_map_out`` starts on the first descriptor as soon as it is written, during the hold, so the first structure does not wait for the drain to end.
 
@@ -182,9 +184,10 @@ Returned records
 
 Carried records are kept out of their burst's list, so a placed burst's walk never meets them.
 A 128-bit vector marks the ONUs whose burst was deferred in ``F``.
-After the hold of ``F + 1``, ``dba_map_out`` reads the half of ``F`` once more, in slot order, and returns every record that is carried or whose ONU is marked, until ``R`` records have been returned.
-Slot order is the order of acceptance, so an ONU's grants rejoin in the order they were accepted.
-A second 128-bit vector marks the ONUs reopened at the close. A new request of a marked ONU waits at the skid head until the return pass ends, when the vector is cleared.
+After the half swap, still in the hold, ``dba_map_out`` reads the half of ``F`` once more, in slot order, and returns every record that is carried or whose ONU is marked, until ``R`` records have been returned.
+Slot order is the order of acceptance, and no new request is merged before the scan ends, so an ONU's grants rejoin in the order they were accepted.
+The scan takes the map store port ahead of the walker, which by then has sent the map's first beat.
+It reads at most 128 slots and each returned record also takes a write, so it adds at most about 256 cycles to the hold.
 
 Recost
 ~~~~~~
@@ -292,14 +295,18 @@ All are in the core domain and change on the rising edge of ``core_clk``.
      - in
      - 1
      - Core clock, synchronous reset (active low), clock gate test enable
+   * - ``port_rst_n``
+     - in
+     - 1
+     - Reset of the port handshakes, from the second core synchronizer
    * - ``req_valid``, ``req_data``, ``req_ready``
      - in, in, out
      - 1, 48, 1
-     - Request stream (``req_ready`` already gated by ``rst_n``)
+     - Request stream (``req_ready`` already gated by ``port_rst_n``)
    * - ``map_valid``, ``map_first``, ``map_last``, ``map_data``, ``map_ready``
      - out, out, out, out, in
      - 1, 1, 1, 64, 1
-     - Map port (``map_valid`` already gated by ``rst_n``)
+     - Map port (``map_valid`` already gated by ``port_rst_n``)
    * - ``close_request``
      - in
      - 1
@@ -427,9 +434,6 @@ Stored state
    * - Open vector
      - 128 flip-flops
      - Burst open in the current frame
-   * - Reopened vector
-     - 128 flip-flops
-     - ONU waits for its returned records
    * - Deferred vector
      - 128 flip-flops
      - ONU's burst deferred at the last close
@@ -456,5 +460,46 @@ The scan outputs are tied low in the RTL until the chains are stitched.
 Size
 ----
 
-The plan's estimate is about 21,000 flip-flops and about 60,000 cells at three lanes.
-The cell count of the first synthesis at each lane count is recorded in the runs table, and ``CANDIDATES`` is set to the count nearest 48,000 within 2 to 4.
+The plan estimated about 21,000 flip-flops and 60,000 cells at three lanes, and the requirements about 48,000 cells.
+The first synthesis of the complete RTL gave 93,253 cells at three lanes.
+At two lanes it gives 83,431 cells and 35,660 registers, the count nearest 48,000 within the accepted range, so ``CANDIDATES`` is 2 and the planned size is about 83,000 cells.
+The registers are mostly the descriptor arrays (4 x 128 x 44), the open lists (4 x 128 x 7) and the recost pipelines.
+The runs table gives the counts at each lane count.
+
+Floorplan
+---------
+
+The die is 1.6 times as high as it is wide, with the long edges east and west.
+The core is sized for 46% utilization of cells (flip-flops at their scan size), taps and macros at the floorplan, which for the two-lane netlist gives a die of 178.20 x 285.12 um with a 1.08 um margin to the core.
+A band of at least 12 um along the south edge is left below the lowest macro for the shared units.
+Each channel's ONU table stands 4.32 um in from the west edge, mirrored so that its pins face east into merge, and its map store near the east edge with its pins facing west towards the walker, with a column of 8.1 um between the map store and the east edge for the output FIFO and the map port registers.
+A partial blockage of 40% density in front of each macro's pin face keeps global placement from crowding the pins.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 straps 0.12 um wide at a 5.4 um pitch, M6 straps 0.288 um wide at 10.8 um, and M7 straps 0.544 um wide at 21.6 um, which are the block's supply pins.
+Over the ONU tables, M5 straps at 1.35 um and M6 straps at 2.7 um reach the macros' M4 supply pins. The first M7 pair stands over the tables.
+At 0.63 V, 3% is 18.9 mV a rail. With 70 mW of logic over about 49,000 um2 (2.27 uA/um2) and the kit's resistances, the logic's drop is estimated at about 4 mV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid element
+     - Drop (mV)
+   * - M1 and M2 rails between M5 straps 5.4 um apart
+     - 0.13
+   * - Via stack from rail to M5
+     - 0.31
+   * - M5 straps fed every 10.8 um
+     - 0.69
+   * - M5 to M6 vias
+     - 0.78
+   * - M6 straps fed every 21.6 um
+     - 1.89
+   * - M6 to M7 via arrays
+     - 0.15
+
+A map store at 3 mW adds about 8 mV, mostly in the M6 straps that carry its current to the nearest M7 pair.
+The static drop measured at placement with the macro powers of the requirements was 10.3 mV on VDD and 10.7 mV on VSS (1.7%), with the three-lane netlist of run 5. This is an estimate without a clock tree and with default activity.
+The grid takes about 7% of the M6 and M7 tracks over each map store, which leaves the rest for the record buses.

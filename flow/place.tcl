@@ -17,6 +17,14 @@ repair_design
 # Repair setup on ideal clocks
 repair_timing -setup -verbose
 
+# Drop the partial blockages in front of the macro pins, which steered global placement only
+# Taps inside them would otherwise fail the legality check.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] < 100} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Legalize
 detailed_placement
 check_placement -verbose

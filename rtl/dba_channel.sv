@@ -1,10 +1,11 @@
 // Upstream channel
 
 module dba_channel #(
-    parameter int CANDIDATES = 3
+    parameter int CANDIDATES = 2
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         port_rst_n,
     input  logic         scan_en,
 
     // Request stream
@@ -132,6 +133,7 @@ module dba_channel #(
   dba_ingress u_ingress (
       .clk           (clk),
       .rst_n         (rst_n),
+      .port_rst_n    (port_rst_n),
       .req_valid     (req_valid),
       .req_data      (req_data),
       .req_ready     (req_ready),
@@ -292,6 +294,7 @@ module dba_channel #(
   dba_map_out u_map_out (
       .clk             (clk),
       .rst_n           (rst_n),
+      .port_rst_n      (port_rst_n),
       .scan_en         (scan_en),
       .map_start       (map_start),
       .map_empty       (map_empty),

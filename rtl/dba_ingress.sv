@@ -3,6 +3,7 @@
 module dba_ingress (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
 
     // Request port
     input  logic        req_valid,
@@ -34,7 +35,7 @@ module dba_ingress (
   logic        below_limit_next;
 
   // Gate the handshake with the reset, which asserts at once
-  assign req_ready = ready && rst_n;
+  assign req_ready = ready && port_rst_n;
   assign push = req_valid && req_ready;
 
   assign head_valid = count != 2'd0;

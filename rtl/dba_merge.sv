@@ -101,7 +101,8 @@ module dba_merge (
     CLOSE_PLACE,
     CLOSE_DEFERRED,
     CLOSE_CARRIED,
-    CLOSE_SWAP
+    CLOSE_SWAP,
+    CLOSE_RETURN
   } close_state_t;
 
   close_state_t close_state;
@@ -123,7 +124,6 @@ module dba_merge (
   logic [6:0]   request_slot;
   logic [6:0]   return_slot;
   logic [127:0] open_vector;
-  logic [127:0] reopened_vector;
   logic [6:0]   open_list [128];
 
   // S1 signals
@@ -221,8 +221,13 @@ module dba_merge (
           close_state_next = CLOSE_SWAP;
         end
       end
+      CLOSE_SWAP: begin
+        close_state_next = CLOSE_RETURN;
+      end
       default: begin
-        close_state_next = CLOSE_IDLE;
+        if (returns_remaining == 8'd0) begin
+          close_state_next = CLOSE_IDLE;
+        end
       end
     endcase
   end
@@ -376,8 +381,8 @@ module dba_merge (
 
   assign config_busy = (s2_valid && s2_config) || config_done;
   assign config_go = !hold && config_valid && !config_busy;
-  assign return_go = !hold && returned_valid;
-  assign request_go = head_valid && (!hold || close_state == CLOSE_SKID) && !reopened_vector[head_request[6:0]];
+  assign return_go = close_state == CLOSE_RETURN && returned_valid;
+  assign request_go = head_valid && (!hold || close_state == CLOSE_SKID);
 
   assign take_drain = drain_go;
   assign take_reopen = reopen_go && !drain_go;
@@ -535,17 +540,6 @@ module dba_merge (
       open_vector[s2_onu] <= 1'b1;
     end else if (s2_valid && s2_operation == OP_DRAIN) begin
       open_vector[s2_onu] <= 1'b0;
-    end
-  end
-
-  // Mark the reopened ONUs until the last returned record is taken
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reopened_vector <= 128'd0;
-    end else if (s2_valid && s2_operation == OP_REOPEN) begin
-      reopened_vector[s2_onu] <= 1'b1;
-    end else if (take_return && returns_remaining == 8'd1) begin
-      reopened_vector <= 128'd0;
     end
   end
 

@@ -1,7 +1,7 @@
 // Recost unit
 
 module dba_recost #(
-  parameter int CANDIDATES = 3
+  parameter int CANDIDATES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 // Registers and profile table
 
 module dba_regs #(
-    parameter int CANDIDATES = 3
+    parameter int CANDIDATES = 2
 ) (
     input  logic         clk,
     input  logic         rst_n,

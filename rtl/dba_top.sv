@@ -1,7 +1,7 @@
 // Aragats-DBA top level
 
 module dba_top #(
-    parameter int CANDIDATES = 3
+    parameter int CANDIDATES = 2
 ) (
     // Request ports, west edge
     input  logic        req0_valid,
@@ -66,6 +66,7 @@ module dba_top #(
 );
 
   logic         core_reset_n;
+  logic         core_port_reset_n;
   logic         fabric_reset_n;
 
   logic         bus_valid;
@@ -128,6 +129,15 @@ module dba_top #(
       .rst_pin_n(core_rst_n),
       .test_mode(test_mode),
       .rst_n    (core_reset_n)
+  );
+
+  // Give the port handshakes their own synchronizer, so that the reset reaches them without the
+  // buffer tree that fans the core reset out to every register.
+  dba_reset_sync u_core_port_reset_sync (
+      .clk      (core_clk),
+      .rst_pin_n(core_rst_n),
+      .test_mode(test_mode),
+      .rst_n    (core_port_reset_n)
   );
 
   dba_reset_sync u_fabric_reset_sync (
@@ -271,6 +281,7 @@ module dba_top #(
     ) u_channel (
         .clk                    (core_clk),
         .rst_n                  (core_reset_n),
+        .port_rst_n             (core_port_reset_n),
         .scan_en                (scan_en),
         .req_valid              (req_valid[channel]),
         .req_data               (req_data[channel]),
