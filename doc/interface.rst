@@ -274,7 +274,7 @@ At a close of frame ``F``:
 3. Each burst of ``F`` is drained, costed and placed in the order in which the bursts opened, except that bursts reopened into ``F`` come first (see `Returned records`_).
 4. Then the reopen operations are done, the returned records are merged (see `Returned records`_), and the hold ends.
 
-The hold lasts at most about 700 core cycles, and a few tens in ordinary traffic.
+The hold lasts at most about 800 core cycles, and a few tens in ordinary traffic.
 The first beat of the map of ``F`` appears on ``map{c}_valid`` at most 16 core cycles after the close if the framer is ready.
 The close cycle is the last cycle before ``req{c}_ready`` goes low for the hold.
 

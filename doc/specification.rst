@@ -186,8 +186,8 @@ Carried records are kept out of their burst's list, so a placed burst's walk nev
 A 128-bit vector marks the ONUs whose burst was deferred in ``F``.
 After the half swap, still in the hold, ``dba_map_out`` reads the half of ``F`` once more, in slot order, and returns every record that is carried or whose ONU is marked, until ``R`` records have been returned.
 Slot order is the order of acceptance, and no new request is merged before the scan ends, so an ONU's grants rejoin in the order they were accepted.
-The scan takes the map store port ahead of the walker, which by then has sent the map's first beat.
-It reads at most 128 slots and each returned record also takes a write, so it adds at most about 256 cycles to the hold.
+The walker keeps the map store port first, so the map streams at one structure a cycle, and the scan takes the cycles it leaves.
+The scan reads at most 128 slots and each returned record also takes a write, so with the walker's remaining reads it adds at most about 384 cycles to the hold. A framer stall fills the output FIFO and stops the walker, and the scan then runs in every cycle.
 
 Recost
 ~~~~~~
@@ -227,7 +227,7 @@ Map output
 ``dba_map_out`` has two readers of the map store's one port, which take cycles that no record write uses.
 
 * The walker takes the descriptors in order. For a placed burst it reads the records from the tail back to the head, one a cycle, using each record's previous-slot field as the next address in the same cycle. Deferred and dropped descriptors are skipped in one cycle each.
-* The return scanner runs after the hold, in slot order, over the previous frame's half (see `Returned records`_). The walker has the port first.
+* The return scanner runs at the end of the hold, in slot order, over the previous frame's half (see `Returned records`_). The walker has the port first.
 
 A formatting stage builds the allocation structure and its HEC.
 The output stage is a four-entry FIFO in front of the map port registers at the east edge.

@@ -135,7 +135,7 @@ module dba_map_out (
 
   assign walker_read = (walk_state == WALK_DESCRIPTOR && descriptor_ready && walk_placed)
       || walk_state == WALK_RECORDS;
-  assign walker_issue = walker_read && room && !record_write && !scan_wanted;
+  assign walker_issue = walker_read && room && !record_write;
   assign skip_issue = walk_state == WALK_DESCRIPTOR && descriptor_ready && !walk_placed;
   assign end_issue = room && ((walk_state == WALK_DESCRIPTOR && (map_empty || (skip_issue && walk_last)))
       || walk_state == WALK_END);
@@ -344,11 +344,11 @@ module dba_map_out (
   // Return scanner
 
   // Read the walked half in slot order until the frame's returned records are found
-  // The scan runs in the close hold and goes ahead of the walker, so that ingress resumes as early as possible.
+  // The scan runs at the end of the close hold, in the cycles that neither a record write nor the walker takes.
   // A read issued as the last record is found returns a slot that may be left from an older frame, so the
   // test ignores each read once the count is reached.
   assign scan_wanted = scan_found != scan_target && !scan_slot[7] && return_count + {1'b0, scan_returned} < 2'd2;
-  assign scan_issue = scan_wanted && !record_write;
+  assign scan_issue = scan_wanted && !record_write && !walker_issue;
   assign scan_match = scan_returned && scan_found != scan_target
       && (store_read_data[41] || deferred_onus[store_read_data[6:0]]);
 
