@@ -87,8 +87,13 @@ $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/place.sum
 
 # Picture
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/5_place.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_BUILD)/5_place.def PICTURE_PNG=$@ $(call draw,flow/picture.tcl) > $(FLOW_BUILD)/picture.log 2>&1 \
+	PICTURE_DEF=$(FLOW_BUILD)/5_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.15 $(call draw,flow/picture.tcl) > $(FLOW_BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+# Small picture for the README, committed with this rule as its generator
+.PHONY: doc-picture
+doc-picture: $(FLOW_BUILD)/placed.png
+	convert $< -resize 480x -colors 64 -strip PNG8:doc/images/placed.png
 
 # CI: the flow through placement, its checks, and equivalence with the RTL
 ci-flow: $(FLOW_BUILD)/5_place.odb

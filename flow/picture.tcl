@@ -12,5 +12,5 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
 # Draw cells, macros and pins without the supply grid
-save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/* false} $::env(PICTURE_PNG)

@@ -1,0 +1,46 @@
+# Aragats-DBA
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/dba.toml
+
+.PHONY: help model-test reciprocal-check cases cases-check bench signoff-function ci
+
+help:
+	@echo "make ci               what CI runs: model, cases, sign-off function checks, flow through placement, early sign-off"
+	@echo "make bench            every testbench run in Verilator"
+	@echo "make place picture    the flow through detailed placement and its picture"
+	@echo "make doc-picture      the README's small picture of the placed block"
+	@echo "make cases            regenerate the directed cases from the reference model"
+
+# Reference model and directed cases
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+reciprocal-check:
+	python3 tests/check_reciprocal.py
+
+cases:
+	python3 model/gen_cases.py
+
+# Regenerate the cases and fail if the committed ones differ
+cases-check:
+	rm -rf build/cases-check
+	mkdir -p build/cases-check
+	cp -r tests/cases build/cases-check/committed
+	python3 model/gen_cases.py
+	diff -r build/cases-check/committed tests/cases
+
+# Testbench
+bench:
+	tb/run.sh
+
+# Sign-off function checks: lock, design, bench and mutants
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+ci:
+	checks/ci.sh
