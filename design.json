@@ -21,16 +21,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "fabric_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dba_tb",
-    "files": ["tb/dba_tb_pkg.sv", "tb/dba_tb_model.sv", "tb/dba_tb.sv"],
+    "files": [
+      "tb/dba_tb_pkg.sv",
+      "tb/dba_tb_model.sv",
+      "tb/dba_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -40,16 +64,33 @@
       "+test=fabric_reset",
       "+test=ahb",
       "+test=profiles3",
+      "+test=recip +fabric_period_ns=2.0",
       "+test=cases +cases=merge,alternate,overfill",
       "+test=cases +cases=maxgrant,reciprocal,profiles",
       "+test=cases +cases=fullhalf,carried_order,empty"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/dba_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["sdc/dba_func.sdc", "sdc/dba_shift.sdc"]},
-  "goal": {"figure": "bench_placed_bursts_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "sdc/dba_func.sdc",
+      "sdc/dba_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_placed_bursts_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -275,7 +275,8 @@ At a close of frame ``F``:
 4. Then the reopen operations are done, the returned records are merged (see `Returned records`_), and the hold ends.
 
 The hold lasts at most about 800 core cycles, and a few tens in ordinary traffic.
-The first beat of the map of ``F`` appears on ``map{c}_valid`` at most 16 core cycles after the close if the framer is ready.
+The first beat of the map of ``F`` appears on ``map{c}_valid`` at most 16 core cycles after the close if the framer is ready and at most four bursts are drained ahead of the first placed one.
+Each burst drained ahead of it (dropped, or deferred because it does not fit even at StartTime 0) delays it by one cycle, and by two if that burst needs a second recost pass.
 The close cycle is the last cycle before ``req{c}_ready`` goes low for the hold.
 
 The map of ``F`` streams out during ``F + 1``.
@@ -391,7 +392,7 @@ Reads of bits not listed return zero, and writes to them are ignored.
    * - 0x018
      - ``STATUS``
      - RO
-     - 0
+     - 0x100
      - 3:0 close held per channel, 7:4 map streaming per channel, 8 profile set committed, 9 reciprocal busy
    * - 0x020
      - ``ONU_SELECT``
@@ -504,6 +505,8 @@ A fabric reset alone:
 
 An address phase that is accepted on the bus while the fabric side is in reset (``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` high) is remembered, and answered with ERROR after the release.
 After a fabric reset, the bus side starts no new access until the core side has finished the access it had, so an abandoned access never completes a new one.
+An access that was in its data phase when the fabric reset fell is also answered with ERROR after the release, since the manager still waits for it.
+If the bus manager is reset together with the block, it has no such access, and the ERROR then arrives in a cycle in which the manager has no data phase; hold the manager's first transfer until ``ahb_hreadyout`` has been high for two cycles after the release.
 
 Meeting cases
 -------------
