@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/dba.toml
 
@@ -15,6 +16,7 @@ help:
 	@echo "make place picture    the flow through detailed placement and its picture"
 	@echo "make doc-picture      the README's small picture of the placed block"
 	@echo "make cases            regenerate the directed cases from the reference model"
+	@echo "make gate-checks      scan shift through every chain and the reset check on the placed netlist"
 
 # Reference model and directed cases
 model-test:

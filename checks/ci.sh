@@ -30,6 +30,7 @@ step cases make cases-check
 step function signoff run signoff/dba.toml --only lock,design,bench,mutants
 grep -h "^SIGNOFF" build/ci/function.log
 step flow make ci-flow
+step gates make gate-checks
 step early make early
 grep -h "^SIGNOFF" build/ci/early.log
 
