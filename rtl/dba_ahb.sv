@@ -100,12 +100,13 @@ module dba_ahb (
   assign ahb_hreadyout = hreadyout_q && rst_n;
   assign bus_valid = state == STATE_ACCESS;
 
-  // Remember a data phase left open by the fabric reset, with no reset
-  // A data phase open at the first reset edge, or an address phase taken during the reset, is
-  // answered with ERROR after the release.
+  // Owe an ERROR to a manager left waiting by the fabric reset
+  // A manager in a data phase on this port sees ahb_hreadyout low through the reset and so holds
+  // ahb_hready low, and an address phase taken in the last reset cycle shows as address_phase.
+  // The last reset cycle decides, so an idle bus owes nothing and the register is known after any reset.
   always_ff @(posedge clk) begin
-    if (!rst_n && (address_phase || state != STATE_IDLE)) begin
-      owed_error <= 1'b1;
+    if (!rst_n) begin
+      owed_error <= address_phase || !ahb_hready;
     end else if (state == STATE_ERROR) begin
       owed_error <= 1'b0;
     end
