@@ -7,32 +7,50 @@ passed=0
 failed=0
 failures=()
 
-# Run one step, keep its log, and count it
+# Count one finished step by its exit status
+count() {
+    local name=$1
+    local status=$2
+    local seconds=$3
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $seconds s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $seconds s, last lines of build/ci/$name.log:"
+        tail -25 "build/ci/$name.log"
+    fi
+}
+
+# Run one step in the foreground, keeping its log
 step() {
     local name=$1
     shift
     echo "ci: $name"
     local started=$SECONDS
-    if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: $name passed in $((SECONDS - started)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "ci: $name FAILED in $((SECONDS - started)) s, last lines of build/ci/$name.log:"
-        tail -25 "build/ci/$name.log"
-    fi
+    "$@" > "build/ci/$name.log" 2>&1
+    count "$name" $? $((SECONDS - started))
 }
 
 step model make model-test
 step reciprocal make reciprocal-check
 step cases make cases-check
-step function signoff run signoff/dba.toml --only lock,design,bench,mutants
-grep -h "^SIGNOFF" build/ci/function.log
-step flow make ci-flow
+
+# Start the sign-off function checks beside the flow, which needs no simulation
+echo "ci: function (in the background)"
+function_started=$SECONDS
+signoff run signoff/dba.toml --only lock,design,bench,mutants -j 6 --out build/signoff/function > build/ci/function.log 2>&1 &
+function_job=$!
+
+step flow make ci-flow FLOW_THREADS=8
 step gates make gate-checks
-step early make early
+step early signoff run signoff/dba.toml --early build/flow/5_place.def -j 8 --out build/signoff/early
 grep -h "^SIGNOFF" build/ci/early.log
+
+wait $function_job
+count function $? $((SECONDS - function_started))
+grep -h "^PASS\|^FAIL\|^OPEN\|^SIGNOFF\|^figures" build/ci/function.log
 
 for name in "${failures[@]}"; do
     echo "ci: failed step $name"
