@@ -65,6 +65,7 @@
       "+test=ahb",
       "+test=profiles3",
       "+test=recip +fabric_period_ns=2.0",
+      "+test=full_maps +fabric_period_ns=1.5",
       "+test=cases +cases=merge,alternate,overfill",
       "+test=cases +cases=maxgrant,reciprocal,profiles",
       "+test=cases +cases=fullhalf,carried_order,empty"
