@@ -16,6 +16,8 @@ MAP_STORE = "fakeram_256x64"
 TAP_CELL = "TAPCELL_ASAP7_75t_R"
 END_CAP_ROOM = 4 * SITE_WIDTH
 CHANNELS = 4
+# The macros' M4 pins stand 0.012 um above a multiple of the M4 pitch, as the M4 tracks do from the die's origin.
+M4_PITCH = 0.048
 
 
 
@@ -84,6 +86,16 @@ def size_die(area_cells, area_macros, settings, masters):
     return best
 
 
+def on_track_row(y0, offset):
+    """The macro row nearest y0 + offset whose M4 pins lie on the M4 tracks."""
+    rows = round(offset / ROW_HEIGHT)
+    for step in sorted(range(-16, 17), key=lambda step: (abs(step), -step)):
+        y = y0 + (rows + step) * ROW_HEIGHT
+        if abs(y / M4_PITCH - round(y / M4_PITCH)) < 1e-6:
+            return y
+    sys.exit("floorplan: no macro row near the target puts the M4 pins on tracks")
+
+
 def place_macros(core, settings, masters):
     """Places of the ONU table and map store of each channel, channel 0 southmost."""
     x0, y0, x1, y1 = core
@@ -97,13 +109,13 @@ def place_macros(core, settings, masters):
 
         # Put the ONU table near the west edge, pins facing east into merge
         onu_x = x0 + snap(settings["onu_table_inset"], SITE_WIDTH)
-        onu_y = y0 + snap(strip_bottom - y0 + (strip_height - onu["height"]) / 2, ROW_HEIGHT)
+        onu_y = on_track_row(y0, strip_bottom - y0 + (strip_height - onu["height"]) / 2)
         places.append({"master": ONU_TABLE, "channel": channel, "x": round(onu_x, 3), "y": round(onu_y, 3),
                        "width": onu["width"], "height": onu["height"], "orientation": "MY", "pin_side": "east"})
 
         # Put the map store near the east edge, pins facing west towards the walker
         store_x = x0 + snap_down(x1 - settings["output_column"] - store["width"] - x0, SITE_WIDTH)
-        store_y = y0 + snap(strip_bottom - y0 + (strip_height - store["height"]) / 2, ROW_HEIGHT)
+        store_y = on_track_row(y0, strip_bottom - y0 + (strip_height - store["height"]) / 2)
         places.append({"master": MAP_STORE, "channel": channel, "x": round(store_x, 3), "y": round(store_y, 3),
                        "width": store["width"], "height": store["height"], "orientation": "R0", "pin_side": "west"})
     return band_top, strip_height, places

@@ -1,4 +1,4 @@
-# Aragats-DBA flow through placement
+# Aragats-DBA flow
 
 include tools/tools.mk
 
@@ -15,6 +15,14 @@ LAYOUT_LEFS := $(FLOW_PLATFORM)/asap7_tech_m7.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 STAGE_COMMON := flow/settings.tcl flow/libraries.tcl sdc/dba_func.sdc sdc/dba_ports.sdc tools/tools.mk
+PYTHON_EXE ?= python3
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+CHECK_LEFS := $(LAYOUT_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+GDS := $(FLOW_BUILD)/dba_top.gds
+VIEWS := $(FLOW_BUILD)/views
+VIEW_CORNERS := SS TT FF
+SIGNOFF_JOBS ?= 4
 
 # A stage is redone only when the checksum of its inputs and command changes, so each
 # checksum is taken after the stage before it has been brought up to date.
@@ -24,12 +32,15 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place picture ci-flow FORCE
+.PHONY: synth floorplan place cts groute route gds views picture ci-flow FORCE
 FORCE:
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/3_scan.odb
 place: $(FLOW_BUILD)/5_place.odb
+cts: $(FLOW_BUILD)/6_cts.odb
+groute: $(FLOW_BUILD)/7_groute.odb
+route: $(FLOW_BUILD)/8_route.odb
 picture: $(FLOW_BUILD)/placed.png
 
 # Technology with the stack cut to M7
@@ -84,6 +95,94 @@ $(FLOW_BUILD)/place.sum: FORCE $(FLOW_BUILD)/4_gplace.odb
 $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/place.sum
 	$(call lay_out,flow/place.tcl) > $(FLOW_BUILD)/5_place.log 2>&1 || { tail -20 $(FLOW_BUILD)/5_place.log; exit 1; }
 	@grep -h "^worst slack\|^tns\|utilization" $(FLOW_BUILD)/5_place.log
+
+# Clock tree and timing repair at both corners
+$(FLOW_BUILD)/cts.sum: FORCE $(FLOW_BUILD)/5_place.odb
+	$(call checksum,cts,$(FLOW_BUILD)/5_place.def $(STAGE_COMMON) flow/corners.tcl flow/cts.tcl flow/scan_enable_tree.tcl)
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/cts.sum
+	$(call lay_out,flow/cts.tcl) > $(FLOW_BUILD)/6_cts.log 2>&1 || { tail -20 $(FLOW_BUILD)/6_cts.log; exit 1; }
+	@grep -h "^worst slack\|^tns\|^cts:.*tree\|Design area" $(FLOW_BUILD)/6_cts.log
+
+# Global routing
+$(FLOW_BUILD)/groute.sum: FORCE $(FLOW_BUILD)/6_cts.odb
+	$(call checksum,groute,$(FLOW_BUILD)/6_cts.def $(STAGE_COMMON) flow/corners.tcl flow/global_route.tcl)
+$(FLOW_BUILD)/7_groute.odb: $(FLOW_BUILD)/groute.sum
+	$(call lay_out,flow/global_route.tcl) > $(FLOW_BUILD)/7_groute.log 2>&1 || { tail -20 $(FLOW_BUILD)/7_groute.log; exit 1; }
+	@grep -h "^worst slack\|^tns\|overflow" $(FLOW_BUILD)/7_groute.log
+
+# Detailed routing and fill, only after a global route with no overflow and setup within the floor
+$(FLOW_BUILD)/route.sum: FORCE $(FLOW_BUILD)/7_groute.odb
+	$(call checksum,route,$(FLOW_BUILD)/7_groute.def $(FLOW_BUILD)/7_groute.guide $(STAGE_COMMON) flow/corners.tcl flow/route.tcl flow/route_gate.py)
+$(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/route.sum
+	python3 flow/route_gate.py --settings flow/settings.tcl --log $(FLOW_BUILD)/7_groute.log
+	$(call lay_out,flow/route.tcl) > $(FLOW_BUILD)/8_route.log 2>&1 || { tail -20 $(FLOW_BUILD)/8_route.log; exit 1; }
+	@grep -h "^worst slack\|^tns\|check_drc\|filler instances\|Design area" $(FLOW_BUILD)/8_route.log
+
+# GDS from the routed DEF and the kit's cell layouts; the SRAM macros have no layout and stay black boxes
+$(FLOW_BUILD)/gds.sum: FORCE $(FLOW_BUILD)/8_route.odb
+	$(call checksum,gds,$(FLOW_BUILD)/8_route.def flow/gds_merge.py $(LAYOUT_LEFS) $(CELL_GDS) $(KLAYOUT_TECH))
+$(GDS): $(FLOW_BUILD)/gds.sum
+	$(PYTHON_EXE) flow/gds_merge.py --def $(FLOW_BUILD)/8_route.def --top dba_top --tech $(KLAYOUT_TECH) --lef $(LAYOUT_LEFS) \
+		--cells $(CELL_GDS) --black-boxes 'fake(ram|regfile)_.*' --out $@ > $(FLOW_BUILD)/9_gds.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/9_gds.log; exit 1; }
+	@grep -h "^gds_merge: \(black\|wrote\)" $(FLOW_BUILD)/9_gds.log
+
+# The GDS, and the check that it holds nothing above M7
+gds: $(GDS)
+	$(PYTHON_EXE) checks/gds_layers.py --gds $(GDS) --tech $(KLAYOUT_TECH) > $(FLOW_BUILD)/gds_layers.log 2>&1; \
+		status=$$?; grep -h "PASS\|FAIL\|above" $(FLOW_BUILD)/gds_layers.log; exit $$status
+
+# Hand-off views: abstract, netlist, parasitics, and a timing model for each corner, each in a session of its own
+# The models are timed from a copy of the constraints without set_driving_cell, whose cell would enter every arc.
+$(FLOW_BUILD)/views.sum: FORCE $(FLOW_BUILD)/8_route.odb
+	$(call checksum,views,$(FLOW_BUILD)/8_route.def $(STAGE_COMMON) flow/corners.tcl flow/abstract.tcl flow/timing_model.tcl)
+$(VIEWS)/dba_top.lef: $(FLOW_BUILD)/views.sum
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/sdc
+	sed '/^set_driving_cell /d' sdc/dba_ports.sdc > $(VIEWS)/sdc/dba_ports.sdc
+	cp sdc/dba_func.sdc $(VIEWS)/sdc/dba_func.sdc
+	! grep -h "set_driving_cell" $(VIEWS)/sdc/*.sdc
+	FLOW_VIEWS=$(VIEWS) $(call lay_out,flow/abstract.tcl) > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+		FLOW_VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(call lay_out,flow/timing_model.tcl) > $(VIEWS)/model_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS)/model_$$corner.log; exit 1; }; \
+		echo "views: $$corner $$(grep -h '^worst slack' $(VIEWS)/model_$$corner.log | tr '\n' ' ')"; \
+	done
+views: $(VIEWS)/dba_top.lef
+
+# SLVT share and utilization of the final layout
+.PHONY: vt-share
+vt-share: $(FLOW_BUILD)/8_route.odb
+	python3 checks/vt_share.py --settings flow/settings.tcl --def $(FLOW_BUILD)/8_route.def --lef $(CHECK_LEFS)
+
+# The checks of the final layout, each seen to fail on a copy with a planted fault
+.PHONY: check-faults
+check-faults: $(GDS)
+	mkdir -p $(FLOW_BUILD)/faults
+	$(PYTHON_EXE) checks/gds_layers.py --gds $(GDS) --tech $(KLAYOUT_TECH) --plant M8 --copy $(FLOW_BUILD)/faults/dba_top_m8.gds \
+		> $(FLOW_BUILD)/faults/gds_layers.log 2>&1; test $$? -eq 1
+	grep -h "wrote\|FAIL" $(FLOW_BUILD)/faults/gds_layers.log
+	grep -q "^gds_layers: FAIL 1 shapes above M7" $(FLOW_BUILD)/faults/gds_layers.log
+	python3 checks/vt_share.py --settings flow/settings.tcl --def $(FLOW_BUILD)/8_route.def --lef $(CHECK_LEFS) \
+		--plant-slvt 0.4 --copy $(FLOW_BUILD)/faults/slvt.def > $(FLOW_BUILD)/faults/vt_share.log 2>&1; test $$? -eq 1
+	grep -h "wrote\|FAIL" $(FLOW_BUILD)/faults/vt_share.log
+	grep -q "^vt_share: FAIL SLVT share" $(FLOW_BUILD)/faults/vt_share.log
+	sed 's|^\(Total .*%\) *0 / *0 / *0$$|\1  3 /  0 /  3|' $(FLOW_BUILD)/7_groute.log > $(FLOW_BUILD)/faults/7_groute_overflow.log
+	python3 flow/route_gate.py --settings flow/settings.tcl --log $(FLOW_BUILD)/faults/7_groute_overflow.log \
+		> $(FLOW_BUILD)/faults/route_gate.log 2>&1; test $$? -eq 1
+	grep -h "overflow\|FAIL" $(FLOW_BUILD)/faults/route_gate.log
+	grep -q "^route_gate: FAIL the global route overflows" $(FLOW_BUILD)/faults/route_gate.log
+
+# Whole sign-off of the final layout, with the project's own checks of it
+# Every part runs, and the target fails if any of them does.
+.PHONY: signoff
+signoff: $(GDS)
+	status=0; \
+	$(MAKE) --no-print-directory gds || status=1; \
+	$(MAKE) --no-print-directory vt-share || status=1; \
+	signoff run signoff/dba.toml -j $(SIGNOFF_JOBS) > $(FLOW_BUILD)/signoff.log 2>&1 || status=1; \
+	tail -40 $(FLOW_BUILD)/signoff.log; \
+	exit $$status
 
 # Picture
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/5_place.odb flow/picture.tcl

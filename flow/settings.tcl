@@ -50,3 +50,28 @@ set v6_cut_pitch 0.078
 
 # Placement
 set place_density 0.62
+
+# Cells barred from the flow: flops without a scan twin, and those the platform bars for routing
+set dont_use_cells {DFFHQx4_* DFFLQx4_* DHLx* DLLx* DFFASRHQNx1_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set hold_margin 10
+
+# Scan enable tree
+set scan_enable_fanout 24
+set scan_enable_leaf BUFx4_ASAP7_75t_R
+set scan_enable_trunk BUFx8_ASAP7_75t_R
+
+# Global routing
+set routing_adjustment 0.25
+set route_setup_floor -12.5
+
+# Fill, in both flavours, since filler cells must match the implant of the rows they close
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Final layout
+set slvt_limit_percent 32

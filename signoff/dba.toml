@@ -3,7 +3,12 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/dba_top.v"
-def = "build/flow/5_place.def"
+def = "build/flow/8_route.def"
+gds = "build/flow/dba_top.gds"
+
+# The technology LEF with every layer and via above M7 removed, which the layout was made with
+[platform]
+lef = ["build/flow/platform/asap7_tech_m7.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
 
 [[mode]]
 name = "func"
