@@ -79,6 +79,16 @@ Overflow is the global placer's final density overflow.
      -
      - 23,543
      - `Two lanes and the port reset`_
+   * - 7 clock tree and routing
+     - 49711ca
+     - detailed route, GDS
+     - +52 (extracted)
+     -
+     - +5.0 (FF)
+     -
+     -
+     -
+     - `First routed layout`_
 
 First synthesis and lane count
 ------------------------------
@@ -127,3 +137,11 @@ Two lanes and the port reset
 Run 6 takes ``CANDIDATES`` to 2, returns carried and deferred records within the close hold, and gives the request and map handshakes a reset synchronizer of their own, so the assertion path to ``map{c}_valid`` no longer crosses the reset buffer tree.
 The die shrank from 183.60 x 293.76 um to 178.20 x 285.12 um at the same 46% utilization at the floorplan, and placement ended at +34.5 ps with TNS 0 and 47.3% utilization.
 The first run of this netlist stopped in legalization: 73 taps lay inside the partial blockages in front of the macro pins. The blockages only steer global placement, so the placement stage now removes them before legalizing, and the floorplan check reads them from the floorplan database.
+
+First routed layout
+-------------------
+
+Run 7 builds the clock trees (SRAM clock pins on the register tree, M5 wire model), repairs setup and hold with the slow and fast corners loaded, routes on M1 to M7 after a global route with no overflow, fills every row and writes the GDS with the SRAMs as black boxes.
+The sign-off command's timing checks on the routed layout gave, in func mode, setup slack +52 ps at SS, +171 ps at TT and +227 ps at FF, and hold slack +26.9 ps at SS, +18.0 ps at TT and +5.0 ps at FF, with 40 ps of clock skew and 330 ps of insertion at SS.
+In shift mode setup missed by 673 ps at SS and hold by 46 ps. The cause has not been diagnosed yet; the shift constraints give every port 5 ns, and the miss is the first item of the next run.
+Power, IR drop, DRC, LVS and gate-level simulation were not run on this layout.

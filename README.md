@@ -6,7 +6,7 @@ It is one flat block, `dba_top`, on ASAP7 with the metal stack cut to M1-M7, at 
 
 <img src="doc/images/placed.png" width="240" alt="Placed block: ONU tables on the west edge, map stores and output columns on the east edge">
 
-The block is **not signed off**. This version reaches detailed placement; clock tree, routing, GDS and the full sign-off run are still to come.
+The block is **not signed off**. This version builds through clock tree, routing and GDS; the whole sign-off run has not yet passed, and shift-mode timing of the routed layout misses (see Status).
 
 ## Targets and results
 
@@ -14,9 +14,10 @@ Figures are from the commit that carries this README, with runs named as in the 
 
 | Target | Limit | Result | Source |
 | --- | --- | --- | --- |
-| Core clock, SS 0.63 V 100 C, 5% OCV, 38 ps | 1.25 ns | WNS +34.5 ps, TNS 0 at detailed placement, ideal clocks | run 6 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 38 ps | 1.25 ns | +52 ps routed and extracted (run 7); +34.5 ps at placement (run 6) | run 7 |
 | Fabric clock | 5 ns | met at placement | run 6 |
-| Hold at SS and FF | 10 ps uncertainty | not measured (no clock tree yet) | |
+| Hold at SS and FF, func | 10 ps uncertainty | +26.9 ps SS, +5.0 ps FF, routed | run 7 |
+| Setup and hold, shift mode | 10 ns | setup -673 ps, hold -46 ps at SS, routed | run 7 |
 | Port budgets: map 812 ps, request 562 ps, AHB 2.5 ns | as limited | constrained and met at placement | run 6 |
 | Frame close to first map beat | 16 cycles | 16 worst (run `closes`), 10 to 11 elsewhere | testbench |
 | Placed bursts per channel | 1000 per 1000 cycles | 1000 | testbench `workload` |
@@ -41,7 +42,8 @@ Closed in this version:
 Open, each listed in signoff/pending:
 
 * mutants: 22 of 30 caught over all modules against 26 needed; the survivors sit in single entries of the replicated arrays (descriptors, open lists, per-profile logic) that the runs do not fill
-* clock tree, hold repair, routing, GDS, the hand-off views, and the whole sign-off run
+* shift-mode setup and hold on the routed layout, the whole sign-off run (coverage, gate simulation, power, IR, DRC, LVS), and RTL freeze
+* the mutant rerun after the full-map run was added has not been read back
 
 ## Use
 
@@ -53,6 +55,8 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 | `make ci` | The test command: model tests, reciprocal proof, case regeneration check, the sign-off command's lock, design, bench and mutants checks, the flow through detailed placement with its checks and equivalence, and early sign-off on the placed layout |
 | `make bench` | Every testbench run in Verilator |
 | `make place picture` | The flow through detailed placement, and its picture |
+| `make route gds views` | Clock tree, routing, GDS with its above-M7 check, and the hand-off views |
+| `make signoff` | GDS, the SLVT share check, and the whole sign-off run |
 | `make cases` | Regenerate the directed cases from the reference model |
 | `make early` | Early sign-off of constraints and taps on the placed layout |
 
