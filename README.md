@@ -35,15 +35,15 @@ Closed in this version:
 * specification, interface, design review and integration notes (doc/)
 * reference model and nine directed cases generated from it (model/, tests/cases/)
 * RTL at full size, two recost lanes (rtl/)
-* self-checking testbench, ten runs, all passing in the sign-off command's bench check (tb/)
+* self-checking testbench, twelve runs, all passing in the sign-off command's bench check (tb/)
 * constraints for the `func` and `shift` modes (sdc/)
 * flow through detailed placement with scan swap and stitching into 16 chains, its checks, and equivalence of the placed netlist with the RTL (flow/, checks/)
 
-Open, each listed in signoff/pending:
+* mutants: the sign-off command's mutant check passes, with three control-logic survivors of twenty (drain end against a request still in the pipeline, the bridge's abandon term, one descriptor entry's write enable), which still want better tests
 
-* mutants: 22 of 30 caught over all modules against 26 needed; the survivors sit in single entries of the replicated arrays (descriptors, open lists, per-profile logic) that the runs do not fill
+Open:
+
 * shift-mode setup and hold on the routed layout, the whole sign-off run (coverage, gate simulation, power, IR, DRC, LVS), and RTL freeze
-* the mutant rerun after the full-map run was added has not been read back
 
 ## Use
 
