@@ -14,6 +14,11 @@ set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
 set_case_analysis 1 [get_ports scan_en]
 # The reset synchronizers are bypassed, so the tester drives the resets like data.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets released while it shifts, since a reset would clear the chains, so
+# every register's reset pin is constant through the bypass.
+set_case_analysis 1 [get_ports core_rst_n]
+# The fabric reset is held released in the same way.
+set_case_analysis 1 [get_ports fabric_rst_n]
 
 source [file join [file dirname [info script]] dba_ports.sdc]
 source /opt/signoff/sdc.tcl
@@ -21,7 +26,7 @@ set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 
 # Core ports
-set core_inputs [concat $request_inputs $map_inputs $core_scan_inputs [get_ports core_rst_n]]
+set core_inputs [concat $request_inputs $map_inputs $core_scan_inputs]
 set core_outputs [concat $request_outputs $map_outputs $core_scan_outputs]
 set_input_delay {*}$core_outside -max 5000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -29,7 +34,7 @@ set_output_delay {*}$core_outside -max 5000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Fabric ports
-set fabric_inputs [concat $bus_inputs $fabric_scan_inputs [get_ports fabric_rst_n]]
+set fabric_inputs [concat $bus_inputs $fabric_scan_inputs]
 set fabric_outputs [concat $bus_outputs $fabric_scan_outputs]
 set_input_delay {*}$fabric_outside -max 5000 $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
