@@ -155,6 +155,17 @@ views: $(VIEWS)/dba_top.lef
 vt-share: $(FLOW_BUILD)/8_route.odb
 	python3 checks/vt_share.py --settings flow/settings.tcl --def $(FLOW_BUILD)/8_route.def --lef $(CHECK_LEFS)
 
+# Clock skew and insertion at the port registers of the final layout, one session a corner
+.PHONY: port-clock
+port-clock: $(FLOW_BUILD)/8_route.odb
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+		CHECK_DEF=$(FLOW_BUILD)/8_route.def CHECK_SPEF=$(FLOW_BUILD)/8_route.spef CHECK_CORNER=$$corner \
+			$(call lay_out,checks/port_clock.tcl) > $(FLOW_BUILD)/port_clock_$$corner.log 2>&1 || status=1; \
+		grep -h "^port_clock:" $(FLOW_BUILD)/port_clock_$$corner.log; \
+	done; \
+	exit $$status
+
 # The checks of the final layout, each seen to fail on a copy with a planted fault
 .PHONY: check-faults
 check-faults: $(GDS)
@@ -172,6 +183,10 @@ check-faults: $(GDS)
 		> $(FLOW_BUILD)/faults/route_gate.log 2>&1; test $$? -eq 1
 	grep -h "overflow\|FAIL" $(FLOW_BUILD)/faults/route_gate.log
 	grep -q "^route_gate: FAIL the global route overflows" $(FLOW_BUILD)/faults/route_gate.log
+	CHECK_PLANT_DELAYS=4 CHECK_DEF=$(FLOW_BUILD)/8_route.def CHECK_SPEF=$(FLOW_BUILD)/8_route.spef CHECK_CORNER=SS \
+		$(call lay_out,checks/port_clock.tcl) > $(FLOW_BUILD)/faults/port_clock.log 2>&1; test $$? -eq 1
+	grep -h "planted\|outside: FAIL" $(FLOW_BUILD)/faults/port_clock.log
+	grep -q "^port_clock: core_clk .* 1 outside: FAIL" $(FLOW_BUILD)/faults/port_clock.log
 
 # Whole sign-off of the final layout, with the project's own checks of it
 # Every part runs, and the target fails if any of them does.
@@ -180,6 +195,9 @@ signoff: $(GDS)
 	status=0; \
 	$(MAKE) --no-print-directory gds || status=1; \
 	$(MAKE) --no-print-directory vt-share || status=1; \
+	$(MAKE) --no-print-directory port-clock || status=1; \
+	$(MAKE) --no-print-directory gate-checks GATE_NETLIST=$(FLOW_BUILD)/8_route.v || status=1; \
+	$(MAKE) --no-print-directory check-faults || status=1; \
 	signoff run signoff/dba.toml -j $(SIGNOFF_JOBS) > $(FLOW_BUILD)/signoff.log 2>&1 || status=1; \
 	tail -40 $(FLOW_BUILD)/signoff.log; \
 	exit $$status
