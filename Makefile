@@ -40,9 +40,9 @@ cases-check:
 bench:
 	tb/run.sh
 
-# Sign-off function checks: lock, design, bench and mutants
+# Sign-off function checks: lock, design, bench, coverage and mutants
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 ci:
 	checks/ci.sh

@@ -40,7 +40,7 @@ step cases make cases-check
 # Start the sign-off function checks beside the flow, which needs no simulation
 echo "ci: function (in the background)"
 function_started=$SECONDS
-signoff run signoff/dba.toml --only lock,design,bench,mutants -j 6 --out build/signoff/function > build/ci/function.log 2>&1 &
+signoff run signoff/dba.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function > build/ci/function.log 2>&1 &
 function_job=$!
 
 step flow make ci-flow FLOW_THREADS=8
