@@ -28,7 +28,22 @@ module dba_reset_sync (
       .QN    (second_qn)
   );
 
-  // Bypass the stages in test mode
-  assign rst_n = test_mode ? rst_pin_n : second_qn;
+  logic functional_mode;
+
+  // Bypass the stages in test mode, with kit cells
+  // A mux left to synthesis can take a consensus term, through which the pin reaches the reset
+  // net in functional mode too, around the synchronizer.
+  INVx1_ASAP7_75t_R u_mode_inv (
+      .A(test_mode),
+      .Y(functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+      .A1(test_mode),
+      .A2(rst_pin_n),
+      .B1(functional_mode),
+      .B2(second_qn),
+      .Y (rst_n)
+  );
 
 endmodule

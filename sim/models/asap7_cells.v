@@ -47,3 +47,24 @@ module DFFASRHQNx1_ASAP7_75t_R (
   assign QN = !SETN ? 1'b0 : !RESETN ? 1'b1 : stored_qn;
 
 endmodule
+
+module INVx1_ASAP7_75t_R (
+    input  wire A,
+    output wire Y
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x1_ASAP7_75t_R (
+    input  wire A1,
+    input  wire A2,
+    input  wire B1,
+    input  wire B2,
+    output wire Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
