@@ -34,7 +34,35 @@ stage = "layout"
 reason = "the scan chains are stitched by the flow after global placement"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge", "u_bridge.busy", "u_bridge.release_count[2]"]
+reason = "the bridge's four-phase handshake: the request enters the core through three flip-flops, acknowledge, core busy and core running enter the fabric through two, and each level holds until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_write", "u_bridge.held_address", "u_bridge.held_write_data"]
+to = ["u_bridge.reg_write", "u_bridge.reg_address", "u_bridge.reg_write_data"]
+reason = "held from the start of the request until its acknowledge, and captured behind a clock gate that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_error", "u_regs.reg_read_data"]
+to = ["u_bridge.bus_error", "u_ahb.ahb_hrdata"]
+reason = "held by the registers from their response until the next request, and taken on the fabric side once the synchronized acknowledge completes the access"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "outside pins, asserted asynchronously and released through dba_reset_sync"
+
+[[allow]]
+what = "unread_input"
+names = ["req*_data[40]", "req*_data[41]", "req*_data[42]", "req*_data[43]", "req*_data[44]", "req*_data[45]",
+         "req*_data[46]", "req*_data[47]"]
+reason = "bits 47 to 40 of a request word are ignored by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, as are IDLE and BUSY, so only bit 1 of HTRANS is read"
