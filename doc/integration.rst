@@ -9,7 +9,7 @@ Views
 -----
 
 The hand-off views are the GDS with nothing above M7, an abstract LEF, a Liberty timing model for the slow, typical and fast corners (each written in a session of its own), the gate-level netlist with its SPEF, the SDC of each mode (sdc/), and the technology set-up script (flow/tech/reduce_stack.py).
-The flow in this repository runs through detailed placement so far. The routed database, the GDS and the views that depend on it are not built yet, and the README lists them as open.
+``make route gds views`` builds them from a clean checkout, under ``build/flow`` and ``build/flow/views``.
 
 The technology set-up script is part of the hand-off.
 It writes, from the installed kit and at build time, a copy of the technology LEF, the track set-up and the RC settings with every layer and via above M7 removed.

@@ -41,7 +41,7 @@ place: $(FLOW_BUILD)/5_place.odb
 cts: $(FLOW_BUILD)/6_cts.odb
 groute: $(FLOW_BUILD)/7_groute.odb
 route: $(FLOW_BUILD)/8_route.odb
-picture: $(FLOW_BUILD)/placed.png
+picture: $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/routed.png
 
 # Technology with the stack cut to M7
 $(FLOW_BUILD)/platform.sum: FORCE
@@ -207,10 +207,15 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/5_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/5_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.15 $(call draw,flow/picture.tcl) > $(FLOW_BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 
-# Small picture for the README, committed with this rule as its generator
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/8_route.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/8_route.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.15 $(call draw,flow/picture.tcl) > $(FLOW_BUILD)/picture_routed.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/picture_routed.log; exit 1; }
+
+# Small pictures for the README, committed with this rule as their generator
 .PHONY: doc-picture
-doc-picture: $(FLOW_BUILD)/placed.png
-	convert $< -resize 480x -colors 64 -strip PNG8:doc/images/placed.png
+doc-picture: $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/routed.png
+	convert $(FLOW_BUILD)/placed.png -resize 480x -colors 64 -strip PNG8:doc/images/placed.png
+	convert $(FLOW_BUILD)/routed.png -resize 480x -colors 64 -strip PNG8:doc/images/routed.png
 
 # CI: the flow through placement, its checks, and equivalence with the RTL
 ci-flow: $(FLOW_BUILD)/5_place.odb
