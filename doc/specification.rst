@@ -457,12 +457,19 @@ Every clock gate takes ``scan_en`` as its test enable.
 In ``test_mode`` the reset synchronizers pass the reset pins through.
 The scan outputs are tied low in the RTL until the chains are stitched.
 
+Hierarchy
+---------
+
+The block is hardened as one flat level, with no partition inside it.
+Sign-off times the whole layout at once, so no flat-timing script across partitions is needed.
+
 Size
 ----
 
 The plan estimated about 21,000 flip-flops and 60,000 cells at three lanes, and the requirements about 48,000 cells.
 The first synthesis of the complete RTL gave 93,253 cells at three lanes.
-At two lanes it gives 83,431 cells and 35,660 registers, the count nearest 48,000 within the accepted range, so ``CANDIDATES`` is 2 and the planned size is about 83,000 cells.
+At two lanes it gave 83,431 cells and 35,660 registers, the count nearest 48,000 within the accepted range, so ``CANDIDATES`` is 2 and the planned size is about 83,000 cells.
+The netlist at RTL freeze has 89,097 cells and 35,662 registers, 5,480 cells more than the same synthesis gave before the reset bypass mux was built from kit cells. Its estimate of the worst path (port reset to ``map1_valid``) fell from 125 ps over the period to 86 ps with that change.
 The registers are mostly the descriptor arrays (4 x 128 x 44), the open lists (4 x 128 x 7) and the recost pipelines.
 The runs table gives the counts at each lane count.
 
@@ -470,7 +477,8 @@ Floorplan
 ---------
 
 The die is 1.6 times as high as it is wide, with the long edges east and west.
-The core is sized for 46% utilization of cells (flip-flops at their scan size), taps and macros at the floorplan, which for the two-lane netlist gives a die of 178.20 x 285.12 um with a 1.08 um margin to the core.
+The core is sized for 46% utilization of cells (flip-flops at their scan size), taps and macros at the floorplan, with a 1.08 um margin to the core.
+At RTL freeze (commit 799415e) this gives a die 179.55 um wide and 287.28 um high, with a core of 177.39 x 285.12 um at 45.72% utilization, the nearest that the placement grid allows.
 A band of at least 12 um along the south edge is left below the lowest macro for the shared units.
 Each channel's ONU table stands 4.32 um in from the west edge, mirrored so that its pins face east into merge, and its map store near the east edge with its pins facing west towards the walker, with a column of 8.1 um between the map store and the east edge for the output FIFO and the map port registers.
 A partial blockage of 40% density in front of each macro's pin face keeps global placement from crowding the pins.

@@ -3,8 +3,8 @@ Runs
 
 One row a run that decided something, newest last.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 38 ps setup uncertainty on the core clock, ideal clocks and placement parasitics, unless the row says otherwise.
-Hold, routing overflow and DRC count need a clock tree and routing, which no run has reached yet.
-Overflow is the global placer's final density overflow.
+From run 7 on, timing is the sign-off command's, from parasitics extracted from the routed layout, and hold is the worst over SS, TT and FF.
+Overflow is the global placer's final density overflow up to run 6, and the global router's overflow after it.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +70,7 @@ Overflow is the global placer's final density overflow.
      - 23,509
      - `Placement repair and the reset path`_
    * - 6 2 lanes, port reset synchronizer
-     - this commit
+     - 529021d
      - detailed placement
      - +34.5
      - 0
@@ -89,6 +89,26 @@ Overflow is the global placer's final density overflow.
      -
      -
      - `First routed layout`_
+   * - 8 resets held in shift, first whole sign-off
+     - 012e7c1
+     - whole sign-off
+     - +52.0
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 21,680
+     - `First whole sign-off run`_
+   * - 9 reset bypass from kit cells, beats judged after reset
+     - 195808a
+     - whole sign-off, PASS
+     - +41.9
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 22,097
+     - `Sign-off pass`_
 
 First synthesis and lane count
 ------------------------------
@@ -145,3 +165,111 @@ Run 7 builds the clock trees (SRAM clock pins on the register tree, M5 wire mode
 The sign-off command's timing checks on the routed layout gave, in func mode, setup slack +52 ps at SS, +171 ps at TT and +227 ps at FF, and hold slack +26.9 ps at SS, +18.0 ps at TT and +5.0 ps at FF, with 40 ps of clock skew and 330 ps of insertion at SS.
 In shift mode setup missed by 673 ps at SS and hold by 46 ps. The cause has not been diagnosed yet; the shift constraints give every port 5 ns, and the miss is the first item of the next run.
 Power, IR drop, DRC, LVS and gate-level simulation were not run on this layout.
+
+First whole sign-off run
+------------------------
+
+Run 8 is run 7's layout rebuilt from the same RTL and flow, with the same sign-off setup slack, and timed with the shift-mode constraints corrected.
+Run 7's shift-mode misses were all paths from the reset pins.
+With ``test_mode`` high the synchronizers are bypassed, so ``core_rst_n`` reached ``req{c}_ready`` and ``map0_valid``, and ``fabric_rst_n`` reached ``ahb_hreadyout``, as combinational paths with 5 ns of input and 5 ns of output budget in a 10 ns period.
+The synchronizer stages' removal checks from the pins missed too:
+
+.. code-block:: text
+
+   fail output_setup/shift/SS: -0.67257 ns (at least 0), core_rst_n to req3_ready; 9 of 322 endpoints miss
+   fail removal/shift/SS: -0.046182 ns (at least 0), fabric_rst_n to u_fabric_reset_sync.u_second/SETN
+
+The tester holds both resets released while it shifts, since a reset would clear the chains, so the shift constraints now hold both pins at 1 by case analysis.
+Every slack item then passed, in both modes at all three corners.
+
+The whole sign-off run on this layout (1 hour 6 minutes at four jobs) passed 25 checks and failed four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - structure
+     - 33 unread inputs
+     - Bits 47 to 40 of each request word, which the interface ignores, and ``ahb_htrans[0]``. Listed with their reasons.
+   * - crossings
+     - 84 unlisted crossings, and the core reset reaching 3,639 registers
+     - The bridge's handshake and held fields had no entry. The reset bypass mux had been synthesized as an OA222 with a consensus term, so ``core_rst_n`` stayed live through it with ``test_mode`` at 0 and reached the logic around the synchronizer.
+   * - gatesim
+     - 0 of 24 runs
+     - The bench judged map beats from the first cycle, before its first reset, so each netlist failed on the state it started in.
+   * - record
+     - no record
+     - runs/signoff.csv did not exist yet.
+
+Figures of the run (setup slack at SS, hold at FF, power at SS):
+
+.. code-block:: text
+
+   figures: synth_cells=83609 die_area_um2=50808 core_area_um2=49812 cell_area_um2=21680 wire_length_um=8.3495e+05
+            power_mw=55.948 period_ns=1.25 setup_slack_ns=0.051964 hold_slack_ns=0.005021
+   PASS  drc          3 of 3 items passed   (105 of 522 windows; 51,639 markers in 11 rules that stock blocks break too)
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed   (55.9 mW at SS, 48.9 mW of it in the macros)
+   PASS  ir           2 of 2 items passed   (1.24%, 7.8 mV)
+   PASS  mutants      2 of 2 items passed   (all 100%, control 90%; survivors 96 and 103)
+   PASS  coverage     3 of 3 items passed   (lines 100%, branches 99.7%)
+
+The project's own checks of this layout passed: nothing above M7 in the GDS, SLVT share 0%, scan shift through all 16 chains and no unknown control output after reset on the routed netlist, and the port registers of each clock within 31.4 ps of each other at SS (357.9 ps mean insertion, 45.8 ps skew over all 35,519 core registers).
+
+Sign-off pass
+-------------
+
+Run 9 mends the three design-side failures of run 8 and adds the crossing and unread-input entries:
+
+* The reset bypass in ``dba_reset_sync`` is an ``INVx1`` and an ``AO22x1`` instance, so the pin's arc is blocked while ``test_mode`` is 0, and the timer traces ``core_rst_n`` to the two synchronizers' stages and the bypass alone.
+* The bench judges map beats only after its first reset.
+* The bridge's handshake is listed as synchronizers (three flip-flops into the core, two into the fabric), and its held fields and the register responses as qualified crossings.
+
+Synthesis of the changed RTL gave 89,097 cells against 83,617 before, and the die grew from 178.20 x 285.12 um to 179.55 x 287.28 um at the same 46% target.
+The flow ran in about four minutes from synthesis to GDS, with the same stage figures at four and at eight threads: setup +34.7 ps at global route with no overflow, +33.9 ps and hold +0.6 ps after detailed routing, no router violation.
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed   (105 of 522 windows; 53,160 markers in 14 rules that stock blocks break too)
+   PASS  mutants      2 of 2 items passed   (all 100%, control 90%; survivors 96 and 103)
+   figures: synth_cells=89089 die_area_um2=51581 core_area_um2=50577 cell_area_um2=22097 wire_length_um=8.5044e+05
+            power_mw=55.912 period_ns=1.25 setup_slack_ns=0.041911 hold_slack_ns=0.000639
+   SIGNOFF PASS dba: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 8
+     - Run 9
+   * - Setup slack, func, SS / TT / FF (ps)
+     - +52.0 / +171.0 / +227.0
+     - +41.9 / +169.4 / +228.1
+   * - Hold slack, SS / TT / FF (ps)
+     - +26.9 / +18.0 / +5.0
+     - +22.5 / +14.3 / +0.6
+   * - Clock skew, insertion at SS (ps)
+     - 40.0, 329.8
+     - 25.9, 308.0
+   * - Power at SS (mW)
+     - 55.9
+     - 55.9
+   * - Static IR drop
+     - 1.24%
+     - 1.32%
+   * - Utilization, routed
+     - 51.9%
+     - 51.9%
+   * - Gate-level runs passing
+     - 0 of 24
+     - 24 of 24
+
+The port-register check gave, at SS, 649 core port registers within 23.4 ps of each other around a mean of 329.7 ps, and 85 fabric ones within 3.8 ps around 181.9 ps.
+The run wrote runs/signoff.csv with ``--record``, so the next whole run is held within 2% of these figures.
+DRC covers the sign-off command's sample of windows only, and the macros are black boxes in DRC and LVS.

@@ -1,0 +1,17 @@
+name,figure,value
+dba,bench_accepted_requests_per_kcycle,1000
+dba,bench_close_latency_cycles,11
+dba,bench_placed_bursts_per_kcycle,1000
+dba,cell_area_um2,22096.6
+dba,core_area_um2,50577.4
+dba,die_area_um2,51581.1
+dba,excepted_endpoints,354
+dba,exceptions,18
+dba,hold_slack_ns,0.000639
+dba,max_delays_ns,16.25
+dba,period_ns,1.25
+dba,power_mw,55.9123
+dba,setup_slack_ns,0.041911
+dba,synth_cells,89089
+dba,timed_endpoints,147249
+dba,wire_length_um,850440
