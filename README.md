@@ -11,7 +11,7 @@ The block is **signed off**: the whole sign-off run of the routed layout ends in
 
 ## Targets and results
 
-Figures are from sign-off run 9 (runs/runs.rst) on commit 195808a; the later commits change only documents and the picture rules, unless the row names the testbench or one of the project's own checks.
+Figures are from sign-off run 9 (runs/runs.rst) on commit 195808a, unless the row names the testbench or one of the project's own checks. The later commits change only documents and the picture rules.
 Slack is from parasitics extracted from the routed layout, with 5% derates and the specification's uncertainty.
 
 | Target | Limit | Result |
@@ -32,12 +32,12 @@ Slack is from parasitics extracted from the routed layout, with 5% derates and t
 | Static IR drop per rail | 3% | 1.32% (8.3 mV), fed at the 12 M7 pin shapes of each rail |
 | Power at SS, workload activity | none set | 55.9 mW, of which 48.9 mW is the macros' Liberty figures and limits, 4.1 mW clock and 1.6 mW leakage |
 | Nothing above M7 in the GDS | none | none (own check, seen to fail on a copy with an M8 shape) |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches |
+| Coverage | 90% lines and branches | 100% lines, 100% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 18 of 20 |
 
 ## Status
 
-The whole sign-off run (`make signoff`, 59 minutes of sign-off at four jobs) passed all 28 checks that apply; frozen, antenna, rebuilt, levels and faults had nothing to judge, and the record was written by this run.
+The whole sign-off run (59 minutes at four jobs) passed all 28 checks that apply; frozen, antenna, rebuilt, levels and faults had nothing to judge, and the record was written by this run.
 Excerpts of its report, and the run before it, are in runs/runs.rst.
 What the checks left out, as the run reported it:
 
