@@ -454,7 +454,8 @@ Test
 
 Full scan uses the kit's mux-scan flip-flop (SDFH), swapped in and stitched by the flow's own scripts into 16 chains: 15 core chains by region and one fabric chain. No chain crosses a clock domain or ends on a synchronizer's first stage.
 Every clock gate takes ``scan_en`` as its test enable.
-In ``test_mode`` the reset synchronizers pass the reset pins through.
+In ``test_mode`` the reset synchronizers pass the reset pins through, by a kit AO22 cell that blocks the pin while ``test_mode`` is low.
+The tester holds both reset pins released while it shifts, since a reset would clear the chains.
 The scan outputs are tied low in the RTL until the chains are stitched.
 
 Hierarchy
