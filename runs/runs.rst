@@ -272,4 +272,6 @@ The flow ran in about four minutes from synthesis to GDS, with the same stage fi
 
 The port-register check gave, at SS, 649 core port registers within 23.4 ps of each other around a mean of 329.7 ps, and 85 fabric ones within 3.8 ps around 181.9 ps.
 The run wrote runs/signoff.csv with ``--record``, so the next whole run is held within 2% of these figures.
-DRC covers the sign-off command's sample of windows only, and the macros are black boxes in DRC and LVS.
+``make signoff`` in a clean clone of commit da339b7 rebuilt the layout with the same stage figures, passed the project's own checks, and gave SIGNOFF PASS in 66 minutes in all, with the record check holding every figure to this run's (18 of 18 items).
+DRC covers the sign-off command's sample of 105 windows a run. Three more draws (``--only drc --seed 2``, 3 and 4) passed as well, each on 105 windows, which leaves part of the die's 522 windows unchecked.
+The macros are black boxes in DRC and LVS.

@@ -38,10 +38,11 @@ Slack is from parasitics extracted from the routed layout, with 5% derates and t
 ## Status
 
 The whole sign-off run (59 minutes at four jobs) passed all 28 checks that apply; frozen, antenna, rebuilt, levels and faults had nothing to judge, and the record was written by this run.
-Excerpts of its report, and the run before it, are in runs/runs.rst.
+`make signoff` in a clean clone rebuilt the same layout and gave SIGNOFF PASS again, with every recorded figure unchanged (66 minutes in all).
+Excerpts of the report, and the run before it, are in runs/runs.rst.
 What the checks left out, as the run reported it:
 
-* DRC ran the flow's KLayout deck on 105 of the die's 522 windows of 10 um, the sign-off command's sample for ASAP7, and found nothing; 53,160 markers lie in 14 rules that stock blocks break too and are not judged. The other windows were not checked.
+* DRC ran the flow's KLayout deck on 105 of the die's 522 windows of 10 um, the sign-off command's sample for ASAP7, and found nothing; 53,160 markers lie in 14 rules that stock blocks break too and are not judged. Three more draws of 105 windows (`--seed 2`, 3 and 4) found nothing either. Windows outside the four draws were not checked.
 * The SRAM macros have no layout and are black boxes in the GDS, DRC and LVS. Their timing views are typical only, so paths through them are estimates with a 10% derate, and their power is what Liberty and the limits state.
 * The comparison of the final netlist with the RTL is a proof for all but 953 of 108,176 compare points (SRAM address inputs), which rest on 20,000 random cycles.
 * Power comes from the workload run without cell delays, so glitch power is left out.
