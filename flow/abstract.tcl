@@ -4,7 +4,7 @@ set build $::env(FLOW_BUILD)
 set tech $::env(FLOW_PLATFORM)
 set views $::env(FLOW_VIEWS)
 source flow/settings.tcl
-read_db $build/8_route.odb
+read_db $::env(FLOW_FINAL).odb
 
 # Write the abstract, with each routing layer blocked over the die but for the pins
 write_abstract_lef -bloat_occupied_layers $views/dba_top.lef

@@ -24,6 +24,10 @@ VIEWS := $(FLOW_BUILD)/views
 VIEW_CORNERS := SS TT FF
 SIGNOFF_JOBS ?= 4
 
+# The database that the GDS, the views and the sign-off read
+FLOW_FINAL := $(FLOW_BUILD)/8_route
+export FLOW_FINAL
+
 # A stage is redone only when the checksum of its inputs and command changes, so each
 # checksum is taken after the stage before it has been brought up to date.
 define checksum
@@ -119,10 +123,10 @@ $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/route.sum
 	@grep -h "^worst slack\|^tns\|check_drc\|filler instances\|Design area" $(FLOW_BUILD)/8_route.log
 
 # GDS from the routed DEF and the kit's cell layouts; the SRAM macros have no layout and stay black boxes
-$(FLOW_BUILD)/gds.sum: FORCE $(FLOW_BUILD)/8_route.odb
-	$(call checksum,gds,$(FLOW_BUILD)/8_route.def flow/gds_merge.py $(LAYOUT_LEFS) $(CELL_GDS) $(KLAYOUT_TECH))
+$(FLOW_BUILD)/gds.sum: FORCE $(FLOW_FINAL).odb
+	$(call checksum,gds,$(FLOW_FINAL).def flow/gds_merge.py $(LAYOUT_LEFS) $(CELL_GDS) $(KLAYOUT_TECH))
 $(GDS): $(FLOW_BUILD)/gds.sum
-	$(PYTHON_EXE) flow/gds_merge.py --def $(FLOW_BUILD)/8_route.def --top dba_top --tech $(KLAYOUT_TECH) --lef $(LAYOUT_LEFS) \
+	$(PYTHON_EXE) flow/gds_merge.py --def $(FLOW_FINAL).def --top dba_top --tech $(KLAYOUT_TECH) --lef $(LAYOUT_LEFS) \
 		--cells $(CELL_GDS) --black-boxes 'fake(ram|regfile)_.*' --out $@ > $(FLOW_BUILD)/9_gds.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/9_gds.log; exit 1; }
 	@grep -h "^gds_merge: \(black\|wrote\)" $(FLOW_BUILD)/9_gds.log
@@ -134,8 +138,8 @@ gds: $(GDS)
 
 # Hand-off views: abstract, netlist, parasitics, and a timing model for each corner, each in a session of its own
 # The models are timed from a copy of the constraints without set_driving_cell, whose cell would enter every arc.
-$(FLOW_BUILD)/views.sum: FORCE $(FLOW_BUILD)/8_route.odb
-	$(call checksum,views,$(FLOW_BUILD)/8_route.def $(STAGE_COMMON) flow/corners.tcl flow/abstract.tcl flow/timing_model.tcl)
+$(FLOW_BUILD)/views.sum: FORCE $(FLOW_FINAL).odb
+	$(call checksum,views,$(FLOW_FINAL).def $(STAGE_COMMON) flow/corners.tcl flow/abstract.tcl flow/timing_model.tcl)
 $(VIEWS)/dba_top.lef: $(FLOW_BUILD)/views.sum
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/sdc
@@ -152,15 +156,15 @@ views: $(VIEWS)/dba_top.lef
 
 # SLVT share and utilization of the final layout
 .PHONY: vt-share
-vt-share: $(FLOW_BUILD)/8_route.odb
-	python3 checks/vt_share.py --settings flow/settings.tcl --def $(FLOW_BUILD)/8_route.def --lef $(CHECK_LEFS)
+vt-share: $(FLOW_FINAL).odb
+	python3 checks/vt_share.py --settings flow/settings.tcl --def $(FLOW_FINAL).def --lef $(CHECK_LEFS)
 
 # Clock skew and insertion at the port registers of the final layout, one session a corner
 .PHONY: port-clock
-port-clock: $(FLOW_BUILD)/8_route.odb
+port-clock: $(FLOW_FINAL).odb
 	status=0; \
 	for corner in $(VIEW_CORNERS); do \
-		CHECK_DEF=$(FLOW_BUILD)/8_route.def CHECK_SPEF=$(FLOW_BUILD)/8_route.spef CHECK_CORNER=$$corner \
+		CHECK_DEF=$(FLOW_FINAL).def CHECK_SPEF=$(FLOW_FINAL).spef CHECK_CORNER=$$corner \
 			$(call lay_out,checks/port_clock.tcl) > $(FLOW_BUILD)/port_clock_$$corner.log 2>&1 || status=1; \
 		grep -h "^port_clock:" $(FLOW_BUILD)/port_clock_$$corner.log; \
 	done; \
@@ -174,7 +178,7 @@ check-faults: $(GDS)
 		> $(FLOW_BUILD)/faults/gds_layers.log 2>&1; test $$? -eq 1
 	grep -h "wrote\|FAIL" $(FLOW_BUILD)/faults/gds_layers.log
 	grep -q "^gds_layers: FAIL 1 shapes above M7" $(FLOW_BUILD)/faults/gds_layers.log
-	python3 checks/vt_share.py --settings flow/settings.tcl --def $(FLOW_BUILD)/8_route.def --lef $(CHECK_LEFS) \
+	python3 checks/vt_share.py --settings flow/settings.tcl --def $(FLOW_FINAL).def --lef $(CHECK_LEFS) \
 		--plant-slvt 0.4 --copy $(FLOW_BUILD)/faults/slvt.def > $(FLOW_BUILD)/faults/vt_share.log 2>&1; test $$? -eq 1
 	grep -h "wrote\|FAIL" $(FLOW_BUILD)/faults/vt_share.log
 	grep -q "^vt_share: FAIL SLVT share" $(FLOW_BUILD)/faults/vt_share.log
@@ -183,7 +187,7 @@ check-faults: $(GDS)
 		> $(FLOW_BUILD)/faults/route_gate.log 2>&1; test $$? -eq 1
 	grep -h "overflow\|FAIL" $(FLOW_BUILD)/faults/route_gate.log
 	grep -q "^route_gate: FAIL the global route overflows" $(FLOW_BUILD)/faults/route_gate.log
-	CHECK_PLANT_DELAYS=4 CHECK_DEF=$(FLOW_BUILD)/8_route.def CHECK_SPEF=$(FLOW_BUILD)/8_route.spef CHECK_CORNER=SS \
+	CHECK_PLANT_DELAYS=4 CHECK_DEF=$(FLOW_FINAL).def CHECK_SPEF=$(FLOW_FINAL).spef CHECK_CORNER=SS \
 		$(call lay_out,checks/port_clock.tcl) > $(FLOW_BUILD)/faults/port_clock.log 2>&1; test $$? -eq 1
 	grep -h "planted\|outside: FAIL" $(FLOW_BUILD)/faults/port_clock.log
 	grep -q "^port_clock: core_clk .* 1 outside: FAIL" $(FLOW_BUILD)/faults/port_clock.log
@@ -196,7 +200,7 @@ signoff: $(GDS)
 	$(MAKE) --no-print-directory gds || status=1; \
 	$(MAKE) --no-print-directory vt-share || status=1; \
 	$(MAKE) --no-print-directory port-clock || status=1; \
-	$(MAKE) --no-print-directory gate-checks GATE_NETLIST=$(FLOW_BUILD)/8_route.v || status=1; \
+	$(MAKE) --no-print-directory gate-checks GATE_NETLIST=$(FLOW_FINAL).v || status=1; \
 	$(MAKE) --no-print-directory check-faults || status=1; \
 	signoff run signoff/dba.toml -j $(SIGNOFF_JOBS) > $(FLOW_BUILD)/signoff.log 2>&1 || status=1; \
 	tail -40 $(FLOW_BUILD)/signoff.log; \
@@ -207,8 +211,8 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/5_place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_BUILD)/5_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.15 $(call draw,flow/picture.tcl) > $(FLOW_BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 
-$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/8_route.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_BUILD)/8_route.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.15 $(call draw,flow/picture.tcl) > $(FLOW_BUILD)/picture_routed.log 2>&1 \
+$(FLOW_BUILD)/routed.png: $(FLOW_FINAL).odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_FINAL).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.15 $(call draw,flow/picture.tcl) > $(FLOW_BUILD)/picture_routed.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/picture_routed.log; exit 1; }
 
 # Small pictures for the README, committed with this rule as their generator

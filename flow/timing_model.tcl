@@ -4,7 +4,7 @@ set build $::env(FLOW_BUILD)
 set views $::env(FLOW_VIEWS)
 set view_corner $::env(VIEW_CORNER)
 source flow/settings.tcl
-read_db $build/8_route.odb
+read_db $::env(FLOW_FINAL).odb
 
 # Load this corner alone
 # With several corners in one session, every model would take the slow corner's clock-to-output.
