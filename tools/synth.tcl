@@ -42,4 +42,5 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 report_checks -path_count 20 -group_path_count 5 > $out_dir/synth_paths.txt
+report_estimate -path_count 4 > $out_dir/synth_estimate.txt
 write_netlist $out_dir/dba_top.v

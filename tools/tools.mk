@@ -11,6 +11,10 @@ synthesis_summary = grep -h "\[FLOW-040\]\|^Error" $(1) || true
 # Layout stages and checks: $(call lay_out,SCRIPT), a script of OpenROAD commands
 lay_out = laypnr -threads $(FLOW_THREADS) -exit $(1)
 
+# Hold repair after routing: pad only the ends that miss the margin, since the router's repair
+# otherwise keeps slack in hand at every end near it (2,066 buffers on scan inputs for 15 ends)
+hold_repair_options := -hold_missed_only
+
 # Pictures: $(call draw,SCRIPT)
 draw = QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -exit $(1)
 
