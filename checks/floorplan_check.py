@@ -15,6 +15,8 @@ from layout_reader import Def, Lef
 ONU_TABLE = "fakeregfile_128x64"
 MAP_STORE = "fakeram_256x64"
 CHANNELS = 4
+# Outline frozen at the RTL freeze, as the locked die area goal bounds it
+FROZEN_DIE = (179.55, 287.28)
 ABOVE_TOP = {"V7", "M8", "V8", "M9", "V9", "Pad"}
 FLOP = re.compile(r"^(SDF|DFF)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB\d)")
@@ -64,9 +66,10 @@ def overlap(first, second, margin=0.001):
 
 def check_outline(report, layout, settings):
     x0, y0, x1, y1 = layout.die
-    ratio = (y1 - y0) / (x1 - x0)
-    report.check("outline", abs(ratio - settings["aspect_ratio"]) < 0.002,
-                 f"die {x1 - x0:.2f} x {y1 - y0:.2f} um, height over width {ratio:.4f}, target {settings['aspect_ratio']}")
+    width = x1 - x0
+    height = y1 - y0
+    report.check("outline", (x0, y0) == (0, 0) and abs(width - FROZEN_DIE[0]) < 0.001 and abs(height - FROZEN_DIE[1]) < 0.001,
+                 f"die {width:.2f} x {height:.2f} um, frozen outline {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
 
 
 def check_utilization(report, floorplan, lef, settings):
@@ -78,9 +81,9 @@ def check_utilization(report, floorplan, lef, settings):
     utilization = used / core_area
     target = settings["utilization"]
     tolerance = settings["utilization_tolerance"]
-    report.check("utilization", abs(utilization - target) <= tolerance and len(floorplan.components) > 0,
+    report.check("utilization", utilization <= target + tolerance and len(floorplan.components) > 0,
                  f"{100 * utilization:.2f}% of a {core_area:.0f} um2 core (cells, taps and macros, {len(unplaced)} cells not yet placed), "
-                 f"target {100 * target:.0f} +- {100 * tolerance:.0f}%")
+                 f"at most {100 * (target + tolerance):.0f}%")
     margins = [core[0] - floorplan.die[0], core[1] - floorplan.die[1], floorplan.die[2] - core[2], floorplan.die[3] - core[3]]
     report.check("core_margin", all(abs(margin - settings["core_margin"]) < 0.06 for margin in margins),
                  f"core to die {', '.join(f'{margin:.3f}' for margin in margins)} um, set {settings['core_margin']}")
@@ -385,9 +388,9 @@ def main():
     tech = Lef([args.tech_lef])
 
     # Check the settings themselves
-    report.check("settings", settings.get("utilization") == 0.46 and settings.get("aspect_ratio") == 1.6
+    report.check("settings", settings.get("utilization") == 0.46 and (settings.get("die_width"), settings.get("die_height")) == FROZEN_DIE
                  and settings.get("scan_chains") == 16, f"utilization {settings.get('utilization')}, "
-                 f"aspect {settings.get('aspect_ratio')}, chains {settings.get('scan_chains')}")
+                 f"outline {settings.get('die_width')} x {settings.get('die_height')}, chains {settings.get('scan_chains')}")
 
     print(f"floorplan_check: reading {args.floorplan}", flush=True)
     floorplan = Def(args.floorplan)

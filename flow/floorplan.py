@@ -55,35 +55,18 @@ def tap_estimate(core_width, core_height, settings, masters):
     return rows * per_row * tap["width"] * tap["height"]
 
 
-def die_step(aspect_ratio):
-    """The smallest die width step whose height at the aspect ratio falls on the row grid too."""
-    for sites in range(1, 1000):
-        width = sites * SITE_WIDTH
-        rows = width * aspect_ratio / ROW_HEIGHT
-        if abs(rows - round(rows)) < 1e-6:
-            return width, round(rows) * ROW_HEIGHT
-    sys.exit(f"floorplan: no die step keeps the aspect ratio {aspect_ratio} on the grid")
-
-
-def size_die(area_cells, area_macros, settings, masters):
-    """The die step whose core comes nearest the target utilization of cells, taps and macros."""
+def outline_utilization(area_cells, area_macros, settings, masters):
+    """Utilization of cells, taps and macros in the core of the frozen outline."""
     margin = settings["core_margin"]
-    step_x, step_y = die_step(settings["aspect_ratio"])
-    best = None
-    for step in range(1, 2000):
-        die_width = step * step_x
-        die_height = step * step_y
-        core_width = die_width - 2 * margin
-        core_height = die_height - 2 * margin
-        if core_width <= 0 or core_height <= 0:
-            continue
-        taps = tap_estimate(core_width, core_height, settings, masters)
-        utilization = (area_cells + area_macros + taps) / (core_width * core_height)
-        if best is None or abs(utilization - settings["utilization"]) < abs(best[1] - settings["utilization"]):
-            best = (step, utilization, die_width, die_height, taps)
-        if utilization < settings["utilization"]:
-            break
-    return best
+    die_width = settings["die_width"]
+    die_height = settings["die_height"]
+    if abs(die_width / SITE_WIDTH - round(die_width / SITE_WIDTH)) > 1e-6 or abs(die_height / ROW_HEIGHT - round(die_height / ROW_HEIGHT)) > 1e-6:
+        sys.exit(f"floorplan: the outline {die_width} x {die_height} um is off the site and row grid")
+    core_width = die_width - 2 * margin
+    core_height = die_height - 2 * margin
+    taps = tap_estimate(core_width, core_height, settings, masters)
+    utilization = (area_cells + area_macros + taps) / (core_width * core_height)
+    return utilization, die_width, die_height, taps
 
 
 def on_track_row(y0, offset):
@@ -139,7 +122,7 @@ def keepouts(places, settings):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Size the die and place the macros from the data flow.")
+    parser = argparse.ArgumentParser(description="Fit the netlist into the outline and place the macros from the data flow.")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
@@ -153,13 +136,16 @@ def main():
     area_cells, area_macros, flops = cell_area(instances, masters)
     print(f"floorplan: {len(instances)} instances, {flops} flops, cells {area_cells:.1f} um2, macros {area_macros:.1f} um2")
 
-    # Size the die
-    step, utilization, die_width, die_height, taps = size_die(area_cells, area_macros, settings, masters)
+    # Fit the netlist into the frozen outline
+    utilization, die_width, die_height, taps = outline_utilization(area_cells, area_macros, settings, masters)
     margin = settings["core_margin"]
     die = [0.0, 0.0, round(die_width, 3), round(die_height, 3)]
     core = [margin, margin, round(die_width - margin, 3), round(die_height - margin, 3)]
     print(f"floorplan: die {die_width:.2f} x {die_height:.2f} um, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
           f"utilization {100 * utilization:.2f}% with {taps:.0f} um2 of taps by estimate")
+    limit = settings["utilization"] + settings["utilization_tolerance"]
+    if utilization > limit:
+        sys.exit(f"floorplan: FAIL utilization {100 * utilization:.2f}% is above {100 * limit:.0f}% in the frozen outline")
 
     # Place the macros
     band_top, strip_height, places = place_macros(core, settings, masters)

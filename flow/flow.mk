@@ -185,6 +185,11 @@ check-faults: $(GDS)
 	sed 's|^\(Total .*%\) *0 / *0 / *0$$|\1  3 /  0 /  3|' $(FLOW_BUILD)/7_groute.log > $(FLOW_BUILD)/faults/7_groute_overflow.log
 	python3 flow/route_gate.py --settings flow/settings.tcl --log $(FLOW_BUILD)/faults/7_groute_overflow.log \
 		> $(FLOW_BUILD)/faults/route_gate.log 2>&1; test $$? -eq 1
+	sed 's/^set die_height .*/set die_height 270.0/' flow/settings.tcl > $(FLOW_BUILD)/faults/settings_short_die.tcl
+	python3 flow/floorplan.py --settings $(FLOW_BUILD)/faults/settings_short_die.tcl --netlist $(NETLIST) --lef $(wordlist 2,5,$(LAYOUT_LEFS)) \
+		--out $(FLOW_BUILD)/faults/floorplan > $(FLOW_BUILD)/faults/floorplan.log 2>&1; test $$? -eq 1
+	grep -h "FAIL" $(FLOW_BUILD)/faults/floorplan.log
+	grep -q "^floorplan: FAIL utilization" $(FLOW_BUILD)/faults/floorplan.log
 	grep -h "overflow\|FAIL" $(FLOW_BUILD)/faults/route_gate.log
 	grep -q "^route_gate: FAIL the global route overflows" $(FLOW_BUILD)/faults/route_gate.log
 	CHECK_PLANT_DELAYS=4 CHECK_DEF=$(FLOW_FINAL).def CHECK_SPEF=$(FLOW_FINAL).spef CHECK_CORNER=SS \

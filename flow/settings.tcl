@@ -3,7 +3,9 @@
 # Floorplan
 set utilization 0.46
 set utilization_tolerance 0.01
-set aspect_ratio 1.6
+# Outline frozen with the RTL, where the netlist gave 46% utilization
+set die_width 179.55
+set die_height 287.28
 set core_margin 1.08
 set band_height 12.15
 set onu_table_inset 4.32
