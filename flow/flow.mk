@@ -25,7 +25,7 @@ VIEW_CORNERS := SS TT FF
 SIGNOFF_JOBS ?= 4
 
 # The database that the GDS, the views and the sign-off read
-FLOW_FINAL := $(FLOW_BUILD)/8_route
+FLOW_FINAL := $(FLOW_BUILD)/9_eco
 export FLOW_FINAL
 
 # A stage is redone only when the checksum of its inputs and command changes, so each
@@ -36,7 +36,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts groute route gds views picture ci-flow FORCE
+.PHONY: synth floorplan place cts groute route eco gds views picture ci-flow FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -45,6 +45,7 @@ place: $(FLOW_BUILD)/5_place.odb
 cts: $(FLOW_BUILD)/6_cts.odb
 groute: $(FLOW_BUILD)/7_groute.odb
 route: $(FLOW_BUILD)/8_route.odb
+eco: $(FLOW_BUILD)/9_eco.odb
 picture: $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/routed.png
 
 # Technology with the stack cut to M7
@@ -121,6 +122,19 @@ $(FLOW_BUILD)/8_route.odb: $(FLOW_BUILD)/route.sum
 	python3 flow/route_gate.py --settings flow/settings.tcl --log $(FLOW_BUILD)/7_groute.log
 	$(call lay_out,flow/route.tcl) > $(FLOW_BUILD)/8_route.log 2>&1 || { tail -20 $(FLOW_BUILD)/8_route.log; exit 1; }
 	@grep -h "^worst slack\|^tns\|check_drc\|filler instances\|Design area" $(FLOW_BUILD)/8_route.log
+
+# Post-route ECO on the extracted wires, and the timing of its database in both modes
+$(FLOW_BUILD)/eco.sum: FORCE $(FLOW_BUILD)/8_route.odb
+	$(call checksum,eco $(hold_repair_options),$(FLOW_BUILD)/8_route.def $(STAGE_COMMON) sdc/dba_shift.sdc flow/corners.tcl flow/eco.tcl flow/final_timing.tcl)
+$(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/eco.sum
+	FLOW_HOLD_REPAIR_OPTIONS='$(hold_repair_options)' $(call lay_out,flow/eco.tcl) > $(FLOW_BUILD)/9_eco.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/9_eco.log; exit 1; }
+	@grep -h "^eco:\|RSZ-00\(46\|32\)\|check_drc" $(FLOW_BUILD)/9_eco.log
+	for mode in func shift; do \
+		FLOW_MODE=$$mode $(call lay_out,flow/final_timing.tcl) > $(FLOW_BUILD)/9_eco_$$mode.log 2>&1 \
+			|| { tail -20 $(FLOW_BUILD)/9_eco_$$mode.log; exit 1; }; \
+		grep -h "^final_timing:" $(FLOW_BUILD)/9_eco_$$mode.log; \
+	done
 
 # GDS from the routed DEF and the kit's cell layouts; the SRAM macros have no layout and stay black boxes
 $(FLOW_BUILD)/gds.sum: FORCE $(FLOW_FINAL).odb

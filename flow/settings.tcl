@@ -72,6 +72,13 @@ set scan_enable_trunk BUFx8_ASAP7_75t_R
 set routing_adjustment 0.25
 set route_setup_floor -12.5
 
+# Post-route ECO
+# Setup keeps 1% of the core period in hand for the wires that the ECO routes again.
+set eco_setup_margin 12.5
+# Hold keeps 6 ps for the top's flat timing, which has read hold inside a block that much worse than alone,
+# and 2 ps for the new buffers' wires, which the repair can only estimate.
+set eco_hold_margin 8
+
 # Fill, in both flavours, since filler cells must match the implant of the rows they close
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/dba_top.v"
-def = "build/flow/8_route.def"
+def = "build/flow/9_eco.def"
 gds = "build/flow/dba_top.gds"
 
 # The technology LEF with every layer and via above M7 removed, which the layout was made with
