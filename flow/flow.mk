@@ -23,6 +23,7 @@ GDS := $(FLOW_BUILD)/dba_top.gds
 VIEWS := $(FLOW_BUILD)/views
 VIEW_CORNERS := SS TT FF
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 
 # The database that the GDS, the views and the sign-off read
 FLOW_FINAL := $(FLOW_BUILD)/9_eco
@@ -150,23 +151,11 @@ gds: $(GDS)
 	$(PYTHON_EXE) checks/gds_layers.py --gds $(GDS) --tech $(KLAYOUT_TECH) > $(FLOW_BUILD)/gds_layers.log 2>&1; \
 		status=$$?; grep -h "PASS\|FAIL\|above" $(FLOW_BUILD)/gds_layers.log; exit $$status
 
-# Hand-off views: abstract, netlist, parasitics, and a timing model for each corner, each in a session of its own
-# The models are timed from a copy of the constraints without set_driving_cell, whose cell would enter every arc.
-$(FLOW_BUILD)/views.sum: FORCE $(FLOW_FINAL).odb
-	$(call checksum,views,$(FLOW_FINAL).def $(STAGE_COMMON) flow/corners.tcl flow/abstract.tcl flow/timing_model.tcl)
-$(VIEWS)/dba_top.lef: $(FLOW_BUILD)/views.sum
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/sdc
-	sed '/^set_driving_cell /d' sdc/dba_ports.sdc > $(VIEWS)/sdc/dba_ports.sdc
-	cp sdc/dba_func.sdc $(VIEWS)/sdc/dba_func.sdc
-	! grep -h "set_driving_cell" $(VIEWS)/sdc/*.sdc
-	FLOW_VIEWS=$(VIEWS) $(call lay_out,flow/abstract.tcl) > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
-	for corner in $(VIEW_CORNERS); do \
-		FLOW_VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(call lay_out,flow/timing_model.tcl) > $(VIEWS)/model_$$corner.log 2>&1 \
-			|| { tail -20 $(VIEWS)/model_$$corner.log; exit 1; }; \
-		echo "views: $$corner $$(grep -h '^worst slack' $(VIEWS)/model_$$corner.log | tr '\n' ' ')"; \
-	done
-views: $(VIEWS)/dba_top.lef
+# The abstract's check that it names nothing above M7 and carries the supply pins on M7
+.PHONY: lef-layers
+lef-layers: $(VIEWS)/dba_top.lef
+	$(PYTHON_EXE) checks/lef_layers.py --lef $(VIEWS)/dba_top.lef --tech $(KLAYOUT_TECH) --tech-lef $(FLOW_PLATFORM)/asap7_tech_m7.lef \
+		> $(FLOW_BUILD)/lef_layers.log 2>&1; status=$$?; grep -h "PASS\|FAIL\|above\|on M7" $(FLOW_BUILD)/lef_layers.log; exit $$status
 
 # SLVT share and utilization of the final layout
 .PHONY: vt-share
@@ -186,12 +175,16 @@ port-clock: $(FLOW_FINAL).odb
 
 # The checks of the final layout, each seen to fail on a copy with a planted fault
 .PHONY: check-faults
-check-faults: $(GDS)
+check-faults: $(GDS) $(VIEWS)/dba_top.lef
 	mkdir -p $(FLOW_BUILD)/faults
 	$(PYTHON_EXE) checks/gds_layers.py --gds $(GDS) --tech $(KLAYOUT_TECH) --plant M8 --copy $(FLOW_BUILD)/faults/dba_top_m8.gds \
 		> $(FLOW_BUILD)/faults/gds_layers.log 2>&1; test $$? -eq 1
 	grep -h "wrote\|FAIL" $(FLOW_BUILD)/faults/gds_layers.log
 	grep -q "^gds_layers: FAIL 1 shapes above M7" $(FLOW_BUILD)/faults/gds_layers.log
+	$(PYTHON_EXE) checks/lef_layers.py --lef $(VIEWS)/dba_top.lef --tech $(KLAYOUT_TECH) --tech-lef $(FLOW_PLATFORM)/asap7_tech_m7.lef \
+		--plant M8 --copy $(FLOW_BUILD)/faults/dba_top_m8.lef > $(FLOW_BUILD)/faults/lef_layers.log 2>&1; test $$? -eq 1
+	grep -h "wrote\|names M8\|FAIL" $(FLOW_BUILD)/faults/lef_layers.log
+	grep -q "^lef_layers: FAIL 1 layer statements above M7" $(FLOW_BUILD)/faults/lef_layers.log
 	python3 checks/vt_share.py --settings flow/settings.tcl --def $(FLOW_FINAL).def --lef $(CHECK_LEFS) \
 		--plant-slvt 0.4 --copy $(FLOW_BUILD)/faults/slvt.def > $(FLOW_BUILD)/faults/vt_share.log 2>&1; test $$? -eq 1
 	grep -h "wrote\|FAIL" $(FLOW_BUILD)/faults/vt_share.log
@@ -216,12 +209,14 @@ check-faults: $(GDS)
 .PHONY: signoff
 signoff: $(GDS)
 	status=0; \
-	$(MAKE) --no-print-directory gds || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory vt-share || status=1; \
 	$(MAKE) --no-print-directory port-clock || status=1; \
 	$(MAKE) --no-print-directory gate-checks GATE_NETLIST=$(FLOW_FINAL).v || status=1; \
 	$(MAKE) --no-print-directory check-faults || status=1; \
-	signoff run signoff/dba.toml -j $(SIGNOFF_JOBS) > $(FLOW_BUILD)/signoff.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory handoff-sdc-bad || status=1; \
+	$(MAKE) --no-print-directory handoff-compare || status=1; \
+	signoff run signoff/dba.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff.log 2>&1 || status=1; \
 	tail -40 $(FLOW_BUILD)/signoff.log; \
 	exit $$status
 
@@ -260,3 +255,5 @@ early: $(FLOW_BUILD)/5_place.odb
 grid-drop: $(FLOW_BUILD)/5_place.odb
 	$(call lay_out,flow/grid_drop.tcl) > $(FLOW_BUILD)/grid_drop.log 2>&1 || { tail -20 $(FLOW_BUILD)/grid_drop.log; exit 1; }
 	@grep -h "Net  \|Worstcase IR drop\|Average IR drop\|Percentage" $(FLOW_BUILD)/grid_drop.log
+
+include flow/views.mk

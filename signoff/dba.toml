@@ -66,3 +66,27 @@ reason = "bits 47 to 40 of a request word are ignored by the interface"
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ transfers are served alike, as are IDLE and BUSY, so only bit 1 of HTRANS is read"
+
+[[rebuilt]]
+committed = "views/dba_top.lef"
+built = "build/flow/views/dba_top.lef"
+
+[[rebuilt]]
+committed = "views/dba_top_SS.lib"
+built = "build/flow/views/dba_top_SS.lib"
+
+[[rebuilt]]
+committed = "views/dba_top_TT.lib"
+built = "build/flow/views/dba_top_TT.lib"
+
+[[rebuilt]]
+committed = "views/dba_top_FF.lib"
+built = "build/flow/views/dba_top_FF.lib"
+
+[[rebuilt]]
+committed = "views/dba_func.sdc"
+built = "build/flow/views/dba_func.sdc"
+
+[[rebuilt]]
+committed = "views/dba_shift.sdc"
+built = "build/flow/views/dba_shift.sdc"
