@@ -2,28 +2,152 @@ Integration notes
 =================
 
 Aragats-DBA is delivered as a hard block for the OLT's upstream path.
-Two instances serve the eight PON ports, each with four upstream channels.
+Two instances serve the eight PON ports of an OLT, each with four upstream channels, and share nothing but the supplies, the clocks and the test controls.
 The block uses metal layers M1 to M7 only and draws nothing above M7.
+Figures in these notes come from the final database of the flow (the post-route ECO stage, ``build/flow/9_eco``) and from the runs named in the runs record (Runs).
 
 Views
 -----
 
-The hand-off views are the GDS with nothing above M7, an abstract LEF, a Liberty timing model for the slow, typical and fast corners (each written in a session of its own), the gate-level netlist with its SPEF, the SDC of each mode (sdc/), and the technology set-up script (flow/tech/reduce_stack.py).
-``make route gds views`` builds them from a clean checkout, under ``build/flow`` and ``build/flow/views``.
+``make views`` builds every view from the final database, and ``make views-commit`` copies the committed ones into ``views/``.
+The sign-off's rebuilt check compares ``views/`` with a fresh build, so a committed view that no longer matches the layout fails it.
 
-The technology set-up script is part of the hand-off.
-It writes, from the installed kit and at build time, a copy of the technology LEF, the track set-up and the RC settings with every layer and via above M7 removed.
-It adds and loosens no rule, so the kit's decks still apply.
-The top must use the same set-up.
+.. list-table::
+   :header-rows: 1
 
-Pins
-----
+   * - View
+     - File
+     - Source, mode and corner
+     - Committed
+   * - Layout
+     - ``build/flow/views/dba_top.gds``
+     - final database, merged with the kit's cell layouts; the SRAMs are black boxes
+     - no
+   * - Abstract
+     - ``views/dba_top.lef``
+     - final database
+     - yes
+   * - Timing models
+     - ``views/dba_top_SS.lib``, ``_TT``, ``_FF``
+     - final database and its extracted wires, func mode, one session a corner
+     - yes
+   * - Netlist, without fill
+     - ``build/flow/views/dba_top.v``
+     - final database
+     - no
+   * - Parasitics
+     - ``build/flow/views/dba_top.spef``
+     - extracted from the final database
+     - no
+   * - Constraints for the top
+     - ``views/dba_func.sdc``, ``views/dba_shift.sdc``
+     - the block's constraints of each mode, written as plain numbers for the models
+     - yes
+   * - Technology set-up
+     - ``build/flow/views/platform`` (``flow/tech/reduce_stack.py``)
+     - the installed kit with every layer and via above M7 removed
+     - no, rebuilt from the kit
 
-The block is a rectangle whose height is 1.6 times its width.
-The request streams enter on the west edge and the framer map ports leave on the east edge, channel 0 southmost on both.
-The AHB-Lite port, the clocks, the resets and the scan ports are on the south edge.
-Signal pins are on M4 (east and west edges) and M5 (south edge).
+The technology set-up writes, from the installed kit and at build time, a copy of the technology LEF, the track set-up and the RC settings with M8, M9, the pad layer and their vias removed.
+It adds and loosens no rule, so the kit's decks still apply, and the top must use the same set-up.
+The block's own constraints in ``sdc/`` count port budgets from the mean clock arrival at the port registers, which only the sign-off installation can compute, so the top reads the constraints in ``views/`` instead.
+
+Constraints for the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget in ``views/dba_func.sdc`` and ``views/dba_shift.sdc`` counts from the clock edge at the block's clock pin, where the models' arcs start.
+The block's clock insertion is inside those arcs, so the budgets of the specification are moved by the arrival at the block's reference register, at SS for ``-max`` and at FF for ``-min``.
+Read at another corner, a budget is off by the difference in arrival between the corners, which makes input checks harder and output checks easier.
+The clocks are propagated, the clock pins get no driving cell, and the models' cell delays carry the block's 5% derate, which the top must not apply a second time.
+A timer reads both files against the SS model with no warning, and with no port left without a delay (``make handoff-sdc``); a copy without the delays of ``ahb_hsel`` fails that check (``make handoff-sdc-bad``).
+
+``make handoff-compare`` times each model under these constraints and the routed block under its own, one session a corner and mode, and compares the worst slack of each port group.
+At the corners that bind (setup at SS, hold at FF) the models agree with the routed block within 8.2 ps in func mode.
+The shift mode's fabric chain output differs by up to 21 ps, because the routed block credits the clock path that launch and capture share, which a model cannot.
+The table that the make target writes (``build/flow/views/handoff_compare.txt``) gives every group, corner and mode.
+
+Routing over the block
+----------------------
+
+The abstract blocks every routing layer from M1 to M7 over the whole die, apart from the pins, so the top routes around the block and not over it.
+Signal pins are 0.024 um wide and 0.084 um deep, on the die edge.
+Positions are pin centres in um from the die's lower-left corner, with the block in orientation N; mirrored, x becomes 179.55 - x.
+Every bus runs from bit 0 upward, south to north or west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pitch (um)
+     - Pins
+     - Order, first pin
+   * - West
+     - M4
+     - 0.96
+     - 200
+     - For each channel c, south to north: ``req{c}_valid``, ``req{c}_data[0:47]``, ``req{c}_ready``. Channels 0 to 3 start at y 23.820, 92.076, 160.332 and 228.540.
+   * - East
+     - M4
+     - 0.576
+     - 272
+     - For each channel c, south to north: ``map{c}_valid``, ``map{c}_first``, ``map{c}_last``, ``map{c}_data[0:63]``, ``map{c}_ready``. Channels 0 to 3 start at y 27.612, 96.732, 163.692 and 232.812.
+   * - South
+     - M5
+     - 0.864
+     - 128
+     - West to east from x 34.908: ``scan_en``, ``test_mode``, ``scan_in[0:15]``, ``scan_out[0:15]``, ``core_rst_n``, ``core_clk``, ``fabric_clk``, ``fabric_rst_n``, ``ahb_hsel``, ``ahb_haddr[0:15]``, ``ahb_htrans[0:1]``, ``ahb_hwrite``, ``ahb_hsize[0:2]``, ``ahb_hwdata[0:31]``, ``ahb_hready``, ``ahb_hrdata[0:31]``, ``ahb_hreadyout``, ``ahb_hresp`` (last at x 144.636)
+   * - North
+     - none
+     -
+     - 0
+     -
+
 The port functions, word layouts and registers are in the interface document (Aragats-DBA interface).
+
+Power
+-----
+
+The supply pins are the M7 straps of VDD and VSS, which run north to south over the whole height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - First centre x (um)
+     - Last centre x (um)
+     - Straps
+     - Extent in y (um)
+   * - VSS
+     - M7
+     - 0.544
+     - 21.6
+     - 5.88
+     - 157.08
+     - 8
+     - 1.071 to 286.209
+   * - VDD
+     - M7
+     - 0.544
+     - 21.6
+     - 6.52
+     - 157.72
+     - 8
+     - 1.071 to 286.209
+
+Each VDD strap lies 0.096 um east of its VSS strap.
+Four shorter pieces of each net stand beside the ONU tables (VDD at x 2.64, VSS at x 3.28, 0.544 um wide, over y 24.936 to 68.808, 89.736 to 144.408, 154.92 to 209.208 and 230.136 to 274.008), joined to the grid below.
+The top adopts the 21.6 um pitch with the first pair at x 5.88 and 6.52, and must feed every strap along its length, from straps of its own that cross the block's or from its bump redistribution.
+
+The sign-off drop analysis holds the straps at the supply along their length and gives 1.32% (8.3 mV) of static drop on VDD and 1.31% on VSS at SS, at 55.9 mW.
+The limit of 3% a rail covers the block and the top together, so the top's grid may drop at most 1.68% down to the block's straps.
+Fed only at their north and south ends, the same straps give 41.0% on VDD and 40.4% on VSS, because each strap is 285 um of 0.544 um M7 (about 210 ohm) carrying about 11 mA (the strap-feed run in the runs record).
+A top that reaches the block only from its edges therefore cannot meet the limit.
+
+For the drop analysis, each map store draws 3 mW and each ONU table 2.5 mW at 800 MHz.
 
 Clocks and timing
 -----------------
@@ -51,13 +175,37 @@ Clocks and timing
 The two functional clocks are asynchronous.
 Every crossing inside the block goes through a synchronizer and is bounded by a maximum delay with the hold check removed.
 
+Insertion delay and skew at the port registers, from the project's port-clock check on the final database (``make port-clock``, one session a corner), are the figures the top balances its own registers against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` port registers (649): mean, spread (ps)
+     - ``core_clk`` all registers: insertion, skew (ps)
+     - ``fabric_clk`` port registers (85): mean, spread (ps)
+   * - SS
+     - 329.7, 23.4
+     - 334.7, 33.1
+     - 181.9, 3.8
+   * - TT
+     - 248.9, 17.5
+     - 249.5, 23.5
+     - 130.9, 4.7
+   * - FF
+     - 203.1, 16.2
+     - 201.7, 21.7
+     - 102.0, 4.3
+
+The SRAM clock pins are on the core register tree and arrive at 359.1 ps on average at SS.
+
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Input delay
      - Output delay
-     - Reference
+     - Reference in ``sdc/``
    * - ``map{c}_*``
      - 812 ps
      - 812 ps
@@ -70,18 +218,14 @@ Every crossing inside the block goes through a synchronizer and is bounded by a 
      - 2.5 ns
      - 2.5 ns
      - ``fabric_clk``
-   * - other functional ports
-     - 625 ps
-     - 625 ps
-     - own clock
    * - every port in shift mode
      - 5 ns
      - 5 ns
      - own clock
 
-Delays count from the mean clock arrival at the block's port registers, so the top must balance its own registers to that arrival, which the block's Liberty model gives.
 The framer's ready leaves about 400 ps inside the block, and reaches only the enables of the map port registers and the output FIFO's read pointer.
 The map port outputs come straight from registers at the east edge. ``map{c}_valid`` and ``req{c}_ready`` pass one AND gate for the reset.
+The block keeps 8 ps of hold slack beyond the 10 ps uncertainty at FF in its ECO, for flat timing at the top, which has read hold inside a block up to 6 ps worse than the block alone.
 
 Resets
 ------
@@ -90,7 +234,7 @@ Resets
 Each is asserted at once inside the block and released through a two-stage synchronizer on its own clock.
 Hold each reset low for at least three cycles of its clock.
 A reset of one domain alone leaves the other running, with the effects listed in the interface document (Resets).
-In ``test_mode`` both synchronizers pass the reset pins through.
+In ``test_mode`` both synchronizers pass the reset pins through, and in shift the tester must hold both resets released, since a reset would clear the chains.
 
 Scan
 ----
@@ -98,15 +242,50 @@ Scan
 The block has 16 scan chains of the kit's mux-scan flip-flop: chains 0 to 14 in the core domain and chain 15 in the fabric domain.
 ``scan_en`` selects shift and is also the test enable of every clock gate.
 Both clocks run at 100 MHz in shift mode.
-The kit's scan flip-flop has only an inverted output, so each chain inverts the data an odd or even number of times according to its length. The pattern generator must take this from the chain list that the flow writes.
+The kit's scan flip-flop has only an inverted output, so a chain of odd length delivers its data inverted at ``scan_out``.
+The flow writes the chain list, each flop in shift order, to ``build/flow/scan_chains.txt`` after stitching; the pattern generator must take the order from there.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The supply pins are the M7 straps of VDD and VSS.
-They run north to south over the whole height at a pitch of 21.6 um, 0.544 um wide, with the first pair over the ONU tables.
-The top must adopt that pitch and feed every M7 strap along its whole length, from its bump redistribution or from straps that overlap the block's.
-The block's static drop analysis holds the straps at the supply along their length, which is the usual block-level convention, so feeding them only at their ends would add a lateral drop that the block's analysis does not show.
-The static drop limit of 3% per rail applies to the sum of the block's drop and the top's, so the top has the remainder after the block's figure in the README.
+   * - Chains
+     - Domain
+     - Length (flops)
+     - At ``scan_out``
+   * - 0, 2, 3, 5, 6, 8, 9, 11, 12, 14
+     - ``core_clk``
+     - 2,368
+     - as shifted in
+   * - 1, 4, 7, 10, 13
+     - ``core_clk``
+     - 2,367
+     - inverted
+   * - 15
+     - ``fabric_clk``
+     - 141
+     - inverted
 
-Macros inside the block draw, for the drop analysis, 3 mW for each map store and 2.5 mW for each ONU table at 800 MHz.
+What the top provides
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - What the top must do
+   * - ``core_clk``, ``fabric_clk``
+     - 800 MHz and 200 MHz in func, asynchronous to each other; 100 MHz each in shift
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - asynchronous, active low, at least three cycles of their clock
+   * - ``test_mode``
+     - tie to 0 in functional use; 1 only under test
+   * - ``scan_en``
+     - tie to 0 in functional use; the tester's shift enable
+   * - ``scan_in[15:0]``
+     - tie to 0 outside test, or drive from the tester
+   * - ``scan_out[15:0]``
+     - leave open outside test
+   * - ``req{c}_data[47:40]``, ``ahb_htrans[0]``
+     - may be tied, since the block ignores them
+   * - VDD, VSS
+     - straps along the whole length of every M7 strap

@@ -470,16 +470,22 @@ Size
 The plan estimated about 21,000 flip-flops and 60,000 cells at three lanes, and the requirements about 48,000 cells.
 The first synthesis of the complete RTL gave 93,253 cells at three lanes.
 At two lanes it gave 83,431 cells and 35,660 registers, the count nearest 48,000 within the accepted range, so ``CANDIDATES`` is 2 and the planned size is about 83,000 cells.
-The netlist at RTL freeze has 89,097 cells and 35,662 registers, 5,480 cells more than the same synthesis gave before the reset bypass mux was built from kit cells. Its estimate of the worst path (port reset to ``map1_valid``) fell from 125 ps over the period to 86 ps with that change.
+The netlist at RTL freeze has 89,097 cells and 35,662 registers, 5,480 cells more than the same synthesis gave before the reset bypass mux was built from kit cells (83,617).
+Compared by cell type, the difference is almost all in the walker and reopen reads of the descriptor arrays.
+The frozen netlist reads 3,584 of the descriptor bits through an inverter behind the flop's inverting output into the read multiplexers (``OA332``, ``AO332`` and ``AO32`` inputs of the true polarity), where the earlier one took the inverted output straight.
+That gives 5,534 more ``INVx1`` cells and 1,548 fewer ``OA332x1`` cells, for 1.2% more cell area (20,292 against 20,057 um2).
+The added cells serve the descriptor reads, and neither netlist buffers a reset net or copies logic for a bounded path.
+The synthesis estimate misses the clock on the same path in both (the port reset synchronizer to ``map1_valid``, by 125 ps before and 86 ps after), and the internal paths are built for the full 1,250 ps period in both, so the change is in the mapping of the read multiplexers, not in the clock that synthesis aimed at.
+No synthesis setting addresses the input polarity of the read multiplexers alone, so none was tried, the settings are unchanged, and the outline stays as frozen.
 The registers are mostly the descriptor arrays (4 x 128 x 44), the open lists (4 x 128 x 7) and the recost pipelines.
 The runs table gives the counts at each lane count.
 
 Floorplan
 ---------
 
-The die is 1.6 times as high as it is wide, with the long edges east and west.
-The core is sized for 46% utilization of cells (flip-flops at their scan size), taps and macros at the floorplan, with a 1.08 um margin to the core.
-At RTL freeze (commit 799415e) this gives a die 179.55 um wide and 287.28 um high, with a core of 177.39 x 285.12 um at 45.72% utilization, the nearest that the placement grid allows.
+The die is 179.55 um wide and 287.28 um high (51,581 um2), with the long edges east and west and a 1.08 um margin to a core of 177.39 x 285.12 um.
+The outline was sized at RTL freeze (commit 799415e) for 46% utilization of cells (flip-flops at their scan size), taps and macros at the floorplan, and is a fixed setting from then on.
+The floorplan step reports the utilization that a netlist gives in it (45.72% at the freeze) and stops above 47%, the target plus its tolerance.
 A band of at least 12 um along the south edge is left below the lowest macro for the shared units.
 Each channel's ONU table stands 4.32 um in from the west edge, mirrored so that its pins face east into merge, and its map store near the east edge with its pins facing west towards the walker, with a column of 8.1 um between the map store and the east edge for the output FIFO and the map port registers.
 A partial blockage of 40% density in front of each macro's pin face keeps global placement from crowding the pins.
