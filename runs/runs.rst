@@ -109,6 +109,16 @@ Overflow is the global placer's final density overflow up to run 6, and the glob
      - 0
      - 22,097
      - `Sign-off pass`_
+   * - 10 frozen outline, post-route ECO
+     - 505befc
+     - ECO, sign-off slack, clocks, electrical
+     - +41.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     -
+     - `Post-route ECO`_
 
 First synthesis and lane count
 ------------------------------
@@ -275,3 +285,101 @@ The run wrote runs/signoff.csv with ``--record``, so the next whole run is held 
 ``make signoff`` in a clean clone of commit da339b7 rebuilt the layout with the same stage figures, passed the project's own checks, and gave SIGNOFF PASS in 66 minutes in all, with the record check holding every figure to this run's (18 of 18 items).
 DRC covers the sign-off command's sample of 105 windows a run. Three more draws (``--only drc --seed 2``, 3 and 4) passed as well, each on 105 windows, which leaves part of the die's 522 windows unchecked.
 The macros are black boxes in DRC and LVS.
+
+Post-route ECO
+--------------
+
+Run 9 passed with hold at FF only 0.6 ps beyond the 10 ps uncertainty, although the flow repairs hold with a 10 ps margin.
+The 40 worst hold ends at FF of run 9's layout, sorted by the new ECO stage (``flow/eco.tcl``) on the routed database's extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Ends of the 40
+     - Worst (ps)
+     - Where
+   * - Scan input of a flip-flop
+     - 33
+     - +6.1
+     - descriptor entries of dba_place, chained by location
+   * - SRAM input
+     - 5
+     - +0.6
+     - write data of channel 0's map store, from ``u_merge.s2_request``
+   * - Port input at a minimum delay of 0
+     - 2
+     - +8.3
+     - ``ahb_hwdata`` into ``u_ahb.bus_write_data``
+   * - SRAM output, under the 10% derate
+     - 0
+     -
+     -
+   * - Register to register, functional
+     - 0
+     -
+     -
+
+The flow repaired hold at global route, on wire estimates.
+There the worst end, ``wd_in[31]`` of channel 0's map store, had +15.6 ps.
+The extracted wires of the detailed route are faster than the estimates: the launch clock through the gated branch of ``u_s2_gate`` arrived 15.0 ps earlier, the data path 9.0 ps faster, and the map store's clock 9.6 ps earlier, so the end lost 14.4 ps between global route and sign-off.
+The flow's timing after detailed routing already showed +0.6 ps, equal to sign-off's, so the margin was lost to the estimate and not to a difference between the flow's extraction and sign-off's.
+
+The ECO stage reads the routed database, extracts it, loads the wires at SS and FF with ``scan_en`` free (so the shift paths are timed at the functional corners too) and the SRAMs derated as sign-off derates them.
+Where setup is under 12.5 ps or hold under 8 ps it repairs, legalizes only the new and resized cells with the rest locked, takes the wires off their nets, routes them again and fills again; otherwise it copies the routed database and says so.
+The first try let the router's hold repair keep slack in hand at every end near the margin, which put 2,066 buffers on scan inputs for 15 ends; the repair now pads only the ends that miss.
+
+.. code-block:: text
+
+   eco: routed database, setup +33.9 ps at SS, hold +0.6 ps at FF
+   [INFO RSZ-0046] Found 15 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 16 hold buffers.
+   eco: 17 cells new or resized
+   eco: 34 nets to route again
+   [INFO DRT-9903] check_drc: 0 violations.
+   eco: repaired database, setup +33.9 ps at SS, hold +8.1 ps at FF
+   final_timing: shift fast hold +8.1 ps at g_channel[3].u_channel.u_place.g_descriptor[90].stored[43]$_DFF_P_/SI
+
+The sign-off timing checks on the ECO database (``--only slack,clocks,electrical``, 24 minutes) passed 68 of 68 items:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 679 s
+   PASS  slack        39 of 39 items passed, 682 s
+   PASS  clocks       16 of 16 items passed, 1418 s
+   figures: period_ns=1.25 setup_slack_ns=0.041911 hold_slack_ns=0.007024
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9
+     - Run 10
+   * - Cells after synthesis
+     - 89,097
+     - 89,097
+   * - Die, utilization at the floorplan
+     - 179.55 x 287.28 um, 45.72%
+     - same, from the frozen outline
+   * - Setup slack, func, SS / TT / FF (ps)
+     - +41.9 / +169.4 / +228.1
+     - +41.9 / +170.1 / +228.1
+   * - Hold slack, SS / TT / FF (ps)
+     - +22.5 / +14.3 / +0.6
+     - +25.9 / +14.3 / +7.0
+   * - Router violations after the last route
+     - 0
+     - 0
+   * - Cells added after routing
+     - none
+     - 16 buffers, 1 resized
+
+Sign-off reads hold at FF 1.1 ps below the ECO stage's own timing.
+The TT hold end is a port input (``ahb_hwdata[27]``), which the FF repair does not touch.
+Power, IR drop, DRC and the rest of the whole run are in the next row's run.
+
+The outline is now a setting (179.55 x 287.28 um), and the floorplan step stops above 47% utilization.
+Synthesis at the freeze gave 89,097 cells against 83,617 for the RTL before it, with the same settings (both synthesized again in this run; the counts match those recorded).
+By cell type the difference is +5,534 ``INVx1``, +1,212 ``AND2x2`` and +964 ``AO332x1``, against -1,548 ``OA332x1``, -1,031 ``NOR2x1`` and -839 ``AO21x1``, for 1.2% more cell area (20,292 against 20,057 um2).
+Of the flip-flops whose inverting output gained an inverter, 3,584 of 3,812 are descriptor entries, whose reads into the multiplexers now take the true polarity.
+The synthesis estimate misses on the same reset path in both netlists and builds the rest for the full period, and neither netlist buffers a reset net, so the settings stay, and the specification records the cause.
