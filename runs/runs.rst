@@ -383,3 +383,38 @@ Synthesis at the freeze gave 89,097 cells against 83,617 for the RTL before it, 
 By cell type the difference is +5,534 ``INVx1``, +1,212 ``AND2x2`` and +964 ``AO332x1``, against -1,548 ``OA332x1``, -1,031 ``NOR2x1`` and -839 ``AO21x1``, for 1.2% more cell area (20,292 against 20,057 um2).
 Of the flip-flops whose inverting output gained an inverter, 3,584 of 3,812 are descriptor entries, whose reads into the multiplexers now take the true polarity.
 The synthesis estimate misses on the same reset path in both netlists and builds the rest for the full period, and neither netlist buffers a reset net, so the settings stay, and the specification records the cause.
+
+Strap feed at the ends
+----------------------
+
+The block's drop analysis holds every M7 strap at the supply along its whole length.
+To show what a top adds if it feeds the straps only at the north and south edges, the drop check was run on run 10's layout with the sources moved to the two ends of each of the eight full-height M7 straps of each net.
+The configuration signoff/dba_feed_ends.toml includes the locked limits and differs from the sign-off's only in ``power.sources`` and in leaving out the entries that the drop check does not read.
+The four short M7 pieces of each net beside the ONU tables get no source of their own.
+
+.. code-block:: text
+
+   signoff run signoff/dba_feed_ends.toml --only ir -j 4
+   FAIL  ir           0 of 2 items passed, 1048 s
+           fail drop/VDD: 41.014 % (at most 3), 258 mV at g_channel[1].u_channel.u_onu_table.u_macro (9.58, 116.304)
+           fail drop/VSS: 40.423 % (at most 3), 255 mV at g_channel[1].u_channel.u_onu_table.u_macro (9.58, 115.92)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, 55.9 mW)
+     - Fed along the straps (run 9)
+     - Fed at the ends (run 10's layout)
+   * - Worst drop, VDD
+     - 8.31 mV (1.32%), map store of channel 3
+     - 258 mV (41.0%), ONU table of channel 1
+   * - Worst drop, VSS
+     - 8.26 mV (1.31%), map store of channel 3
+     - 255 mV (40.4%), ONU table of channel 1
+
+Each strap is 285.1 um of 0.544 um M7, which is 524 squares or about 210 ohm at 0.401 ohm a square.
+The block draws about 89 mA, about 11 mA a strap, and a uniformly loaded strap fed at both ends drops I R / 8 at its middle, about 0.29 V.
+The M5 and M6 mesh cannot spread this, because every strap sags alike.
+The worst point lies at mid-height on the west side, where the ONU tables' current joins that of the first strap pair.
+The top must therefore feed the straps along their length, as the integration notes require.
+Only the drop check was run, at the power that it computes itself. The sources are ideal, so the top grid's own resistance is left out, and intermediate feed spacings, dynamic drop and current density were not run.
