@@ -100,6 +100,17 @@ module dba_ahb (
   assign ahb_hreadyout = hreadyout_q && rst_n;
   assign bus_valid = state == STATE_ACCESS;
 
+`ifndef SYNTHESIS
+  // Check that bus_error counts only with bus_done
+  assert property (@(posedge clk) disable iff (!rst_n)
+      state == STATE_ACCESS && !bus_done |-> !load_read_data)
+    else $error("dba_ahb: bus_error used without bus_done to load the read data");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+      state == STATE_ACCESS && !bus_done |=> state == STATE_ACCESS)
+    else $error("dba_ahb: bus_error used without bus_done to end the access");
+`endif
+
   // Owe an ERROR to a manager left waiting by the fabric reset
   // A manager in a data phase on this port sees ahb_hreadyout low through the reset and so holds
   // ahb_hready low, and an address phase taken in the last reset cycle shows as address_phase.

@@ -92,6 +92,13 @@ module dba_bridge (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check that the outcome changes only with its done pulse
+  assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n)
+      $past(fabric_rst_n) && !$isunknown($past(bus_error)) && bus_error != $past(bus_error) |-> bus_done)
+    else $error("dba_bridge: bus_error changed without bus_done");
+`endif
+
   // Pass the read data, which the registers hold from their response until the next request
   assign bus_read_data = reg_read_data;
 

@@ -184,6 +184,17 @@ module dba_map_out (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check the walker reads against the count
+  // Once walk_state is known an unknown read decision fails too, since the entries start unknown.
+  always_ff @(posedge clk) begin
+    if (rst_n && !$isunknown(walk_state)) begin
+      assert (!((walker_issue || skip_issue) && {1'b0, walk_index} >= descriptor_count))
+        else $error("dba_map_out: walker reads a descriptor at or beyond descriptor_count");
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (walker_issue) begin
       remaining <= walk_state == WALK_DESCRIPTOR ? records_total - 8'd1 : remaining - 8'd1;

@@ -240,6 +240,16 @@ module dba_merge (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check that S2 holds no record in the drain
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((close_state == CLOSE_DRAIN && s2_record) !== 1'b1)
+        else $error("dba_merge: record in S2 during the drain");
+    end
+  end
+`endif
+
   assign hold_next = close_state_next != CLOSE_IDLE;
   assign frame_start = close_state == CLOSE_SWAP;
   assign map_start = close_start;
@@ -327,6 +337,17 @@ module dba_merge (
       reopen_index <= 7'd0;
     end
   end
+
+`ifndef SYNTHESIS
+  // Check the reopen reads against the count
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (((close_state == CLOSE_DEFERRED || close_state == CLOSE_CARRIED)
+               && {1'b0, reopen_index} >= descriptor_count) !== 1'b1)
+        else $error("dba_merge: reopen pass reads a descriptor at or beyond descriptor_count");
+    end
+  end
+`endif
 
   // Sum the returned records for the next frame
   // A deferred burst with 128 counted records shows a record count of 0, which adds 128.

@@ -67,6 +67,39 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ transfers are served alike, as are IDLE and BUSY, so only bit 1 of HTRANS is read"
 
+# Invariant assertions behind the control mutants that no port shows, each broken once in the RTL
+[[fault]]
+patch = "tests/faults/drain_record.patch"
+command = 'tb/run.sh || { grep -h "Assertion failed" build/tb/logs/*.log; false; }'
+says = "dba_merge: record in S2 during the drain"
+
+[[fault]]
+patch = "tests/faults/reopen_overread.patch"
+command = 'tb/run.sh || { grep -h "Assertion failed" build/tb/logs/*.log; false; }'
+says = "dba_merge: reopen pass reads a descriptor at or beyond descriptor_count"
+
+[[fault]]
+patch = "tests/faults/walker_overread.patch"
+command = 'tb/run.sh || { grep -h "Assertion failed" build/tb/logs/*.log; false; }'
+says = "dba_map_out: walker reads a descriptor at or beyond descriptor_count"
+
+[[fault]]
+patch = "tests/faults/error_without_done.patch"
+command = 'tb/run.sh || { grep -h "Assertion failed" build/tb/logs/*.log; false; }'
+says = "dba_ahb: bus_error used without bus_done to end the access"
+
+[[fault]]
+patch = "tests/faults/read_without_done.patch"
+command = 'tb/run.sh || { grep -h "Assertion failed" build/tb/logs/*.log; false; }'
+says = "dba_ahb: bus_error used without bus_done to load the read data"
+
+[[fault]]
+patch = "tests/faults/error_outside_done.patch"
+command = 'tb/run.sh || { grep -h "Assertion failed" build/tb/logs/*.log; false; }'
+says = "dba_bridge: bus_error changed without bus_done"
+
+# Hand-off views, which make views-commit copies from the build folder
+
 [[rebuilt]]
 committed = "views/dba_top.lef"
 built = "build/flow/views/dba_top.lef"
