@@ -518,3 +518,38 @@ At 0.63 V, 3% is 18.9 mV a rail. With 70 mW of logic over about 49,000 um2 (2.27
 A map store at 3 mW adds about 8 mV, mostly in the M6 straps that carry its current to the nearest M7 pair.
 The static drop measured at placement with the macro powers of the requirements was 10.3 mV on VDD and 10.7 mV on VSS (1.7%), with the three-lane netlist of run 5. This is an estimate without a clock tree and with default activity.
 The grid takes about 7% of the M6 and M7 tracks over each map store, which leaves the rest for the record buses.
+
+Post-route ECO
+--------------
+
+Hold is repaired at global route on wire estimates, with 10 ps of margin, and the detailed routes' extracted wires are faster than the estimates.
+On the frozen layout the worst hold end, the write data of channel 0's map store, lost 14.4 ps between global route and sign-off, so the flow closes with an ECO stage on the routed database.
+It times the extracted wires at SS and FF with ``scan_en`` free, so the shift paths are timed too, and repairs setup below 12.5 ps (1% of the period) and hold below 8 ps.
+The hold margin keeps 6 ps for flat timing at the top, which has read hold inside a block that much worse than the block alone, and 2 ps for the new buffers' wires, which the repair can only estimate.
+Only new and resized cells are legalized, only their nets are routed again, and the fill is placed again; with nothing below the margins the stage leaves the routed database unchanged.
+On the frozen layout it added 16 hold buffers and resized one cell, on 34 nets.
+
+Results at release 1.0
+----------------------
+
+The release run (run 11, commit 03d5108, whole sign-off with the release bars) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS / TT / FF
+     - +41.9 / +170.1 / +228.1 ps
+   * - Hold slack, SS / TT / FF
+     - +25.9 / +14.3 / +7.0 ps
+   * - Shift-mode setup slack, SS
+     - +4.43 ns
+   * - Clock skew and insertion at SS, core clock
+     - 25.9 ps and 308.0 ps over the sign-off's registers
+   * - Cells, cell area, routed utilization
+     - 89,089 after synthesis, 22,098 um2, 51.9%
+   * - Power at SS, static IR drop
+     - 55.9 mW, 1.32%
+
+What is open is listed in the README.

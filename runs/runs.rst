@@ -119,6 +119,16 @@ Overflow is the global placer's final density overflow up to run 6, and the glob
      - 0
      -
      - `Post-route ECO`_
+   * - 11 release run, clean checkout
+     - 03d5108
+     - whole sign-off with the release bars, PASS
+     - +41.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 22,098
+     - `Release 1.0`_
 
 First synthesis and lane count
 ------------------------------
@@ -418,3 +428,65 @@ The M5 and M6 mesh cannot spread this, because every strap sags alike.
 The worst point lies at mid-height on the west side, where the ONU tables' current joins that of the first strap pair.
 The top must therefore feed the straps along their length, as the integration notes require.
 Only the drop check was run, at the power that it computes itself. The sources are ideal, so the top grid's own resistance is left out, and intermediate feed spacings, dynamic drop and current density were not run.
+
+Release 1.0
+-----------
+
+Run 11 is ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit 03d5108, which holds the ECO stage, the hand-off views and checks, and the invariant assertions.
+It rebuilt the layout with the same stage figures as run 10 (setup +34.7 ps at global route with no overflow, hold +0.6 ps after detailed routing, 16 hold buffers in the ECO, +8.1 ps at FF after it, no router violation), built the views, ran the project's own checks and their planted faults, and ran the whole sign-off with the release bars, in 82 minutes in all.
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  lvs          7 of 7 items passed, 388 s
+   PASS  slack        39 of 39 items passed, 1239 s
+   PASS  rtl          7 of 7 items passed, 1333 s
+           note: not a full proof: 953 of 108176 compare points rest on 20000 random cycles
+   PASS  ir           2 of 2 items passed, 2836 s
+   PASS  gatesim      24 of 24 items passed, 2927 s
+   PASS  drc          3 of 3 items passed, 3535 s
+           note: the deck ran on 105 of the die's 522 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 3802 s
+           note: survivor 96 (control): rtl/dba_place.sv:102 ...
+           note: survivor 103 (control): rtl/dba_bridge.sv:90: u_bridge.abandon inverted in 'complete || abandon' ...
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 495 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: synth_cells=89089 die_area_um2=51581 core_area_um2=50577 cell_area_um2=22098 wire_length_um=8.5045e+05
+            power_mw=55.912 period_ns=1.25 setup_slack_ns=0.041911 hold_slack_ns=0.007024
+   SIGNOFF PASS dba: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Lock had nothing to compare in the clean clone, which has no locked folder beside it; ``signoff lock`` in the working checkout passed.
+The record check held every figure within 2% of runs/signoff.csv (hold moved from +0.6 to +7.0 ps, within 2% of the period), so the record file is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 9
+     - Run 11
+   * - Cells after synthesis, die, utilization at the floorplan
+     - 89,089, 179.55 x 287.28 um, 45.72%
+     - same
+   * - Cell area after routing, utilization
+     - 22,097 um2, 51.9%
+     - 22,098 um2, 51.9%
+   * - Setup slack, func, SS / TT / FF (ps)
+     - +41.9 / +169.4 / +228.1
+     - +41.9 / +170.1 / +228.1
+   * - Hold slack at FF (ps)
+     - +0.6
+     - +7.0
+   * - Static IR drop, VDD
+     - 1.32%
+     - 1.32%
+   * - Power at SS
+     - 55.9 mW
+     - 55.9 mW
+   * - DRC in the sampled windows, router violations
+     - 0, 0
+     - 0, 0
+
+The project's own checks passed in the same build: nothing above M7 in the GDS and the abstract, SLVT 0%, utilization 51.91%, port registers within their band at all three corners (core 23.4 ps apart at SS around 329.7 ps), all 16 chains shifted, the reset check, and the hand-off constraints read against the SS model with no warning.
+The hand-off comparison gave the table in the integration notes, with residuals of -8.2 to +3.8 ps for setup at SS and -1.4 to +2.3 ps for hold at FF in func mode, and up to 21 ps on the shift-mode fabric chain.
+DRC covers the sampled windows only, and the SRAMs are black boxes in DRC and LVS.
