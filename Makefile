@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/patch.mk
 include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/dba.toml

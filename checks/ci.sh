@@ -44,6 +44,8 @@ signoff run signoff/dba.toml --only lock,design,bench,coverage,mutants -j 6 --ou
 function_job=$!
 
 step flow make ci-flow FLOW_THREADS=8
+step patch make patch-bench
+step patch-function signoff run signoff/dba_eco.toml --only design,bench -j 4 --out build/signoff/patch-function
 step gates make gate-checks
 step early signoff run signoff/dba.toml --early build/flow/5_place.def -j 8 --out build/signoff/early
 grep -h "^SIGNOFF" build/ci/early.log

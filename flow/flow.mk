@@ -204,10 +204,10 @@ check-faults: $(GDS) $(VIEWS)/dba_top.lef
 	grep -h "planted\|outside: FAIL" $(FLOW_BUILD)/faults/port_clock.log
 	grep -q "^port_clock: core_clk .* 1 outside: FAIL" $(FLOW_BUILD)/faults/port_clock.log
 
-# Whole sign-off of the final layout, with the project's own checks of it
+# The project's own checks of the final layout, ahead of its sign-off run
 # Every part runs, and the target fails if any of them does.
-.PHONY: signoff
-signoff: $(GDS)
+.PHONY: release-checks
+release-checks: $(GDS)
 	status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory vt-share || status=1; \
@@ -216,8 +216,6 @@ signoff: $(GDS)
 	$(MAKE) --no-print-directory check-faults || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc-bad || status=1; \
 	$(MAKE) --no-print-directory handoff-compare || status=1; \
-	signoff run signoff/dba.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff.log 2>&1 || status=1; \
-	tail -40 $(FLOW_BUILD)/signoff.log; \
 	exit $$status
 
 # Picture
