@@ -93,7 +93,9 @@ patch-views-commit: patch-views
 	for file in $(VIEW_FILES); do cp $(PATCH_BUILD)/views/$$file views/1.1/$$file; done
 
 # Both releases to GDS, the project's own checks of each, and their sign-off runs side by side
-# Every part runs, and the target fails if any of them does.
+# Each run takes three checks at a time, because one whole run at four took up to 25 GB, and two such
+# runs side by side could exceed the machine's 47 GB. Every part runs, and the target fails if any of them does.
+SIDE_BY_SIDE_JOBS ?= 3
 .PHONY: signoff
 signoff:
 	status=0; \
@@ -101,8 +103,8 @@ signoff:
 	$(MAKE) --no-print-directory patch-bench || status=1; \
 	$(MAKE) --no-print-directory patch-views || status=1; \
 	$(MAKE) --no-print-directory patch-checks || status=1; \
-	signoff run signoff/dba.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff.log 2>&1 & release=$$!; \
-	signoff run signoff/dba_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(PATCH_SIGNOFF_ARGS) > $(PATCH_BUILD)/signoff.log 2>&1 & patch=$$!; \
+	signoff run signoff/dba.toml -j $(SIDE_BY_SIDE_JOBS) $(SIGNOFF_ARGS) > $(FLOW_BUILD)/signoff.log 2>&1 & release=$$!; \
+	signoff run signoff/dba_eco.toml -j $(SIDE_BY_SIDE_JOBS) $(SIGNOFF_ARGS) $(PATCH_SIGNOFF_ARGS) > $(PATCH_BUILD)/signoff.log 2>&1 & patch=$$!; \
 	wait $$release || status=1; \
 	wait $$patch || status=1; \
 	echo "signoff: release 1.0"; tail -40 $(FLOW_BUILD)/signoff.log; \

@@ -15,3 +15,19 @@ dba,setup_slack_ns,0.041911
 dba,synth_cells,89089
 dba,timed_endpoints,147249
 dba,wire_length_um,850440
+dba_eco,bench_accepted_requests_per_kcycle,1000
+dba_eco,bench_close_latency_cycles,11
+dba_eco,bench_placed_bursts_per_kcycle,1000
+dba_eco,cell_area_um2,22097.8
+dba_eco,core_area_um2,50577.4
+dba_eco,die_area_um2,51581.1
+dba_eco,excepted_endpoints,354
+dba_eco,exceptions,18
+dba_eco,hold_slack_ns,0.007024
+dba_eco,max_delays_ns,16.25
+dba_eco,period_ns,1.25
+dba_eco,power_mw,55.9124
+dba_eco,setup_slack_ns,0.041911
+dba_eco,synth_cells,89887
+dba_eco,timed_endpoints,147249
+dba_eco,wire_length_um,850716
