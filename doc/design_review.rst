@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan.
 Each row gives the failing case they showed, its severity, what the design does about it and the test or run that covers it.
 Rows C1 to C6 are cases from a second reading of the plan, found by reasoning and not by a run.
+Row E1 is a case of the release 1.0 drop rule, which release 1.1 changes.
 Test names are the testbench's runs (see the testbench guide) and the directed cases in tests/cases.
 
 .. list-table::
@@ -33,7 +34,7 @@ Test names are the testbench's runs (see the testbench guide) and the directed c
    * - R4
      - A merged burst longer than a frame was dropped although each request fitted, and the 17-bit burst words could wrap.
      - blocker
-     - ``burst_words_max``: a request that would exceed it is carried into the next frame. Only a single record costing more than the frame is dropped.
+     - ``burst_words_max``: a request that would exceed it is carried into the next frame. In release 1.0 only a single record costing more than the frame is dropped (see E1).
      - Case ``maxgrant``
    * - R5
      - With synchronous resets, a port handshake completes in the cycle the reset asserts; cleared read data ends an AHB read with OKAY; a short core reset can leave the bus waiting.
@@ -100,3 +101,8 @@ Test names are the testbench's runs (see the testbench guide) and the directed c
      - major
      - A flip-flop outside the fabric reset captures it, and it is answered with ERROR after the release.
      - Run ``fabric_reset``
+   * - E1
+     - The costliest profile is chosen per ONU while ``burst_words_max`` is set per channel, so one ONU with a long preamble or FEC can make a burst of several records that costs more than ``frame_end``. Release 1.0 defers it in every frame, its records return each frame, and the channel accepts only ``128 - R`` requests while the setting stands.
+     - major
+     - Release 1.1 drops every burst whose cost alone exceeds ``frame_end`` and counts it once in ``DROPPED``; its carried records still return. It is a metal-only ECO on the release 1.0 layout.
+     - Cases ``drop_records``, ``drop_carried``, ``drop_late`` and ``maxgrant``, and run ``closes``, of the release 1.1 testbench

@@ -236,10 +236,13 @@ The first starts at StartTime 0.
 A burst fits if ``start + cost <= frame_end``.
 A burst that fits gets StartTime ``start``, and ``start`` grows by its cost.
 A burst that does not fit is deferred, and ``start`` is unchanged, so a later, smaller burst can still fit.
-A burst with one record whose cost alone exceeds ``frame_end`` is dropped.
-A burst of several records that costs more than ``frame_end`` is deferred in every frame, so software must set ``burst_words_max`` low enough that a burst of that size fits a frame under the ONU's costliest profile.
-Dropped bursts lose their counted records.
-They are counted in the channel's ``DROPPED`` register.
+From release 1.1, a burst whose cost alone exceeds ``frame_end`` is dropped, whatever its number of records.
+A dropped burst loses its counted records, and its carried records return into the next frame as for any other burst.
+Each dropped burst is counted once in the channel's ``DROPPED`` register.
+
+Release 1.0 drops only a burst of one record for its cost.
+There, a burst of several records that costs more than ``frame_end`` is deferred in every frame, so its records return each frame and the channel accepts only ``128 - R`` requests for as long as the setting stands.
+With release 1.0 you must therefore set ``burst_words_max`` low enough that a burst of that size fits a frame under the costliest profile of every ONU of the channel.
 
 Merging
 -------

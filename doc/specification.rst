@@ -219,6 +219,9 @@ Placement
 
 in one cycle, which is the loop that bounds the clock.
 It writes one descriptor a burst into a 128-entry array in drain order: ONU, list tail, StartTime, profile and outcome (placed, deferred or dropped), plus the record count and carried flag for the reopen.
+``dba_place`` alone decides a drop, from the sign of ``frame_end - cost`` and the no-profile flag that recost passes with the burst.
+From release 1.1 a burst whose cost alone exceeds ``frame_end`` is dropped whatever its record count; release 1.0 dropped it only when it had one record.
+The other units follow the descriptor's outcome, so the reopen passes skip a dropped burst's counted records and still return its carried ones.
 It sets the ONU's bit in the deferred vector and reports drop and defer events.
 
 Map output
@@ -528,6 +531,25 @@ It times the extracted wires at SS and FF with ``scan_en`` free, so the shift pa
 The hold margin keeps 6 ps for flat timing at the top, which has read hold inside a block that much worse than the block alone, and 2 ps for the new buffers' wires, which the repair can only estimate.
 Only new and resized cells are legalized, only their nets are routed again, and the fill is placed again; with nothing below the margins the stage leaves the routed database unchanged.
 On the frozen layout it added 16 hold buffers and resized one cell, on 34 nets.
+
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 changes the drop rule in ``dba_place`` (see `Placement`_) as an ECO on the signed-off release 1.0 database, so that nothing else of the layout moves.
+The RTL and testbench changes are patches in eco/, which make applies to a copy of the sources in the build folder.
+The release 1.0 sources, flow and sign-off configuration stay as they are, so make still builds release 1.0 from the same checkout.
+
+The ECO stage synthesizes the patched RTL with the release settings and simulates it beside the release's final netlist on 8,192 random register, macro and port values.
+The end points whose values differ are the outcome bits of every descriptor, the deferred vector and the two event registers of each channel.
+For each group of them, it looks for one net whose new value alone gives every end point in its cone the new function, and then for the fewest input pins of that net's fanout-free cone that, tied to a constant, give it that value.
+In each channel the net is the drop term, an AO21 of two AND4 gates, and four pins do it: the three record-count inputs of the AND4 that also takes the sign, and the AO21 input of the other AND4, all tied high.
+The simulation with the sixteen pins tied matches the new netlist at all 39,202 end points; the sign-off's equivalence check then proves the patched layout against the new netlist.
+
+The patch is metal only.
+Each pin moves onto the nearest tie-high cell that the layout already has, the wires come off the nets whose pins changed, and only those nets are routed again.
+The four AND4 gates that drive nothing afterwards stay where they stand, with their inputs on their nets, since taking them out would change the base layers.
+The stage times the patched database on extracted wires at SS and FF with ``scan_en`` free, and stops if setup misses 12.5 ps or hold misses 6 ps.
+The hold margin keeps only the 6 ps for flat timing at the top, because no new buffer's wire has to be estimated.
 
 Results at release 1.0
 ----------------------
