@@ -52,6 +52,20 @@ The technology set-up writes, from the installed kit and at build time, a copy o
 It adds and loosens no rule, so the kit's decks still apply, and the top must use the same set-up.
 The block's own constraints in ``sdc/`` count port budgets from the mean clock arrival at the port registers, which only the sign-off installation can compute, so the top reads the constraints in ``views/`` instead.
 
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is a metal-only change of release 1.0, so the top sees the same block.
+``make patch-views`` builds its views from the patched database (``build/patch/10_patch``) into ``build/patch/views``, and ``make patch-views-commit`` copies the committed ones into ``views/1.1``, which the release 1.1 sign-off's rebuilt check holds to the layout.
+Compared with release 1.0:
+
+* The abstract is the same file, byte for byte, so the pins, their shapes and the obstructions are unchanged.
+* In the SS and TT models only the input capacitance of ``req3_data[10]`` differs, 9.89 fF against 9.72 fF (1.7%), because a rerouted tie net now runs beside its wire. Every other entry is within the rebuilt check's tolerance of 1% or 0.5 ps.
+* The FF model has three more table templates, so the rebuilt check stops at its groups and does not compare its values.
+* The constraints for the top move by about 2 ps on the core clock's ports (for example ``set_input_delay -max`` on the request inputs, 882.0 against 879.8 ps). The mean clock arrival at the port registers moved by 0.02 ps, which made another register the nearest to it and so the reference, with a late arrival 2.3 ps later and an early one 2.0 ps earlier at SS.
+
+The comparison is the rebuilt check run once on the release 1.0 files against the release 1.1 build (runs record, Release 1.1).
+
 Constraints for the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -140,14 +154,70 @@ The supply pins are the M7 straps of VDD and VSS, which run north to south over 
 
 Each VDD strap lies 0.096 um east of its VSS strap.
 Four shorter pieces of each net stand beside the ONU tables (VDD at x 2.64, VSS at x 3.28, 0.544 um wide, over y 24.936 to 68.808, 89.736 to 144.408, 154.92 to 209.208 and 230.136 to 274.008), joined to the grid below.
-The top adopts the 21.6 um pitch with the first pair at x 5.88 and 6.52, and must feed every strap along its length, from straps of its own that cross the block's or from its bump redistribution.
+The top adopts the 21.6 um pitch with the first pair at x 5.88 and 6.52, and must feed every strap at points along its length, from straps of its own that cross the block's or from its bump redistribution.
 
 The sign-off drop analysis holds the straps at the supply along their length and gives 1.32% (8.3 mV) of static drop on VDD and 1.31% on VSS at SS, at 55.9 mW.
 The limit of 3% a rail covers the block and the top together, so the top's grid may drop at most 1.68% down to the block's straps.
 Fed only at their north and south ends, the same straps give 41.0% on VDD and 40.4% on VSS, because each strap is 285 um of 0.544 um M7 (about 210 ohm) carrying about 11 mA (the strap-feed run in the runs record).
 A top that reaches the block only from its edges therefore cannot meet the limit.
 
-For the drop analysis, each map store draws 3 mW and each ONU table 2.5 mW at 800 MHz.
+Feed each of the 16 full-height straps at both ends and at points at most 36 um apart along it, so that the block's own drop stays within half of the 3% budget.
+The drop check with ideal sources at such points gives the block's drop for each spacing (Strap feed spacing, in the runs record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed points on each full-height strap
+     - Worst drop, macros counted once (33.9 mW)
+     - Worst drop at the sign-off's 55.9 mW
+   * - Along the whole length
+     -
+     - 1.32%
+   * - Every 4.5 um
+     -
+     - 1.54%
+   * - Every 9 um
+     - 0.91%
+     - 1.62%
+   * - Every 18 um
+     - 0.95%
+     - 2.18%
+   * - Every 36 um
+     - 1.37%
+     - 2.63%
+   * - Every 72 um
+     - 8.34%
+     - 13.0%
+   * - Ends only
+     -
+     - 41.0%
+
+Counted once, the macros draw their Liberty power; at the sign-off's power they draw the specification's figures on top of it (see below).
+With the macros counted once, the worst point at 36 and 72 um is an ONU table on the west side, and at 18 and 9 um a clock buffer beside the ONU table of channel 0 or the map store of channel 3. At the sign-off's power it is a map store from 36 um down, whose current reaches the M7 straps through the M6 straps over it.
+No point feed keeps the sign-off's doubled figure within 1.5%, so the release figures of these notes stay those of the straps held along their length.
+
+The sign-off's power figure counts each macro twice.
+Its power check takes every instance's power from Liberty at SS with the workload's activity, macros included, and then adds the macro figures of the specification (3 mW a map store and 2.5 mW an ONU table at 800 MHz) to each macro instance.
+Its drop analysis draws the same doubled macro currents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (SS, workload, release 1.0 run 11)
+     - mW
+   * - Standard cells (clock 4.07, registers 2.54, logic 0.43)
+     - 7.05
+   * - Macros by their Liberty views (4 x 2.28 map store, 4 x 4.43 ONU table)
+     - 26.87
+   * - Macros by the specification's figures (4 x 3.0, 4 x 2.5)
+     - 22.00
+   * - Sign-off total, both macro parts counted
+     - 55.91
+
+For the top, count the macros once.
+With their Liberty power the block draws 33.9 mW, and with the specification's figures 29.1 mW.
+Plan the top's grid for 33.9 mW, the larger of the two.
+The block's drop figures in these notes are at the sign-off's 55.9 mW, so they are pessimistic by the second macro count.
 
 Clocks and timing
 -----------------
@@ -288,4 +358,4 @@ What the top provides
    * - ``req{c}_data[47:40]``, ``ahb_htrans[0]``
      - may be tied, since the block ignores them
    * - VDD, VSS
-     - straps along the whole length of every M7 strap
+     - feed points at most 36 um apart along every full-height M7 strap, both ends included
