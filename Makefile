@@ -18,6 +18,9 @@ help:
 	@echo "make doc-picture      the README's small picture of the placed block"
 	@echo "make cases            regenerate the directed cases from the reference model"
 	@echo "make gate-checks      scan shift through every chain and the reset check on the placed netlist"
+	@echo "make patch-bench      release 1.1's model, cases and testbench on the patched RTL"
+	@echo "make patch-layout     release 1.1's functional ECO on the release 1.0 database"
+	@echo "make signoff          both releases to GDS, their own checks and both sign-off runs"
 
 # Reference model and directed cases
 model-test:

@@ -540,7 +540,7 @@ The RTL and testbench changes are patches in eco/, which make applies to a copy 
 The release 1.0 sources, flow and sign-off configuration stay as they are, so make still builds release 1.0 from the same checkout.
 
 The ECO stage synthesizes the patched RTL with the release settings and simulates it beside the release's final netlist on 8,192 random register, macro and port values.
-The end points whose values differ are the outcome bits of every descriptor, the deferred vector and the two event registers of each channel.
+The 1,484 end points whose values differ are the 1,024 descriptor outcome bits, the two event registers of each channel and 452 of the 512 deferred-vector bits; the other 60 bits meet the changed case too rarely among the random values, and the equivalence proof covers them.
 For each group of them, it looks for one net whose new value alone gives every end point in its cone the new function, and then for the fewest input pins of that net's fanout-free cone that, tied to a constant, give it that value.
 In each channel the net is the drop term, an AO21 of two AND4 gates, and four pins do it: the three record-count inputs of the AND4 that also takes the sign, and the AO21 input of the other AND4, all tied high.
 The simulation with the sixteen pins tied matches the new netlist at all 39,202 end points; the sign-off's equivalence check then proves the patched layout against the new netlist.
@@ -575,3 +575,23 @@ The release run (run 11, commit 03d5108, whole sign-off with the release bars) g
      - 55.9 mW, 1.32%
 
 What is open is listed in the README.
+
+Results at release 1.1
+----------------------
+
+The release run of both releases (run 14, commit a6d8748, whole sign-off with the release bars) gives release 1.1 the figures of release 1.0 above, but for these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, TT / FF
+     - +170.0 / +227.8 ps
+   * - Cells after synthesis of the patched RTL
+     - 89,887; the layout keeps release 1.0's cells
+   * - Cells added, removed, resized and moved; nets routed again
+     - 0; 19
+
+What is open is listed in the README.
+

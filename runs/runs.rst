@@ -129,6 +129,36 @@ Overflow is the global placer's final density overflow up to run 6, and the glob
      - 0
      - 22,098
      - `Release 1.0`_
+   * - 12 release 1.1 patch, sign-off without the function group
+     - 31a8a37
+     - functional ECO, sign-off of all but function, PASS but for goals and record
+     - +41.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 22,098
+     - `Release 1.1 functional ECO`_
+   * - 13 release 1.1, whole sign-off with --record
+     - 31a8a37
+     - whole sign-off of signoff/dba_eco.toml, PASS
+     - +41.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 22,098
+     - `Release 1.1 functional ECO`_
+   * - 14 release run of both releases, clean checkout
+     - a6d8748
+     - whole sign-off of both configurations with the release bars, PASS and PASS
+     - +41.9
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 22,098
+     - `Release 1.1`_
 
 First synthesis and lane count
 ------------------------------
@@ -490,3 +520,260 @@ The record check held every figure within 2% of runs/signoff.csv (hold moved fro
 The project's own checks passed in the same build: nothing above M7 in the GDS and the abstract, SLVT 0%, utilization 51.91%, port registers within their band at all three corners (core 23.4 ps apart at SS around 329.7 ps), all 16 chains shifted, the reset check, and the hand-off constraints read against the SS model with no warning.
 The hand-off comparison gave the table in the integration notes, with residuals of -8.2 to +3.8 ps for setup at SS and -1.4 to +2.3 ps for hold at FF in func mode, and up to 21 ps on the shift-mode fabric chain.
 DRC covers the sampled windows only, and the SRAMs are black boxes in DRC and LVS.
+
+Release 1.1 functional ECO
+--------------------------
+
+Release 1.1 drops every burst whose cost alone exceeds ``frame_end`` (the interface document, Burst cost and placement).
+The RTL change is one line of ``dba_place``, in eco/dba_place.patch, and eco/bench.patch brings the model, three directed cases (``drop_records``, ``drop_carried``, ``drop_late``), the new expectation of ``maxgrant`` and the scoreboard checks.
+
+The patched bench was run once on each RTL, in a copy of the sources with the patches applied:
+
+.. code-block:: text
+
+   release 1.0 RTL, bench.patch only (tb/run.sh)
+   +test=closes                                            3.1 s  BENCH FAIL: 4 errors
+   +test=cases +cases=merge,alternate,overfill,drop_records   53.3 s  BENCH FAIL: 18 errors
+   +test=cases +cases=maxgrant,reciprocal,profiles,drop_carried    4.4 s  BENCH FAIL: stopped after 25 errors
+   +test=cases +cases=fullhalf,carried_order,empty,drop_late    4.1 s  BENCH FAIL: 6 errors
+   8 passed, 4 failed
+   ERROR: cycle 10412: channel 0 map 15 (first beat offered at cycle 10293): req_ready fell at cycle 10113
+          with 122 of 125 slots used, before the CMD.CLOSE write at cycle 10263
+   ERROR: cycle 4211: channel 1 beat 6: expected FL end count 0 (0x0000000000000000), received F- alloc 0x1002 ...
+   ERROR: cycle 36339: case drop_late command 45: read of 0x08c returned 0x00000002, expected 0x00000001
+
+   patched RTL, both patches (make patch-bench)
+   12 passed, 0 failed
+
+The ``closes`` failure is the new acceptance check: with release 1.0 the records of a burst deferred for its cost return each frame and hold slots, so ``req_ready`` falls before the close.
+The three case runs fail on the maps and on ``DROPPED``, ``DEFERRED`` and ``ACCEPTED``.
+
+Patch
+~~~~~
+
+The patched RTL synthesized with the release settings to 89,895 cells, against 89,097.
+The two netlists differ far more than the change does, so the stage copies no cone from the new netlist.
+flow/eco_patch.py simulates the new netlist and the release's final netlist (``9_eco``) from the same 8,192 random values of every register, macro output and input port, with ``scan_en`` and ``test_mode`` at 0:
+
+.. code-block:: text
+
+   eco_patch: start 127896 instances, new 89895 instances
+   eco_patch: 1484 of 39202 end points differ
+   eco_patch: 663 nets can take the change alone
+   eco_patch: change point _058399_ (driven by _111919_), 371 differing end points: _099919_/B to tie_high,
+              _099919_/C to tie_high, _099919_/D to tie_high, _111918_/A2 to tie_high
+   ... (one change point in each of the four channels)
+   eco_patch: every one of 39202 end points matches the new netlist after 16 rewires
+   eco_patch: 4 gates drive nothing after the rewiring (46 drove nothing before)
+
+The differing end points are the 1,024 descriptor outcome bits, the two event registers of each channel and 452 of the 512 deferred-vector bits; the other 60 bits take the differing case too rarely among the random values.
+In each channel the drop term is an AO21 of an AND4 that takes the sign of ``frame_end - cost`` with three record-count bits and an AND4 of the other four bits, with ``cost_none`` on the OR input.
+Tying the three record-count inputs of the first AND4 and the AO21 input of the second high leaves ``cost_none || cost_limit[20]``, the new rule.
+The search does the same by itself: for each group of differing end points it takes a net whose new value alone gives them all, and then the fewest pins of that net's fanout-free cone that tie cells can hold.
+On a bad input it stops: with an RTL whose drop term is ``cost_none ^ cost_limit[20]``, which needs a new gate, it ended with exit 1 and ``1487 differing end points have no change point that tie cells can rewire``.
+
+Layout
+~~~~~~
+
+flow/functional_eco.tcl moved each pin onto the nearest tie-high cell, 37 to 140 um away. The layout has six, each holding a pin of a reset synchronizer at 1, and the pins of the four channels went to three of them.
+The wires came off the 16 old nets and the three tie nets, and the router connected them again:
+
+.. code-block:: text
+
+   eco_patch: 19 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-9903] check_drc: 0 violations.
+   eco_patch: cells added 0, removed 0, resized 0, moved 0
+   eco_patch: patched database, setup +33.9 ps at SS, hold +7.7 ps at FF
+
+Hold at FF fell from +8.1 to +7.7 ps on two scan inputs. One is shifted from a ``cost_records`` flop whose output net lost a load and so is faster. The other, on channel 1, has no touched pin on its path and moved by 0.45 ps, so by its coupling to a rerouted wire.
+That is below the post-route ECO's 8 ps margin, whose 2 ps part allows for the wires of new buffers; this stage adds none and times extracted wires, so it keeps only the 6 ps for flat timing at the top, and a repair would have needed cells.
+The four AND4 gates that drive nothing stay in place with their inputs connected, since removing them would change the base layers.
+Metal only was possible because each channel's drop term could take the new rule with constants alone; a rule that needs a new gate, such as the exclusive OR above, would have needed one spare two-input gate a channel.
+
+The layout stage takes about three minutes; ``make patch-layout`` runs synthesis, the search and the layout in about six.
+
+Sign-off
+~~~~~~~~
+
+signoff/dba_eco.toml includes the same locked limits, reads the patched sources through ``build/patch/design.json``, takes the netlist synthesized from the patched RTL as ``files.synth``, and freezes six properties against the release 1.0 database.
+Run 12 ran every group but function on the patched layout; frozen, equiv and slack passed, and goals and record failed only for the bench figures and the record rows that it had not made.
+Run 13 was the whole run with ``--record``, on the same layout with the patched bench:
+
+.. code-block:: text
+
+   signoff run signoff/dba_eco.toml -j 4 --record
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  frozen       6 of 6 items passed, 392 s
+   PASS  equiv        6 of 6 items passed, 880 s
+   PASS  slack        39 of 39 items passed, 1542 s
+   PASS  bench        16 of 16 items passed, 2107 s
+   PASS  mutants      2 of 2 items passed, 4151 s
+           note: survivor 96 (control): .../dba_place.sv:103: ... cost_valid stuck at 1 ...
+           note: survivor 103 (control): .../dba_bridge.sv:90: u_bridge.abandon inverted in 'complete || abandon' ...
+           note: survivor 108 (control): .../dba_merge.sv:188: '!s2_record' stuck at 1 ...
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dba_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+``frozen`` found no change in ports, pins, pin order, outline, clock tree or base layers, and counted 0 cells added, removed, resized or moved and 19 nets routed again, the bounds of the goals.
+``equiv`` proved the patched layout's netlist equal to the new synthesis in functional mode.
+Mutants caught were 30 of 30, and 17 of 20 in control logic: the ``dba_merge`` mutant, proved equivalent in run 11, survived here, as the testbench guide says it does when the check's proof does not end in its time limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 11)
+     - Release 1.1 (run 13)
+   * - Setup, func, SS / TT / FF (ps)
+     - +41.9 / +170.1 / +228.1
+     - +41.9 / +170.0 / +227.8
+   * - Setup, shift, SS (ns)
+     - +4.430
+     - +4.430
+   * - Hold, SS / TT / FF (ps)
+     - +25.9 / +14.3 / +7.0
+     - +25.9 / +14.3 / +7.0
+   * - Clock skew and insertion, core clock, SS
+     - 25.9 ps, 308.0 ps
+     - 25.9 ps, 308.0 ps
+   * - Cells after synthesis, placed cells
+     - 89,089, 120,237
+     - 89,887, 120,237
+   * - Wire length, vias
+     - 850,448 um, 1,236,994
+     - 850,716 um, 1,237,009
+   * - Power at SS, static IR drop
+     - 55.9 mW, 1.32%
+     - 55.9 mW, 1.32%
+   * - Coverage, mutants (control)
+     - 100%, 18 of 20
+     - 100%, 17 of 20
+
+The abstract is unchanged byte for byte.
+The rebuilt check, run once with release 1.0's committed models against release 1.1's built ones, found the SS and TT models equal within its tolerance but for the input capacitance of ``req3_data[10]`` (9.8878 against 9.7182 fF), and stopped at the FF model's groups, which has three more table templates.
+The hand-off constraints moved by about 2 ps, because a different port register became the nearest to the mean arrival and so the reference.
+The hand-off comparison of the release 1.1 models with the patched block gave residuals of -2.9 to +3.8 ps for setup at SS and -1.4 to +1.7 ps for hold at FF in func mode, and up to 20.7 ps on the shift-mode fabric chain.
+The patched bench also passed all twelve runs in the four-state simulator (``FOUR_STATE=1 tb/run.sh`` in a copy with both patches).
+
+Strap feed spacing
+------------------
+
+The top feeds the block's M7 straps from points of its own, so the drop check was run on the release 1.0 layout (``build/flow/9_eco``, byte for byte run 11's) with ideal sources at both ends of each of the 16 full-height straps and every 72, 36, 18, 9 and 4.5 um between them.
+flow/feed_points.py finds the straps in the routed DEF and writes one configuration a spacing from signoff/dba_feed_ends.toml, so the rest of each configuration is the sign-off's.
+It stops with an error on a DEF whose supply nets have no M7 wire, which was seen once on a copy with them removed, and with no spacing it writes back the sources of dba_feed_ends.toml.
+Nothing in the layout was changed.
+
+The power check counts each macro twice, once by its Liberty view and once by the stated figure that the limits add to it (the power breakdown is in the integration notes).
+The configurations ending in ``_once`` therefore write the limits out without their ``macro_mw``, so that each macro draws its Liberty power alone, 33.9 mW in all against 55.9 mW.
+They are analysis runs of the drop check alone, not sign-off configurations.
+
+.. code-block:: text
+
+   signoff run signoff/dba_feed_36_once.toml --only ir -j 2
+   PASS  ir           2 of 2 items passed, 1358 s
+           pass drop/VDD: 1.2451 % (at most 3), 7.84 mV at g_channel[1].u_channel.u_onu_table.u_macro (9.58, 116.304)
+           pass drop/VSS: 1.3675 % (at most 3), 8.62 mV at g_channel[1].u_channel.u_onu_table.u_macro (9.58, 115.92)
+   signoff run signoff/dba_feed_72_once.toml --only ir -j 2
+   FAIL  ir           0 of 2 items passed, 1221 s
+           fail drop/VDD: 8.3363 % (at most 3), 52.5 mV at g_channel[2].u_channel.u_onu_table.u_macro (9.58, 183.264)
+           fail drop/VSS: 7.5095 % (at most 3), 47.3 mV at g_channel[1].u_channel.u_onu_table.u_macro (9.58, 115.92)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed points on each full-height strap
+     - VDD / VSS, macros counted once
+     - VDD / VSS, sign-off power
+   * - Every 4.5 um (520 a net)
+     -
+     - 1.54% / 1.53%
+   * - Every 9 um (264)
+     - 0.91% / 0.76%
+     - 1.62% / 1.62%
+   * - Every 18 um (136)
+     - 0.95% / 0.95%
+     - 2.07% / 2.18%
+   * - Every 36 um (72)
+     - 1.25% / 1.37%
+     - 2.61% / 2.63%
+   * - Every 72 um (40)
+     - 8.34% / 7.51%
+     - 13.0% / 11.7%
+   * - Ends only (16), run 10's layout
+     -
+     - 41.0% / 40.4%
+
+With the macros counted once, 36 um is the largest spacing run at which the block's drop stays within half of the 3% budget, and the integration notes ask the top for it.
+Between 36 and 72 um the drop grows sixfold, and its worst point stays at the ONU tables on the west side.
+At the sign-off's doubled power no spacing down to 4.5 um stays within 1.5%, and only the straps held along their whole length (1.32%) do.
+Each run took 20 to 28 minutes at two jobs, up to four side by side.
+The sources are ideal, so the top grid's own resistance is left out, and dynamic drop and current density were not run.
+
+Release 1.1
+-----------
+
+Run 14 is ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit a6d8748.
+It rebuilt release 1.0 to its final database, which is run 11's byte for byte (the same DEF and netlist), and from it release 1.1's patched database, which is run 13's byte for byte.
+It built both sets of views, ran the project's own checks on both layouts and their planted faults, the patched bench, and the two whole sign-off runs side by side at three jobs each, in 104 minutes in all.
+
+.. code-block:: text
+
+   signoff run signoff/dba_eco.toml -j 3 --release
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  frozen       6 of 6 items passed, 308 s
+   PASS  slack        39 of 39 items passed, 1329 s
+   PASS  equiv        6 of 6 items passed, 1701 s
+   PASS  bench        16 of 16 items passed, 2007 s
+   PASS  rtl          7 of 7 items passed, 2828 s
+   PASS  drc          3 of 3 items passed, 4742 s
+   PASS  mutants      2 of 2 items passed, 5185 s
+           note: control: set aside by rule, without proof, and redrawn: 108. ...
+           note: survivor 96 (control): build/patch/source/rtl/dba_place.sv:103: ...
+           note: survivor 103 (control): build/patch/source/rtl/dba_bridge.sv:90: ...
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dba_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+   signoff run signoff/dba.toml -j 3 --release
+   PASS  faults       6 of 6 items passed, 552 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dba: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Lock had nothing to compare in the clean clone, and ``signoff lock`` in the working checkout passed.
+The record check held each configuration's figures within 2% of runs/signoff.csv, release 1.1's against the rows that run 13 wrote.
+In release 1.1's mutant check the ``dba_merge`` mutant was set aside by the check's own rule this time, so 18 of 20 control mutants were caught, as in release 1.0's run beside it, where it was proved equivalent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 in run 14
+     - Release 1.1 in run 14
+   * - Setup, func, SS / TT / FF (ps)
+     - +41.9 / +170.1 / +228.1
+     - +41.9 / +170.0 / +227.8
+   * - Hold, SS / TT / FF (ps)
+     - +25.9 / +14.3 / +7.0
+     - +25.9 / +14.3 / +7.0
+   * - Cells after synthesis
+     - 89,089
+     - 89,887
+   * - Cells added, removed, resized, moved; nets routed again
+     -
+     - 0, 0, 0, 0; 19
+   * - Power at SS (sign-off count), static IR drop
+     - 55.9 mW, 1.32%
+     - 55.9 mW, 1.32%
+   * - Coverage, mutants, control mutants
+     - 100%, 30 of 30, 18 of 20
+     - 100%, 30 of 30, 18 of 20
+   * - DRC in the sampled windows, router violations
+     - 0, 0
+     - 0, 0
+
+The project's own checks passed on both layouts: nothing above M7 in the GDS and the abstract, SLVT 0% and utilization 51.91%, the port registers within their band at SS, TT and FF (core 23.4 ps apart at SS around 329.7 ps), all 16 chains shifted, the reset check, the hand-off constraints read with no warning, and the model-to-block comparison.
+The two sign-off runs side by side used up to 43.9 GB of the machine's 47 GB, against about 25 GB for one run at four jobs.
+DRC covers the sampled windows only, and the SRAMs are black boxes in DRC and LVS.
+

@@ -6,78 +6,108 @@ It is one flat block, `dba_top`, on ASAP7 with the metal stack cut to M1-M7, at 
 
 <img src="doc/images/routed.png" width="240" alt="Routed block: ONU tables on the west edge, map stores and output columns on the east edge, bus and clock pins on the south edge">
 
-**Release 1.0, signed off.** The whole sign-off run with the release bars (`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 03d5108, run 11) ends in SIGNOFF PASS, with nothing pending.
+| Release | Commit | Sign-off | Run |
+| --- | --- | --- | --- |
+| 1.1, a metal-only ECO of 1.0 that drops every burst costing more than the frame | a6d8748 | SIGNOFF PASS with the release bars, `frozen` passing | run 14 |
+| 1.0 | 03d5108 | SIGNOFF PASS with the release bars | run 11 |
+
+A release is named by its commit; the repository holds no tags.
+Both release runs are `make signoff SIGNOFF_ARGS=--release` from a clean checkout (runs/runs.rst).
+
+## Release 1.1
+
+In release 1.0 a burst of several records whose cost alone exceeds `frame_end` is deferred in every frame, so one ONU with a long preamble or FEC throttles its whole channel.
+Release 1.1 drops every such burst, counts it once in `DROPPED` and still returns its carried records; ports, registers and every other outcome are unchanged (doc/interface.rst, Burst cost and placement).
+The change is an ECO on the signed-off release 1.0 database: the RTL and testbench changes are patches in eco/ that make applies to a copy in the build folder, so release 1.0 still builds and signs off from the same checkout.
+The ECO stage synthesizes the patched RTL with the release settings, finds by simulation the end points whose function changed, and rewires sixteen gate inputs of the release layout (four a channel, in the drop term of `dba_place`) onto tie cells that the layout already has.
+It is metal only: no cell is added, removed, resized or moved, and only the nets whose pins changed are routed again.
+
+| Frozen figure (sign-off `frozen`) | Bound (goal) | Release 1.1 |
+| --- | --- | --- |
+| Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 |
+| Nets routed again | at most 19 (16 rewired pins' old nets and 3 tie nets) | 19 |
+| Kept against release 1.0 | ports, pins, pin order, outline, clock tree, base layers | all six kept |
 
 ## Targets and results
 
-Figures are from run 11 (runs/runs.rst), the release run on commit 03d5108, unless the row names the testbench or one of the project's own checks of the same build.
+Figures are from run 14 (runs/runs.rst), the release 1.1 run on commit a6d8748, unless the row names the testbench or one of the project's own checks of the same build.
 Slack is from parasitics extracted from the routed layout, with 5% derates and the specification's uncertainty.
+The layout figures equal release 1.0's (run 11) except where the row says otherwise.
 
-| Target | Limit | Result | Source |
+| Target | Limit | Release 1.1 | Source |
 | --- | --- | --- | --- |
-| Core clock, func mode, SS | 1.25 ns | setup +41.9 ps (TT +170.1, FF +228.1) | sign-off slack |
+| Core clock, func mode, SS | 1.25 ns | setup +41.9 ps (TT +170.0, FF +227.8) | sign-off slack |
 | Fabric clock, func mode | 5 ns | met, within the same check | sign-off slack |
 | Hold, func and shift modes | 10 ps uncertainty | +25.9 ps SS, +14.3 ps TT, +7.0 ps FF | sign-off slack |
 | Shift mode, both clocks | 10 ns | setup +4.43 ns SS | sign-off slack |
 | Port budgets: map 812 ps, request 562 ps, AHB 2.5 ns | as limited | met | sign-off slack |
-| Port registers near their clock's mean arrival | 5% of the period or 30 ps | core 23.4 ps apart, fabric 3.8 ps, at SS | own check (`make port-clock`) |
-| Clock skew and insertion, core clock, SS | none set | 33.1 ps, 334.7 ps over 35,519 registers | own check (`make port-clock`) |
+| Port registers near their clock's mean arrival | 5% of the period or 30 ps | core 23.4 ps apart, fabric 3.8 ps, at SS | own check (`make patch-checks`) |
+| Clock skew and insertion, core clock, SS | none set | 33.1 ps, 334.7 ps over 35,519 registers | own check (`make patch-checks`) |
 | Frame close to first map beat | 16 cycles | 16 worst (run `closes`), 10 to 11 elsewhere | testbench |
 | Placed bursts per channel | 1000 per 1000 cycles | 1000 (run `workload`) | testbench |
 | Accepted requests per channel | 1000 per 1000 cycles | 1000 (run `workload`) | testbench |
-| Size | about 48,000 cells (estimate); 96,000 planned in the limits | 89,089 cells after synthesis | sign-off size |
+| Size | about 48,000 cells (estimate); 96,000 planned in the limits | 89,887 cells after synthesis of the patched RTL (release 1.0: 89,089); the layout holds release 1.0's cells | sign-off size |
 | Die area | at most 51,582 um2 | 51,581 um2 (179.55 x 287.28 um) | sign-off goals |
 | Starting utilization | 46% | 45.72% at the floorplan; 51.9% routed | floorplan step, sign-off |
-| SLVT share | at most 32% | 0% | own check (`make vt-share`) |
+| SLVT share | at most 32% | 0% | own check (`make patch-checks`) |
 | Static IR drop per rail | 3% | 1.32% (8.3 mV), fed over the 12 M7 pin shapes of each rail | sign-off ir |
-| Power at SS, workload activity | none set | 55.9 mW, of which 48.9 mW is the macros' Liberty figures and limits, 4.1 mW clock and 1.6 mW leakage | sign-off power |
+| Power at SS, workload activity | none set | 55.9 mW as the sign-off counts it, with each macro counted twice (below); 33.9 mW with the macros counted once by Liberty | sign-off power |
 | Nothing above M7 | none | none in the GDS or the abstract | own checks, seen to fail on copies with an M8 shape |
 | DRC, LVS, routing | clean | 0 violations in the sampled windows, LVS 7 of 7, 0 router violations | sign-off drc, lvs, routing |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 18 of 20 | sign-off mutants |
 
+The sign-off's power check takes every instance's power from Liberty, the macros' included (26.9 mW for the eight), and then adds the figures that the specification states for the macros (3 mW a map store and 2.5 mW an ONU table, 22.0 mW in all) to each macro instance.
+Its 55.9 mW is therefore 7.0 mW of standard cells, 26.9 mW of macros by Liberty and 22.0 mW of macros by the stated figures, and its drop analysis draws the same currents.
+Counted once, the block draws 33.9 mW with the macros' Liberty power or 29.1 mW with the stated figures; the integration notes give the top 33.9 mW.
+
 ## Status
 
-The release run (82 minutes in all, about 72 of them the sign-off run at four jobs) passed all 30 checks that apply, the record among them, with every figure within 2% of runs/signoff.csv.
-Lock had nothing to compare in a clean clone, and frozen, antenna and levels had nothing to judge.
-The project's own checks of the same build passed: nothing above M7 in the GDS and the abstract, SLVT share 0% and utilization 51.9%, the port registers within their band at SS, TT and FF, scan shift through all 16 chains and no unknown control output after reset on the final netlist, and the hand-off constraints read with no warning and no port left unconstrained.
-Each is seen to fail on a copy with a planted fault (`make check-faults`, `make gate-checks-bad`, `make handoff-sdc-bad`).
-Excerpts of the report are in runs/runs.rst.
+In run 14 (104 minutes in all) release 1.1's sign-off passed every check that applies with the release bars, `frozen` and `record` among them, and release 1.0's passed again beside it; each configuration's figures lie within 2% of runs/signoff.csv.
+Lock had nothing to compare in a clean clone, and antenna and levels had nothing to judge.
+The project's own checks passed on both layouts: nothing above M7 in the GDS and the abstract, SLVT share 0% and utilization 51.9%, the port registers within their band at SS, TT and FF, scan shift through all 16 chains and no unknown control output after reset on each final netlist, and the hand-off constraints read with no warning and no port left unconstrained.
+Each is seen to fail on a copy with a planted fault (`make check-faults`, `make gate-checks-bad`, `make handoff-sdc-bad`); the search for the ECO's rewiring stopped with an error on an RTL change that needs a new gate.
+Excerpts of the reports are in runs/runs.rst.
 
-Closed since the first pass (run 9):
+Open, as the runs reported it or as found here:
 
-* The outline is a setting, 179.55 x 287.28 um, and the die area goal of the limits holds it.
-* A post-route ECO stage repairs on the extracted wires, both modes, SS and FF loaded; it took hold at FF from +0.6 ps to +7.0 ps with 16 buffers (run 10).
-* The invariants behind the surviving control mutants are assertions in the RTL, each seen to fail on a patch listed as a sign-off fault.
-* Hand-off views, constraints for the top and integration notes (doc/integration.rst).
-
-Open, as the run reported it or as found here:
-
-* DRC ran the flow's KLayout deck on 105 of the die's 522 windows of 10 um, the sign-off command's sample for ASAP7, and found nothing; 53,160 markers lie in 14 rules that stock blocks break too and are not judged. Draws with `--seed 2`, 3 and 4 found nothing on run 9's layout. Windows outside the draws were not checked.
-* The SRAM macros have no layout and are black boxes in the GDS, DRC and LVS. Their timing views are typical only, so paths through them are estimates with a 10% derate, and their power is what Liberty and the limits state.
-* The comparison of the final netlist with the RTL is a proof for all but 953 of 108,176 compare points (SRAM address inputs), which rest on 20,000 random cycles.
-* Power comes from the workload run without cell delays, so glitch power is left out.
-* Two control mutants still survive in the sign-off mutant check. The `dba_bridge` one is the exact change of a fault patch that the new bridge assertion catches in every run, so the mutant check's own builds evidently leave the RTL assertions out; the `dba_place` one changes only an entry that no legal run reads (tb/README.rst).
-* The synthesis of the frozen RTL has 5,480 more cells than the one before the reset bypass was built from kit cells; the cells serve the descriptor reads, and the specification gives the cause.
-* The Liberty models agree with the routed block within 8.2 ps per port group at the corners that bind, and within 21 ps on the shift-mode fabric chain (doc/integration.rst).
+* DRC ran the flow's KLayout deck on 105 of the die's 522 windows of 10 um, the sign-off command's sample for ASAP7, and found nothing; about 53,000 markers lie in 14 rules that stock blocks break too and are not judged. Draws with `--seed 2`, 3 and 4 found nothing on run 9's layout. Windows outside the draws were not checked.
+* The SRAM macros have no layout and are black boxes in the GDS, DRC and LVS. Their timing views are typical only, so paths through them are estimates with a 10% derate.
+* The comparison of each final netlist with its RTL is a proof for all but 953 of 108,176 compare points (SRAM address inputs), which rest on 20,000 random cycles.
+* Power comes from the workload run without cell delays, so glitch power is left out, and the sign-off counts each macro twice, as above.
+* Control mutants still survive in the sign-off mutant check: the `dba_place` and `dba_bridge` ones in every run, and the `dba_merge` one in some runs, which the check proves equivalent or sets aside in others (tb/README.rst). The bridge assertion catches the `dba_bridge` mutant's exact change as a fault patch, so the mutant check's own builds evidently leave the RTL assertions out.
+* No point feed of the M7 straps keeps the sign-off's doubled drop within half the budget; with the macros counted once, feed points 36 um apart give 1.37% (integration notes, runs record).
+* The Liberty models agree with the routed block within 8.2 ps per port group at the corners that bind, and within 21 ps on the shift-mode fabric chain (doc/integration.rst). Release 1.1's SS and TT models differ from release 1.0's in one input capacitance by 1.7%, beyond the rebuilt check's 1%.
 
 The block is one flat level with no partition, so sign-off times it whole and no flat-timing script across partitions is needed.
-The RTL is frozen at commit 799415e; the assertions added since stand outside synthesis, which gives the same netlist byte for byte.
+Release 1.0's RTL is frozen at commit 799415e; the assertions added since stand outside synthesis, which gives the same netlist byte for byte. Release 1.1's RTL is that RTL with eco/dba_place.patch applied.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its design, flow and views are those of commit 03d5108, which the release run signed off; the commits after it change only documents.
-The views, built by `make views` from the final database (`build/flow/9_eco`) and held to the layout by the sign-off's rebuilt check:
+Release 1.0 is commit 03d5108, which run 11 signed off from a clean checkout (SIGNOFF PASS with the release bars, 30 checks passing).
+Later commits leave its RTL, testbench, flow stages and sign-off configuration (signoff/dba.toml) as they are; release 1.1 adds its patches, stage and configuration beside them, and `make signoff` now runs both releases. In run 14 release 1.0's final database was rebuilt byte for byte and its sign-off passed again.
 
-| View | File |
+| Release 1.0 figure (run 11) | Value |
 | --- | --- |
-| Abstract, M1 to M7, supply pins on M7 | `views/dba_top.lef` |
-| Liberty timing models, SS, TT, FF | `views/dba_top_SS.lib`, `views/dba_top_TT.lib`, `views/dba_top_FF.lib` |
-| Constraints for the top, func and shift | `views/dba_func.sdc`, `views/dba_shift.sdc` |
-| GDS with nothing above M7, netlist without fill, SPEF | `build/flow/views/` (rebuilt by `make views`, not committed) |
-| Technology set-up that removes M8, M9 and everything above M7 | `flow/tech/reduce_stack.py` |
+| Setup, func, SS / TT / FF | +41.9 / +170.1 / +228.1 ps |
+| Hold, SS / TT / FF | +25.9 / +14.3 / +7.0 ps |
+| Cells after synthesis, cell area, routed utilization | 89,089, 22,098 um2, 51.9% |
+| Power at SS (sign-off count), static IR drop | 55.9 mW, 1.32% |
+| Mutants, coverage | 30 of 30 and 18 of 20 in control; 100% lines and branches |
 
-doc/integration.rst gives the pins, power straps, clocks, scan chains and what the top must provide.
+## Views
+
+Both releases' views are built from their final databases and held to the layout by their sign-off's rebuilt check.
+
+| View | Release 1.1 | Release 1.0 |
+| --- | --- | --- |
+| Abstract, M1 to M7, supply pins on M7 (the same file in both) | `views/1.1/dba_top.lef` | `views/dba_top.lef` |
+| Liberty timing models, SS, TT, FF | `views/1.1/dba_top_SS.lib`, `_TT`, `_FF` | `views/dba_top_SS.lib`, `_TT`, `_FF` |
+| Constraints for the top, func and shift | `views/1.1/dba_func.sdc`, `dba_shift.sdc` | `views/dba_func.sdc`, `dba_shift.sdc` |
+| GDS with nothing above M7, netlist without fill, SPEF (not committed) | `build/patch/views/` | `build/flow/views/` |
+| Technology set-up that removes M8, M9 and everything above M7 | `flow/tech/reduce_stack.py` | the same |
+
+doc/integration.rst gives the pins, power straps and their feed spacing, clocks, scan chains, what the top must provide, and what changed for the top in release 1.1.
 
 ## Use
 
@@ -87,13 +117,15 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model tests, reciprocal proof, case regeneration check, the sign-off command's lock, design, bench, coverage and mutants checks, the flow through detailed placement with its checks and equivalence, scan shift and reset checks of the placed netlist, and early sign-off on the placed layout |
-| `make bench` | Every testbench run in Verilator |
-| `make route eco` | Clock trees, routing, and the post-route ECO on the extracted wires, whose database is the final one |
-| `make views` | The hand-off views from the final database, with the GDS and abstract layer checks and the hand-off constraints read against the models |
-| `make views-commit` | Copy the committed views into views/, after a change that the sign-off's rebuilt check reports |
-| `make port-clock` | Clock arrival at the port registers of the final layout, one session a corner |
-| `make signoff` | The final layout from a clean checkout, the views, the project's own checks of it (nothing above M7 in the GDS and the abstract, SLVT share and utilization, port-register clocks, scan shift and reset on the final netlist, the hand-off constraints, each check seen to fail on a planted fault), the model-to-block comparison, and the whole sign-off run; it runs outside CI and takes about 70 minutes. `SIGNOFF_ARGS=--release` adds the release bars |
+| `make ci` | The test command: model tests, reciprocal proof, case regeneration check, the sign-off command's lock, design, bench, coverage and mutants checks, the flow through detailed placement with its checks and equivalence, the release 1.1 model, cases and testbench on the patched RTL with the sign-off's design and bench checks of signoff/dba_eco.toml, scan shift and reset checks of the placed netlist, and early sign-off on the placed layout |
+| `make bench` | Every testbench run of release 1.0 in Verilator |
+| `make route eco` | Clock trees, routing, and the post-route ECO on the extracted wires, whose database is release 1.0's final one |
+| `make views`, `make views-commit` | Release 1.0's hand-off views with their checks, and the copy of the committed ones into views/ |
+| `make patch-bench` | Release 1.1's model tests, case regeneration check and testbench, in a copy of the sources with eco/ applied |
+| `make patch-layout` | Release 1.1's functional ECO: synthesis of the patched RTL, the search for the rewiring, and the patched database `build/patch/10_patch` timed in both modes |
+| `make patch-views`, `make patch-views-commit` | Release 1.1's views with their checks, and the copy into views/1.1 |
+| `make release-checks`, `make patch-checks` | The project's own checks of each release's final layout |
+| `make signoff` | Both releases from a clean checkout to GDS and views, the project's own checks of both, and the two whole sign-off runs side by side at three jobs each; it runs outside CI and took 104 minutes in run 14. `SIGNOFF_ARGS=--release` adds the release bars to both, and `PATCH_SIGNOFF_ARGS` passes more to release 1.1's run alone |
 | `make picture doc-picture` | Pictures of the placed and routed block, and the small one above |
-| `make cases` | Regenerate the directed cases from the reference model |
+| `make cases` | Regenerate release 1.0's directed cases from the reference model |
 | `make early` | Early sign-off of constraints and taps on the placed layout |
