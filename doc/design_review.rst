@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Each row gives the failing case they showed, its severity, what the design does about it and the test or run that covers it.
 Rows C1 to C6 are cases from a second reading of the plan, found by reasoning and not by a run.
 Row E1 is a case of the release 1.0 drop rule, which release 1.1 changes.
-Test names are the testbench's runs (see the testbench guide) and the directed cases in tests/cases.
+Rows V1 to V14 are the cases that reviewers who had no part in release 2.0's plan found in it before its RTL; they saw the requirements and the plan (specification, Release 2.0).
+Test names are the testbench's runs (see the testbench guide), the directed cases in tests/cases, and the runs of the descriptor store's unit testbench (tb/v2).
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +107,73 @@ Test names are the testbench's runs (see the testbench guide) and the directed c
      - major
      - Release 1.1 drops every burst whose cost alone exceeds ``frame_end`` and counts it once in ``DROPPED``; its carried records still return. It is a metal-only ECO on the release 1.0 layout.
      - Cases ``drop_records``, ``drop_carried``, ``drop_late`` and ``maxgrant``, and run ``closes``, of the release 1.1 testbench
+   * - V1
+     - The walker's last descriptor stays at the queue's head after the walk. At the next close the walker would start from that stale head, reading the old tail in the wrong half of the map store before the new frame's first descriptor exists.
+     - blocker
+     - The close (``map_start``) empties both queues and drops a read in flight, and no fetch starts in that cycle.
+     - Unit runs ``stale_head`` and ``close_after_128``; the release 1.1 testbench on release 2.0's RTL
+   * - V2
+     - With 128 descriptors a 7-bit fetch pointer wraps to 0, fetches descriptor 0 again and steals read cycles, and a read issued in the walk's last cycle lands after the next close.
+     - blocker
+     - The walker's fetch pointer has 8 bits and the reopen count 9 bits (0 to 2n), compared with the registered ``descriptor_count``; the close drops the read in flight.
+     - Unit runs ``full_128`` and ``close_after_128``; run ``full_maps``
+   * - V3
+     - A pass that steps, ends or reopens without a valid head skips the deferred reopen when n = 1 (the index already meets the end test in the pass's first cycle), loses index n - 1 whenever the walker holds the port, and spreads X from the unwritten queue after reset.
+     - blocker
+     - The pass index, its end, the reopen operation and the sum into R all require a valid head (``reopen_take``).
+     - Unit runs ``one_deferred``, ``reopen_starved``; runs ``closes`` and ``core_reset`` with FOUR_STATE=1
+   * - V4
+     - A reopen fetcher that restarts at each pass, or runs while ``placement_done`` is high, leaves entries of frame F in the queue, so F's ONUs are reopened again in F + 1.
+     - blocker
+     - Exactly 2n fetches from the rise of ``placement_done``, cleared only by the close and reset, never restarted by the close sequencer.
+     - Unit runs ``two_closes`` and the random runs
+   * - V5
+     - Both queues take the one read data bus; a queue that marks a read as in flight when it asks rather than when granted takes the walker's descriptor as its own.
+     - major
+     - A register of the granted reader selects which queue takes the read data.
+     - Unit run ``reopen_starved``
+   * - V6
+     - With the walker skipping 125 descriptors back to back, the passes wait about 125 cycles, so the hold can exceed the interface's bound of about 800 cycles.
+     - minor
+     - The interface gives release 2.0's bound (about 930 cycles). Per transaction the function is release 1.1's; the hold's length is not.
+     - Run ``closes`` (its hold lengths in the log)
+   * - V7
+     - The register file's model returns X whenever a read address meets the write address with the write enable high, even without a write clock edge, so enables tied high behind gated clocks give X.
+     - major
+     - The read and write enables are driven by the signals that enable the clock gates. An assertion checks that no descriptor-store read meets a write of the same word.
+     - Store assertion in every testbench run
+   * - V8
+     - Reading ahead on the next value of ``descriptor_count`` would read the word being written and get X.
+     - minor
+     - Reads use the registered count only; the word being written is taken by the forward.
+     - Unit runs ``in_step`` and ``every_other``
+   * - V9
+     - With gated clocks the clock tree script that takes macro clock pins off the port nets finds none, so the gates can be placed anywhere and the macros clocked late, which costs setup from their read data and hold at their inputs.
+     - blocker
+     - Release 2.0's clock tree step finds each macro's clock gates by query, places them beside the macro's clock pins and stops on any other driver.
+     - Release 2.0's clock tree log and the sign-off timing
+   * - V10
+     - About 210 descriptor-store inputs a channel are driven almost straight from placement's registers, so hold buffers could land inside the placement loop that sets the clock.
+     - major
+     - Release 2.0's flow repairs hold on the macro pin's own branch and checks the worst setup paths for hold buffers.
+     - The hold-buffer report of release 2.0's sign-off run
+   * - V11
+     - The plan's die estimate divides routed cell area by 46%, while the floorplan step counts synthesized cells at scan size, taps and macros, so the outline would be far too large.
+     - major
+     - The outline is derived from the floorplan step's own figure on release 2.0's netlist.
+     - Release 2.0's floorplan report
+   * - V12
+     - The gated macro power rests on access rates that the plan does not state, and the register file's Liberty has only a typical view.
+     - minor
+     - The results give each macro's power from the workload run, marked as resting on a typical-only model.
+     - Release 2.0's sign-off power
+   * - V13
+     - With a clock gate for each clock pin, the model's collision test (which reads the write port's inputs at the read clock's edge) is exact only if both gated clocks rise together.
+     - minor
+     - Both gates take the same clock and enable pins are driven as V7 says, so both gated edges come from one clock edge; the store's assertion rules out the collision where it matters.
+     - Store assertion; gate-level scan shift and reset checks
+   * - V14
+     - Spare flip-flops added after the clock tree, or with ``dont_touch``, are left unclocked or stop the tree builder, and spares caught by scan stitching change the chains.
+     - major
+     - Spares are added after global placement and before the tree, flip-flops on ``core_clk`` with tied data, outside the scan chains.
+     - Release 2.0's sign-off structure, clocks, equivalence and LVS checks, and the scan shift check

@@ -277,7 +277,8 @@ At a close of frame ``F``:
 3. Each burst of ``F`` is drained, costed and placed in the order in which the bursts opened, except that bursts reopened into ``F`` come first (see `Returned records`_).
 4. Then the reopen operations are done, the returned records are merged (see `Returned records`_), and the hold ends.
 
-The hold lasts at most about 800 core cycles, and a few tens in ordinary traffic.
+The hold lasts at most about 800 core cycles in release 1.x and about 930 in release 2.0, and a few tens in ordinary traffic.
+In release 2.0 the reopen passes share the descriptor store's read port with the walker, which goes first, so a hold in which the walker skips many descriptors back to back can last up to one cycle longer for each descriptor.
 The first beat of the map of ``F`` appears on ``map{c}_valid`` at most 16 core cycles after the close if the framer is ready and at most four bursts are drained ahead of the first placed one.
 Each burst drained ahead of it (dropped, or deferred because it does not fit even at StartTime 0) delays it by one cycle, and by two if that burst needs a second recost pass.
 The close cycle is the last cycle before ``req{c}_ready`` goes low for the hold.

@@ -595,3 +595,119 @@ The release run of both releases (run 14, commit a6d8748, whole sign-off with th
 
 What is open is listed in the README.
 
+
+Release 2.0
+-----------
+
+Release 2.0 is a cost-down derivative of release 1.1 for a product with the metal stack cut to M7 and no M8 or M9.
+Its ports, clocks, modes, constraints, register map and function are release 1.1's, and every burst whose cost alone exceeds ``frame_end`` is dropped.
+It differs in where the descriptors are held, in clock gating of every macro, and in its own outline, floorplan, spare cells and closure.
+The units that change are new files named by release 2.0's own file list; the other units and the top, ``dba_top``, are shared with release 1.x.
+
+Descriptor store
+~~~~~~~~~~~~~~~~
+
+Each channel holds its 128 descriptors in one register file, ``fakeregfile_128x64`` (``u_descriptor_store``), in place of the 128 x 44 flip-flops of release 1.x.
+A descriptor uses bits 43:0 of the word, in release 1.x's field order; bits 63:44 are written as zero.
+The word's address is the burst's drain position, as the array index was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Who
+     - When
+     - Port
+   * - Write one descriptor a burst at ``descriptor_count``
+     - ``dba_place``
+     - Drain and placement, at most one a cycle
+     - write port
+   * - Read descriptors 0, 1, 2 ... in order, up to one a cycle
+     - walker of ``dba_map_out``
+     - From the close until the walk ends
+     - read port, first
+   * - Read descriptors 0 to n - 1 twice, up to one a cycle
+     - reopen passes of ``dba_merge``
+     - Deferred and carried passes
+     - read port, in the cycles that the walker leaves
+
+A read gives its word one cycle after the address (read latency 1), so neither reader can take a field in the cycle that it asks for it, as both did from flip-flops.
+Each reader therefore reads ahead into a queue of four entries in flip-flops (``dba_read_queue``), and a reader may fetch while its entries and its read in flight number fewer than four, which lets it take one descriptor a cycle straight from the register file:
+
+* The walker's queue holds descriptor ``walk_index`` at its head, and the walker takes its fields from the head's flip-flops, so the map store address still comes from a register in the walker's first cycle.
+  Its fetch pointer (8 bits) fetches the next index whenever the queue has room. An index below the registered ``descriptor_count`` is read from the register file; the index that ``dba_place`` writes in this very cycle is taken straight from the write data (a forward), so a descriptor written in cycle t is at the walker's head in cycle t + 1, as in release 1.x.
+  The steps of frame close to first beat are therefore unchanged and the 16-cycle bound stays met.
+  A read's data and a forward can reach the queue in the same cycle, so the queue takes two entries a cycle. The walker pops the head when it moves to the next descriptor (``walk_advance``); the last descriptor stays at the head until the next close.
+* The reopen queue makes exactly 2n fetches (a 9-bit count), indices 0 to n - 1 and then 0 to n - 1 again, once ``placement_done`` (a register, set in the cycle after the last write) is high, where n is ``descriptor_count``. Its head gives the ONU, outcome, record count and carried flag that the passes read.
+  A pass takes the head when it is valid and waits otherwise. The pass index, its end, the reopen operation and the sum into ``R`` all require a valid head. The pass decisions, their order and ``R`` are those of release 1.x; only the cycles that a pass takes can grow.
+* The read port goes to the walker whenever its queue asks for a read, and to the reopen queue otherwise. A register of the granted reader decides which queue takes the read data in the next cycle.
+  While the walker skips or starts one-record bursts back to back it reads every cycle and the passes wait; this lengthens the hold by at most one cycle a descriptor and never delays a map beat, as the return scan already does with the map store.
+* ``map_start`` (the close) empties both queues, drops a read in flight and resets both fetch counts, and no fetch starts in that cycle, so nothing of the previous frame reaches the new one.
+
+A write and a read of the same address in one cycle are never made: the walker reads only indices below the registered count, the forward serves the index being written, and the reopen queue starts only after the last write.
+An assertion in the store checks this, since the register file's read data would be unknown.
+The register files' read and write enables are driven by the same signals that enable their clock gates.
+
+The open lists stay in flip-flops (4 x 128 x 7).
+Holding them in a fifth register file a channel would save about 7,500 cells but add a macro with its stated power to every channel, and put a macro read into the drain's first stage, which presents the ONU to the ONU table in the same cycle; the size target is met without it.
+Two register files a channel (one for the walker's fields, one for the passes') would need no shared port, but add four macros, 10 mW to the stated macro power that the drop is judged at, and 1,100 um2; a restructure into the existing macros finds no free port, since the ONU table is read by every first stage and the map store by every walker cycle.
+
+Clock gating of the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro's clock goes through the kit's integrated clock gate, enabled by the access that the edge serves: a register file's read clock by its read enable and its write clock by its write enable, the map store's clock by its chip enable.
+The gates' test enable is ``scan_en``, as for every other clock gate.
+Liberty gives each register file 1.345 pJ on every rising and every falling edge of each clock pin, so an idle macro then draws only its leakage (0.13 mW at SS); in release 1.x the eight macros drew 26.9 mW at the workload whether or not they were accessed.
+
+Estimates
+~~~~~~~~~
+
+These figures are estimates from release 1.1's netlist and the Liberty data, made before the RTL; the results section of release 2.0 gives what the runs gave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0, estimate
+   * - Cells after synthesis, two candidate lanes
+     - 89,887
+     - about 43,000: the descriptor arrays take 22,528 flip-flops, 512 clock gates and about 25,600 cells of read multiplexers and inverters (88% of the 29,000 such cells, by their share of the bits read); the queues, forward and port choice add about 1,500
+   * - Cells after synthesis, three candidate lanes
+     - 93,253 before the freeze
+     - about 53,000, since the third lane added 9,800 cells in release 1.x
+   * - Cell area (flip-flops at scan size), macros
+     - 22,098 um2, 3,908 um2
+     - 12,000 to 14,000 um2, 5,008 um2 (four more register files of 275 um2)
+   * - Die at 46% starting utilization, 1.6:1
+     - 51,581 um2 (179.55 x 287.28 um)
+     - about 32,000 um2 (about 142 x 226 um): the floorplan step counts synthesized cells with flip-flops at scan size, taps and macros, 23,100 um2 in release 1.1, of which the descriptor arrays take about 9,000 um2; the four register files add 1,124 um2 (design review, row V11, corrected an estimate of 41,000 um2 that used routed cell area)
+   * - Power at SS, workload, each macro counted once by Liberty
+     - 33.9 mW (7.05 cells, 26.87 macros)
+     - about 16 mW: cells about 4.5 mW, and gated macros about 11.5 mW, for read and write enables high in about a third of the cycles at the ONU tables and map stores and a tenth at the descriptor stores (typical-only macro views)
+   * - Power for the block's share of the drop (each macro once, the larger of Liberty and its stated figure); the 3% limit is judged at the sign-off power below
+     - about 34 mW
+     - about 37 mW: cells, 4 x 3 mW and 8 x 2.5 mW stated
+   * - Sign-off power (Liberty plus stated macro figures)
+     - 55.9 mW
+     - about 48 mW
+
+Floorplan of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline keeps release 1.x's shape, 1.6:1 with the long edges east and west, and is sized for 46% starting utilization with the floorplan step's figure within 45 to 47%; it is fixed at release 2.0's RTL freeze after its first full pass.
+Pins are on the same edges in the same order.
+Each channel keeps its strip, with the ONU table at the west edge facing east into merge and the map store near the east edge facing west towards the walker, and the band along the south edge for the shared units.
+The descriptor store stands between them, east of the strip's centre, with its pins facing east to the store's queues, ``dba_place`` and the walker, which are its only writer and its main reader.
+
+Spare cells
+~~~~~~~~~~~
+
+A scripted step after global placement adds spare cells for metal-only changes, spread evenly over every channel's strip and the south band: gates, flip-flops, buffers and tie cells, with their data inputs tied.
+The spare flip-flops are clocked by ``core_clk`` so that no end point is left unclocked. The integration notes give the count, mix and reason.
+
+Closure
+~~~~~~~
+
+Hold repair keeps off the worst setup paths: the flow repairs hold where the short branch joins rather than at a shared end point, and the sign-off's timing report is read for hold buffers on the 100 worst ``core_clk`` setup paths at SS.
+The post-route ECO has release 2.0's own margins in its own settings. Release 1.x's stages and settings stay as they are.
