@@ -111,22 +111,22 @@ Test names are the testbench's runs (see the testbench guide), the directed case
      - The walker's last descriptor stays at the queue's head after the walk. At the next close the walker would start from that stale head, reading the old tail in the wrong half of the map store before the new frame's first descriptor exists.
      - blocker
      - The close (``map_start``) empties both queues and drops a read in flight, and no fetch starts in that cycle.
-     - Unit runs ``stale_head`` and ``close_after_128``; the release 1.1 testbench on release 2.0's RTL
+     - Unit runs ``stale_head`` and ``full_close``; the release 1.1 testbench on release 2.0's RTL
    * - V2
      - With 128 descriptors a 7-bit fetch pointer wraps to 0, fetches descriptor 0 again and steals read cycles, and a read issued in the walk's last cycle lands after the next close.
      - blocker
      - The walker's fetch pointer has 8 bits and the reopen count 9 bits (0 to 2n), compared with the registered ``descriptor_count``; the close drops the read in flight.
-     - Unit runs ``full_128`` and ``close_after_128``; run ``full_maps``
+     - Unit runs ``full_close`` and ``walker_stalled``; run ``full_maps``
    * - V3
      - A pass that steps, ends or reopens without a valid head skips the deferred reopen when n = 1 (the index already meets the end test in the pass's first cycle), loses index n - 1 whenever the walker holds the port, and spreads X from the unwritten queue after reset.
      - blocker
      - The pass index, its end, the reopen operation and the sum into R all require a valid head (``reopen_take``).
-     - Unit runs ``one_deferred``, ``reopen_starved``; runs ``closes`` and ``core_reset`` with FOUR_STATE=1
+     - Unit runs ``one_deferred``, ``reopen_starved`` and ``reopen_gaps``; runs ``closes`` and ``core_reset`` with FOUR_STATE=1
    * - V4
      - A reopen fetcher that restarts at each pass, or runs while ``placement_done`` is high, leaves entries of frame F in the queue, so F's ONUs are reopened again in F + 1.
      - blocker
      - Exactly 2n fetches from the rise of ``placement_done``, cleared only by the close and reset, never restarted by the close sequencer.
-     - Unit runs ``two_closes`` and the random runs
+     - Unit runs ``two_closes`` and ``random``
    * - V5
      - Both queues take the one read data bus; a queue that marks a read as in flight when it asks rather than when granted takes the walker's descriptor as its own.
      - major
@@ -136,7 +136,7 @@ Test names are the testbench's runs (see the testbench guide), the directed case
      - With the walker skipping 125 descriptors back to back, the passes wait about 125 cycles, so the hold can exceed the interface's bound of about 800 cycles.
      - minor
      - The interface gives release 2.0's bound (about 930 cycles). Per transaction the function is release 1.1's; the hold's length is not.
-     - Run ``closes`` (its hold lengths in the log)
+     - Reasoning only: no run measures the hold's length, and run ``closes`` checks every transaction against the model
    * - V7
      - The register file's model returns X whenever a read address meets the write address with the write enable high, even without a write clock edge, so enables tied high behind gated clocks give X.
      - major
@@ -146,7 +146,7 @@ Test names are the testbench's runs (see the testbench guide), the directed case
      - Reading ahead on the next value of ``descriptor_count`` would read the word being written and get X.
      - minor
      - Reads use the registered count only; the word being written is taken by the forward.
-     - Unit runs ``in_step`` and ``every_other``
+     - Unit runs ``lockstep`` and ``sparse_writes``
    * - V9
      - With gated clocks the clock tree script that takes macro clock pins off the port nets finds none, so the gates can be placed anywhere and the macros clocked late, which costs setup from their read data and hold at their inputs.
      - blocker
