@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/patch.mk
 include checks/checks.mk
+include flow/v2.mk
 
 SIGNOFF_CONFIG := signoff/dba.toml
 
@@ -21,6 +22,11 @@ help:
 	@echo "make patch-bench      release 1.1's model, cases and testbench on the patched RTL"
 	@echo "make patch-layout     release 1.1's functional ECO on the release 1.0 database"
 	@echo "make signoff          both releases to GDS, their own checks and both sign-off runs"
+	@echo "make v2-bench         release 2.0's model, cases and testbench on its RTL; v2-bench-four-state alike"
+	@echo "make v2-synth         release 2.0's synthesis; v2-lanes gives its cells at two and three candidate lanes"
+	@echo "make v2-eco           release 2.0's layout through the post-route ECO and its timing in both modes"
+	@echo "make v2-checks        the project's own checks of release 2.0's final layout and views"
+	@echo "make signoff-v2       release 2.0 to GDS and views, its own checks and its sign-off run"
 
 # Reference model and directed cases
 model-test:

@@ -96,8 +96,8 @@ patch-views-commit: patch-views
 # Each run takes three checks at a time, because one whole run at four took up to 25 GB, and two such
 # runs side by side could exceed the machine's 47 GB. Every part runs, and the target fails if any of them does.
 SIDE_BY_SIDE_JOBS ?= 3
-.PHONY: signoff
-signoff:
+.PHONY: signoff-1x
+signoff-1x:
 	status=0; \
 	$(MAKE) --no-print-directory release-checks || status=1; \
 	$(MAKE) --no-print-directory patch-bench || status=1; \
