@@ -147,6 +147,7 @@ def main():
     parser.add_argument("--def", dest="def_path", default="build/flow/9_eco.def")
     parser.add_argument("--template", default="signoff/dba_feed_ends.toml")
     parser.add_argument("--out-dir", default="signoff")
+    parser.add_argument("--prefix", default="dba_feed", help="file names start with this, then the spacing")
     parser.add_argument("--spacing", type=float, nargs="+", default=SPACINGS_UM, help="um between feed points")
     parser.add_argument("--ends-only", action="store_true", help="write dba_feed_ends.toml with the end points alone")
     parser.add_argument("--macros-once", action="store_true",
@@ -182,7 +183,7 @@ def main():
         if spacing is not None and spacing <= 0:
             fail(f"spacing {spacing} um is not positive")
         label = "ends" if spacing is None else microns(round(spacing * dbu), dbu)
-        out = Path(args.out_dir) / f"dba_feed_{label}{'_once' if args.macros_once else ''}.toml"
+        out = Path(args.out_dir) / f"{args.prefix}_{label}{'_once' if args.macros_once else ''}.toml"
         if out.resolve() == Path(args.template).resolve():
             fail(f"{out} is the template itself")
         step = None if spacing is None else round(spacing * dbu)
