@@ -47,6 +47,10 @@ step flow make ci-flow FLOW_THREADS=8
 step patch make patch-bench
 step patch-function signoff run signoff/dba_eco.toml --only design,bench -j 4 --out build/signoff/patch-function
 step gates make gate-checks
+step v2-bench make v2-bench
+step v2-unit make v2-unit
+step v2-function signoff run signoff/dba2.toml --only design,bench -j 4 --out build/signoff/v2-function
+step v2-flow make v2-ci-flow FLOW_THREADS=8
 step early signoff run signoff/dba.toml --early build/flow/5_place.def -j 8 --out build/signoff/early
 grep -h "^SIGNOFF" build/ci/early.log
 
