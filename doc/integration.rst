@@ -359,3 +359,21 @@ What the top provides
      - may be tied, since the block ignores them
    * - VDD, VSS
      - feed points at most 36 um apart along every full-height M7 strap, both ends included
+
+Release 2.0
+-----------
+
+Release 2.0 is a block of its own for the next chip, with release 1.1's ports, pin order, clocks, modes and function on a smaller outline, 141.75 x 226.80 um.
+Its views are in ``views/2.0`` and are built by ``make v2-views``; read its pin positions from its abstract, since they are not release 1.x's.
+The pins stand on the same edges in the same order, and the supply pins are again the M7 straps of VDD and VSS at a 21.6 um pitch, seven full-height pairs with the first at x 5.88 and 6.52.
+
+Feed each full-height strap at both ends and at points at most 18 um apart.
+With feed points 18 um apart the block's own static drop is 1.25% at SS, at the sign-off's 43.3 mW, which counts each macro at its Liberty power plus the specification's figure and so lies above the larger of the two for every macro (39.0 mW).
+At 36 um it is 1.72%, beyond the block's share of 1.5%, and the worst point is a map store in every case (runs record, Release 2.0).
+Plan the top's grid for 39.0 mW; counted once by Liberty at the workload, the block draws 11.3 mW, because every macro clock is gated by the access it serves.
+
+The block carries 702 spare cells for metal-only changes, in 78 clusters on a grid of six columns and thirteen rows over the four channel strips and the south band.
+Each cluster holds a NAND2, a NOR2, an AOI21, an OAI21, an inverter, a buffer, a flip-flop clocked by ``core_clk``, a low tie and a high tie, so an ECO finds every gate kind and a flip-flop within about 20 um of any cell.
+Their inputs are tied low and their outputs are open. The spare flip-flops are outside the scan chains, and their data inputs are tied, so they hold no state that a test needs.
+
+In scan shift the macros' clock gates are open, since their test enable is ``scan_en``, so shifting writes the macros at random, as in release 1.x.

@@ -711,3 +711,12 @@ Closure
 
 Hold repair keeps off the worst setup paths: the flow repairs hold where the short branch joins rather than at a shared end point, and the sign-off's timing report is read for hold buffers on the 100 worst ``core_clk`` setup paths at SS.
 The post-route ECO has release 2.0's own margins in its own settings. Release 1.x's stages and settings stay as they are.
+
+Results at release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gave 52,145 cells at two candidate lanes and 58,675 at three, so release 2.0 keeps two; the estimate of about 43,000 left out the inverter that synthesis keeps behind most flip-flops' inverting outputs.
+The outline is 141.75 x 226.80 um (32,149 um2), 46.07% at the floorplan and 49.4% routed, fixed from then on as a goal of its sign-off configuration.
+In runs 15 and 16 the sign-off gave setup +51.7 ps at SS, hold +8.1 ps at FF, 11.3 mW with each macro counted once by Liberty and 43.3 mW as it counts power, and 1.00% of static drop with the straps held along their length (runs record, Release 2.0).
+The worst setup path carries no hold buffer, and one of the 100 worst carries one, on the framer's ready into the map port's clock gate.
+

@@ -159,6 +159,26 @@ Overflow is the global placer's final density overflow up to run 6, and the glob
      - 0
      - 22,098
      - `Release 1.1`_
+   * - 15 release 2.0, first whole sign-off, working checkout
+     - 600449a (RTL), 01a6a10 (flow)
+     - whole sign-off of dba2: 29 passed, ``record`` failed for want of a row
+     - +51.7
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 10,231
+     - `Release 2.0`_
+   * - 16 release 2.0 with ``--record``, working checkout
+     - e6c9238
+     - whole sign-off of dba2, figures recorded in runs/signoff.csv
+     - +51.7
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 10,231
+     - `Release 2.0`_
 
 First synthesis and lane count
 ------------------------------
@@ -776,4 +796,65 @@ In release 1.1's mutant check the ``dba_merge`` mutant was set aside by the chec
 The project's own checks passed on both layouts: nothing above M7 in the GDS and the abstract, SLVT 0% and utilization 51.91%, the port registers within their band at SS, TT and FF (core 23.4 ps apart at SS around 329.7 ps), all 16 chains shifted, the reset check, the hand-off constraints read with no warning, and the model-to-block comparison.
 The two sign-off runs side by side used up to 43.9 GB of the machine's 47 GB, against about 25 GB for one run at four jobs.
 DRC covers the sampled windows only, and the SRAMs are black boxes in DRC and LVS.
+
+Release 2.0
+-----------
+
+Release 2.0's RTL (commit 600449a) passed release 1.1's twelve testbench runs in Verilator and in the four-state simulator at its first build, and the sign-off's design, bench, coverage and mutant checks before any layout (100% lines and branches, 30 of 30 mutants, 19 of 20 in control with the ``dba_bridge`` survivor of release 1.x).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate lanes
+     - Cells after synthesis
+     - Registers
+   * - 2
+     - 52,157
+     - 14,022
+   * - 3
+     - 58,675
+     - 14,594
+
+Three lanes exceed the 55,200 target, so release 2.0 keeps two.
+The plan's estimate of about 43,000 cells missed by 9,000: the register count fell as planned (35,662 to 14,022), but synthesis keeps an inverter behind most flip-flops' inverting outputs (9,711 ``INVx1``), which the estimate counted as descriptor read logic.
+
+The first layout pass overflowed global routing by one or two gcells on M6 at the descriptor stores, where M6 crosses their dense straps and their V6 vias; M6 keeps more of its tracks for global routing (``routing_adjustment_m6``), and detailed routing then finished with no violation.
+The descriptor stores stand on the M7 pitch from the ONU tables, since a store between two M7 pairs was left without supply.
+With release 1.x's hold repair, five of the 100 worst setup paths at route carried ten hold buffers (up to 97.8 ps). Repair that keeps 60 ps of setup slack on every path it lengthens left one buffer on one of them, and setup rose from +36.5 to +41.8 ps at route.
+The gated macro clocks needed no move: placement put every clock gate within 3.4 um of its macro's clock pin, and the tree builder put the macro pins between 2.2 ps early and 21.7 ps late against the registers' mean arrival.
+
+Run 15, the first whole sign-off, passed 29 checks and failed only ``record``. Run 16 repeated it with ``--record`` after the rebuild reproduced the final DEF, GDS and views byte for byte.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD over its 10 pin shapes on M7; VSS over its 10 pin shapes on M7
+   PASS  equiv        6 of 6 items passed
+   figures: synth_cells=52145 die_area_um2=32149 cell_area_um2=10231 power_mw=43.343
+
+The drop runs with feed points along the M7 straps (``signoff/dba2_feed_*.toml``, ``--only ir``) at the sign-off's power gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed spacing
+     - Worst drop (VDD / VSS)
+     - Worst point
+   * - 36 um
+     - 1.72% / 1.71%
+     - map store of channel 1
+   * - 18 um
+     - 1.23% / 1.25%
+     - map stores of channels 2 and 1
+   * - 9 um
+     - 1.09% / 1.11%
+     - map stores of channels 2 and 1
+   * - held along their length
+     - 0.98% / 1.00%
+     - map store of channel 1
+
+The sign-off counts each macro at its Liberty power plus its stated figure, 43.3 mW in all, which is above the block's power with each macro at the larger of the two (39.0 mW), so 18 um meets the 1.5% share and 36 um does not.
+The full release run from a clean checkout (``make signoff SIGNOFF_ARGS=--release``) has not been run for release 2.0.
 

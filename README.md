@@ -8,11 +8,49 @@ It is one flat block, `dba_top`, on ASAP7 with the metal stack cut to M1-M7, at 
 
 | Release | Commit | Sign-off | Run |
 | --- | --- | --- | --- |
+| 2.0, a cost-down derivative: descriptors in a register file a channel, gated macro clocks, its own outline and spare cells | see Release 2.0 below | not signed off from a clean checkout yet; every check passed in runs 15 and 16 on the working checkout | runs 15, 16 |
 | 1.1, a metal-only ECO of 1.0 that drops every burst costing more than the frame | a6d8748 | SIGNOFF PASS with the release bars, `frozen` passing | run 14 |
 | 1.0 | 03d5108 | SIGNOFF PASS with the release bars | run 11 |
 
 A release is named by its commit; the repository holds no tags.
-Both release runs are `make signoff SIGNOFF_ARGS=--release` from a clean checkout (runs/runs.rst).
+The release runs of 1.0 and 1.1 are `make signoff SIGNOFF_ARGS=--release` from a clean checkout (runs/runs.rst).
+
+## Release 2.0
+
+Release 2.0 is the next chip's version of the block: release 1.1's function, ports, clocks, modes, constraints and locked limits in less area, for a product without M8 and M9.
+Each channel holds its 128 descriptors in one more `fakeregfile_128x64` instead of 22,528 flip-flops, read ahead into small queues so that the walker and the reopen passes keep their timing, and every macro's clocks are gated by the access they serve (specification, Release 2.0).
+Its changed units are in `rtl/v2/`, named with the unchanged ones by `rtl/v2/files.f`; its flow is `flow/v2.mk` and `flow/v2/`, its sign-off configuration `signoff/dba2.toml`, and its views `views/2.0/`.
+Release 1.1's testbench runs on it unchanged from a build copy (`make v2-bench`), and the descriptor store has a unit testbench of its own (`make v2-unit`, tests/v2/README.rst).
+
+| Target | Limit | Release 2.0 | Release 1.1 | Source |
+| --- | --- | --- | --- | --- |
+| Cells after synthesis | at most 55,200 | 52,145 at two lanes (58,675 at three, so two) | 89,887 | sign-off size, `make v2-lanes` |
+| Die area, 1.6:1 at 46% starting utilization | fixed at the freeze | 32,149 um2 (141.75 x 226.80 um), 46.07% at the floorplan, 49.4% routed | 51,581 um2 | sign-off goals, floorplan check |
+| Setup, core clock, SS (TT, FF) | 1.25 ns | +51.7 ps (+181.1, +235.0) | +41.9 ps | sign-off slack |
+| Hold, SS / TT / FF | 10 ps uncertainty | +28.8 / +17.0 / +8.1 ps | +25.9 / +14.3 / +7.0 ps | sign-off slack |
+| Shift mode setup, SS | 10 ns | +4.395 ns | +4.43 ns | sign-off slack |
+| Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | 1 path (map0_ready into the port clock gate, 32.7 ps, slack +88.2 ps); none on the worst (+51.7 ps) | five on the worst | `make v2-hold-report` |
+| Power at SS, workload, each macro once by Liberty | at most 33.9 mW | 11.3 mW (cells 7.0, macros 4.3) | 33.9 mW | sign-off power less the stated macro figures |
+| Power as the sign-off counts it | none set | 43.3 mW | 55.9 mW | sign-off power |
+| Static IR drop, straps held along their length | 3% | 1.00% | 1.32% | sign-off ir |
+| Block's drop with feed points 18 um apart | 1.5% | 1.25% at the sign-off's 43.3 mW, above each macro's larger figure (39.0 mW) | 36 um, 1.37% | `signoff/dba2_feed_18.toml`; 36 um gives 1.72%, 9 um 1.11% |
+| Frame close to first beat, throughput, acceptance | 16 cycles, 1000, 1000 | 16 worst (run `closes`), 1000, 1000 | the same | release 1.1's testbench |
+| SLVT share | at most 32% | 0% | 0% | own check |
+| Spare cells | none set | 702 in 78 clusters | none | spare-cell step |
+| Coverage, mutants | 90%; as limited | 100% lines and branches; 30 of 30, 19 of 20 in control | 100%; 30 of 30, 18 of 20 | sign-off |
+| DRC, LVS, routing | clean | 0 in 69 sampled windows of 345, LVS 7 of 7, 0 router violations | the same | sign-off |
+
+Runs 15 and 16 ran on the working checkout, not on a clean clone: run 15 passed 29 checks and failed only `record`, since runs/signoff.csv had no row for release 2.0 yet, and run 16 wrote that row with `--record` (runs/runs.rst).
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout, which runs releases 1.0 and 1.1 side by side and then release 2.0, has not been run for release 2.0, so release 2.0 is not signed off.
+
+Open for release 2.0, beside the items below that it shares with release 1.x:
+
+* The full release run from a clean checkout, above.
+* The hold of a close can now last about 930 cycles instead of about 800, because the reopen passes wait for the walker on the descriptor store's read port; no run measures it.
+* The unit testbench never makes a read that is still in flight at a close, so the clearing of such a read is not seen to matter (tests/v2/README.rst).
+* 921 of 43,860 compare points of the final netlist's comparison with the RTL rest on random cycles (SRAM address inputs).
+* The control mutant in `dba_bridge` survives, as in release 1.x.
+* The macros' power and every path through them rest on typical-only views, so they are estimates.
 
 ## Release 1.1
 
@@ -125,7 +163,10 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 | `make patch-layout` | Release 1.1's functional ECO: synthesis of the patched RTL, the search for the rewiring, and the patched database `build/patch/10_patch` timed in both modes |
 | `make patch-views`, `make patch-views-commit` | Release 1.1's views with their checks, and the copy into views/1.1 |
 | `make release-checks`, `make patch-checks` | The project's own checks of each release's final layout |
-| `make signoff` | Both releases from a clean checkout to GDS and views, the project's own checks of both, and the two whole sign-off runs side by side at three jobs each; it runs outside CI and took 104 minutes in run 14. `SIGNOFF_ARGS=--release` adds the release bars to both, and `PATCH_SIGNOFF_ARGS` passes more to release 1.1's run alone |
+| `make signoff` | Releases 1.0 and 1.1 from a clean checkout to GDS and views, their own checks and their two whole sign-off runs side by side at three jobs each (104 minutes in run 14), then release 2.0 alone (`make signoff-v2`). `SIGNOFF_ARGS=--release` adds the release bars to every run, and `PATCH_SIGNOFF_ARGS` passes more to release 1.1's run alone |
+| `make v2-bench`, `make v2-unit` | Release 1.1's testbench on release 2.0's RTL in a build copy, and the descriptor store's unit testbench with its fault patches |
+| `make v2-eco`, `make v2-checks` | Release 2.0's layout through its post-route ECO, and the project's own checks of it |
+| `make signoff-v2` | Release 2.0 alone: testbenches, layout, views, own checks, its whole sign-off run and the hold-buffer report |
 | `make picture doc-picture` | Pictures of the placed and routed block, and the small one above |
 | `make cases` | Regenerate release 1.0's directed cases from the reference model |
 | `make early` | Early sign-off of constraints and taps on the placed layout |
