@@ -171,7 +171,7 @@ Overflow is the global placer's final density overflow up to run 6, and the glob
      - `Release 2.0`_
    * - 16 release 2.0 with ``--record``, working checkout
      - e6c9238
-     - whole sign-off of dba2, figures recorded in runs/signoff.csv
+     - whole sign-off of dba2: SIGNOFF PASS, 29 passed, figures recorded in runs/signoff.csv
      - +51.7
      - 0
      - +8.1 (FF)
@@ -823,7 +823,7 @@ The descriptor stores stand on the M7 pitch from the ONU tables, since a store b
 With release 1.x's hold repair, five of the 100 worst setup paths at route carried ten hold buffers (up to 97.8 ps). Repair that keeps 60 ps of setup slack on every path it lengthens left one buffer on one of them, and setup rose from +36.5 to +41.8 ps at route.
 The gated macro clocks needed no move: placement put every clock gate within 3.4 um of its macro's clock pin, and the tree builder put the macro pins between 2.2 ps early and 21.7 ps late against the registers' mean arrival.
 
-Run 15, the first whole sign-off, passed 29 checks and failed only ``record``. Run 16 repeated it with ``--record`` after the rebuild reproduced the final DEF, GDS and views byte for byte.
+Run 15, the first whole sign-off, passed 29 checks and failed only ``record``. Run 16 repeated it with ``--record`` after the rebuild reproduced the final DEF, GDS and views byte for byte, and gave SIGNOFF PASS with 29 checks passing.
 
 .. code-block:: text
 

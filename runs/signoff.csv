@@ -15,6 +15,22 @@ dba,setup_slack_ns,0.041911
 dba,synth_cells,89089
 dba,timed_endpoints,147249
 dba,wire_length_um,850440
+dba2,bench_accepted_requests_per_kcycle,1000
+dba2,bench_close_latency_cycles,11
+dba2,bench_placed_bursts_per_kcycle,1000
+dba2,cell_area_um2,10230.7
+dba2,core_area_um2,31357.5
+dba2,die_area_um2,32148.9
+dba2,excepted_endpoints,354
+dba2,exceptions,18
+dba2,hold_slack_ns,0.008143
+dba2,max_delays_ns,16.25
+dba2,period_ns,1.25
+dba2,power_mw,43.3427
+dba2,setup_slack_ns,0.051661
+dba2,synth_cells,52145
+dba2,timed_endpoints,60185
+dba2,wire_length_um,396321
 dba_eco,bench_accepted_requests_per_kcycle,1000
 dba_eco,bench_close_latency_cycles,11
 dba_eco,bench_placed_bursts_per_kcycle,1000

@@ -8,7 +8,7 @@ It is one flat block, `dba_top`, on ASAP7 with the metal stack cut to M1-M7, at 
 
 | Release | Commit | Sign-off | Run |
 | --- | --- | --- | --- |
-| 2.0, a cost-down derivative: descriptors in a register file a channel, gated macro clocks, its own outline and spare cells | see Release 2.0 below | not signed off from a clean checkout yet; every check passed in runs 15 and 16 on the working checkout | runs 15, 16 |
+| 2.0, a cost-down derivative: descriptors in a register file a channel, gated macro clocks, its own outline and spare cells | see Release 2.0 below | not signed off from a clean checkout yet; SIGNOFF PASS in run 16 on the working checkout | runs 15, 16 |
 | 1.1, a metal-only ECO of 1.0 that drops every burst costing more than the frame | a6d8748 | SIGNOFF PASS with the release bars, `frozen` passing | run 14 |
 | 1.0 | 03d5108 | SIGNOFF PASS with the release bars | run 11 |
 
@@ -40,7 +40,7 @@ Release 1.1's testbench runs on it unchanged from a build copy (`make v2-bench`)
 | Coverage, mutants | 90%; as limited | 100% lines and branches; 30 of 30, 19 of 20 in control | 100%; 30 of 30, 18 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 in 69 sampled windows of 345, LVS 7 of 7, 0 router violations | the same | sign-off |
 
-Runs 15 and 16 ran on the working checkout, not on a clean clone: run 15 passed 29 checks and failed only `record`, since runs/signoff.csv had no row for release 2.0 yet, and run 16 wrote that row with `--record` (runs/runs.rst).
+Runs 15 and 16 ran on the working checkout, not on a clean clone: run 15 passed 29 checks and failed only `record`, since runs/signoff.csv had no row for release 2.0 yet, and run 16, with `--record`, wrote that row and gave SIGNOFF PASS, 29 checks passing (runs/runs.rst).
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout, which runs releases 1.0 and 1.1 side by side and then release 2.0, has not been run for release 2.0, so release 2.0 is not signed off.
 
 Open for release 2.0, beside the items below that it shares with release 1.x:
