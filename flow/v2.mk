@@ -299,6 +299,14 @@ signoff-v2:
 	$(MAKE) --no-print-directory v2-hold-report-bad || status=1; \
 	exit $$status
 
+# Pictures of the routed release 2.0 block, and the small one for the README, committed with this rule as their generator
+.PHONY: v2-doc-picture
+$(V2_BUILD)/routed.png: $(V2_FINAL).odb flow/picture.tcl
+	PICTURE_DEF=$(V2_FINAL).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.15 FLOW_BUILD=$(V2_BUILD) FLOW_PLATFORM=$(V2_PLATFORM) \
+		$(call draw,flow/picture.tcl) > $(V2_BUILD)/picture_routed.log 2>&1 || { tail -20 $(V2_BUILD)/picture_routed.log; exit 1; }
+v2-doc-picture: $(V2_BUILD)/routed.png
+	convert $(V2_BUILD)/routed.png -resize 480x -colors 64 -strip PNG8:doc/images/routed_2.0.png
+
 # Every release from a clean checkout: releases 1.0 and 1.1 side by side, then release 2.0 alone,
 # since two sign-off runs side by side took up to 43.9 of the machine's 47 GB
 .PHONY: signoff

@@ -20,6 +20,8 @@ The release runs of 1.0 and 1.1 are `make signoff SIGNOFF_ARGS=--release` from a
 Release 2.0 is the next chip's version of the block: release 1.1's function, ports, clocks, modes, constraints and locked limits in less area, for a product without M8 and M9.
 Each channel holds its 128 descriptors in one more `fakeregfile_128x64` instead of 22,528 flip-flops, read ahead into small queues so that the walker and the reopen passes keep their timing, and every macro's clocks are gated by the access they serve (specification, Release 2.0).
 Its changed units are in `rtl/v2/`, named with the unchanged ones by `rtl/v2/files.f`; its flow is `flow/v2.mk` and `flow/v2/`, its sign-off configuration `signoff/dba2.toml`, and its views `views/2.0/`.
+<img src="doc/images/routed_2.0.png" width="200" alt="Routed release 2.0 block: ONU tables on the west edge, descriptor stores east of the centre, map stores and output columns on the east edge">
+
 Release 1.1's testbench runs on it unchanged from a build copy (`make v2-bench`), and the descriptor store has a unit testbench of its own (`make v2-unit`, tests/v2/README.rst).
 
 | Target | Limit | Release 2.0 | Release 1.1 | Source |
