@@ -49,6 +49,7 @@ step patch-function signoff run signoff/dba_eco.toml --only design,bench -j 4 --
 step gates make gate-checks
 step v2-bench make v2-bench
 step v2-unit make v2-unit
+step v2-hold env HOLD_JOBS=4 make v2-hold
 step v2-function signoff run signoff/dba2.toml --only design,bench -j 4 --out build/signoff/v2-function
 step v2-flow make v2-ci-flow FLOW_THREADS=8
 step early signoff run signoff/dba.toml --early build/flow/5_place.def -j 8 --out build/signoff/early

@@ -135,8 +135,8 @@ Test names are the testbench's runs (see the testbench guide), the directed case
    * - V6
      - With the walker skipping 125 descriptors back to back, the passes wait about 125 cycles, so the hold can exceed the interface's bound of about 800 cycles.
      - minor
-     - The interface gives release 2.0's bound (about 930 cycles). Per transaction the function is release 1.1's; the hold's length is not.
-     - Reasoning only: no run measures the hold's length, and run ``closes`` checks every transaction against the model
+     - The interface gives release 2.0's bound, now about 1,040 cycles from the sum of the hold's steps. Per transaction the function is release 1.1's; the hold's length is not.
+     - Hold-length runs: 965 cycles in release 2.0 and 840 in release 1.1 on the same frame, whose deferred pass waits 125 cycles for the walker. The first of these runs failed the old bounds of about 930 and 800, and the interface and the specification were corrected
    * - V7
      - The register file's model returns X whenever a read address meets the write address with the write enable high, even without a write clock edge, so enables tied high behind gated clocks give X.
      - major

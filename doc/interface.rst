@@ -277,7 +277,8 @@ At a close of frame ``F``:
 3. Each burst of ``F`` is drained, costed and placed in the order in which the bursts opened, except that bursts reopened into ``F`` come first (see `Returned records`_).
 4. Then the reopen operations are done, the returned records are merged (see `Returned records`_), and the hold ends.
 
-The hold lasts at most about 800 core cycles in release 1.x and about 930 in release 2.0, and a few tens in ordinary traffic.
+The hold lasts at most about 910 core cycles in release 1.x and about 1,040 in release 2.0, and a few tens in ordinary traffic (70 and 83 cycles in the workload run).
+The longest hold measured is 840 cycles in release 1.1 and 965 in release 2.0 (hold-length runs), in a frame of 128 one-record bursts of which the first is placed and the other 127 are deferred, with the framer stalled until the drain ends in release 2.0.
 In release 2.0 the reopen passes share the descriptor store's read port with the walker, which goes first, so a hold in which the walker skips many descriptors back to back can last up to one cycle longer for each descriptor.
 The first beat of the map of ``F`` appears on ``map{c}_valid`` at most 16 core cycles after the close if the framer is ready and at most four bursts are drained ahead of the first placed one.
 Each burst drained ahead of it (dropped, or deferred because it does not fit even at StartTime 0) delays it by one cycle, and by two if that burst needs a second recost pass.

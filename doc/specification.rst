@@ -148,6 +148,33 @@ At the close, the channel:
 
 In fact ``dba_map_out`` starts on the first descriptor as soon as it is written, during the hold, so the first structure does not wait for the drain to end.
 
+The hold's length is the sum of its steps.
+Each step's longest length adds up to about 910 core cycles in release 1.x:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Longest, cycles
+   * - Skid requests
+     - 3
+   * - Drain, two recost passes for each of 128 bursts
+     - 256
+   * - Last placement, as measured
+     - 11
+   * - Two passes over 128 descriptors
+     - 256
+   * - Half swap
+     - 1
+   * - Return scan (see `Returned records`_)
+     - 384
+   * - Total
+     - 911
+
+Release 2.0 adds up to one cycle for each descriptor that the walker reads during the passes, so about 1,040 cycles.
+The hold-length runs, which build the longest hold they can from the interface, measured 840 cycles in release 1.1 (skid 1, drain 251, placement 11, passes 128 and 128, swap 1, return 320) and 965 in release 2.0, whose deferred pass took 253 cycles while the walker skipped 127 descriptors.
+Until these runs, the documents of release 1.x gave the hold as about 800 cycles, which the measured 840 exceeds.
+
 A frame with no open bursts gives an empty map at once.
 
 Close to first beat, with the framer ready and no record write in the way:

@@ -287,6 +287,12 @@ v2-unit:
 	tests/v2/unit/run.sh
 	tests/v2/unit/faults.sh
 
+# The close hold's length in releases 1.1 and 2.0 against the interface's bounds, and the bound check on a low bound
+.PHONY: v2-hold
+v2-hold:
+	tests/v2/hold/run.sh
+	tests/v2/hold/run.sh --bad
+
 # Release 2.0 to GDS and views, its own checks, and its sign-off run
 signoff-v2:
 	status=0; \

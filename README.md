@@ -22,7 +22,7 @@ Each channel holds its 128 descriptors in one more `fakeregfile_128x64` instead 
 Its changed units are in `rtl/v2/`, named with the unchanged ones by `rtl/v2/files.f`; its flow is `flow/v2.mk` and `flow/v2/`, its sign-off configuration `signoff/dba2.toml`, and its views `views/2.0/`.
 <img src="doc/images/routed_2.0.png" width="200" alt="Routed release 2.0 block: ONU tables on the west edge, descriptor stores east of the centre, map stores and output columns on the east edge">
 
-Release 1.1's testbench runs on it unchanged from a build copy (`make v2-bench`), and the descriptor store has a unit testbench of its own (`make v2-unit`, tests/v2/README.rst).
+Release 1.1's testbench runs on it unchanged from a build copy (`make v2-bench`), the descriptor store has a unit testbench of its own (`make v2-unit`, tests/v2/README.rst), and the hold-length runs measure the close hold of both releases (`make v2-hold`, tests/v2/hold/README.rst).
 
 | Target | Limit | Release 2.0 | Release 1.1 | Source |
 | --- | --- | --- | --- | --- |
@@ -48,8 +48,7 @@ Runs 15 and 16 ran on the working checkout, not on a clean clone: run 15 passed 
 Open for release 2.0, beside the items below that it shares with release 1.x:
 
 * The full release run from a clean checkout, above.
-* The hold of a close can now last about 930 cycles instead of about 800, because the reopen passes wait for the walker on the descriptor store's read port; no run measures it.
-* The unit testbench never makes a read that is still in flight at a close, so the clearing of such a read is not seen to matter (tests/v2/README.rst).
+* The hold of a close can last about 1,040 cycles against about 910 in release 1.x, because the reopen passes wait for the walker on the descriptor store's read port. The hold-length runs (`make v2-hold`) measured 965 and 840 cycles in a constructed frame, which is not proven to be the worst, and found the interface's earlier figures of about 930 and 800 too low; the interface now gives the sum of the hold's steps.
 * 921 of 43,860 compare points of the final netlist's comparison with the RTL rest on random cycles (SRAM address inputs).
 * The control mutant in `dba_bridge` survives, as in release 1.x.
 * The macros' power and every path through them rest on typical-only views, so they are estimates.
@@ -166,7 +165,7 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 | `make patch-views`, `make patch-views-commit` | Release 1.1's views with their checks, and the copy into views/1.1 |
 | `make release-checks`, `make patch-checks` | The project's own checks of each release's final layout |
 | `make signoff` | Releases 1.0 and 1.1 from a clean checkout to GDS and views, their own checks and their two whole sign-off runs side by side at three jobs each (104 minutes in run 14), then release 2.0 alone (`make signoff-v2`). `SIGNOFF_ARGS=--release` adds the release bars to every run, and `PATCH_SIGNOFF_ARGS` passes more to release 1.1's run alone |
-| `make v2-bench`, `make v2-unit` | Release 1.1's testbench on release 2.0's RTL in a build copy, and the descriptor store's unit testbench with its fault patches |
+| `make v2-bench`, `make v2-unit`, `make v2-hold` | Release 1.1's testbench on release 2.0's RTL in a build copy, the descriptor store's unit testbench with its fault patches, and the close hold's length in both releases |
 | `make v2-eco`, `make v2-checks` | Release 2.0's layout through its post-route ECO, and the project's own checks of it |
 | `make signoff-v2` | Release 2.0 alone: testbenches, layout, views, own checks, its whole sign-off run and the hold-buffer report |
 | `make picture doc-picture` | Pictures of the placed and routed block, and the small one above |
