@@ -858,3 +858,31 @@ The drop runs with feed points along the M7 straps (``signoff/dba2_feed_*.toml``
 The sign-off counts each macro at its Liberty power plus its stated figure, 43.3 mW in all, which is above the block's power with each macro at the larger of the two (39.0 mW), so 18 um meets the 1.5% share and 36 um does not.
 The full release run from a clean checkout (``make signoff SIGNOFF_ARGS=--release``) has not been run for release 2.0.
 
+
+Close hold length
+-----------------
+
+The hold-length runs (``make v2-hold``) are the first to measure the close hold.
+A monitor on the close sequencer counts each hold on releases 1.1 and 2.0, over two constructed cases and the ``closes``, ``stalls`` and ``workload`` runs.
+Their first run, on the working tree of commit 1950e2a, failed ``hold_worst`` on both releases against the interface's figures of that time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.1
+     - Release 2.0
+   * - ``hold_worst``: 128 one-record bursts, one placed and 127 deferred
+     - 840 (about 800 given)
+     - 965 (about 930 given)
+   * - ``hold_v6``: deferred and dropped bursts in turn
+     - 777
+     - 902
+   * - ``workload``
+     - 70
+     - 83
+
+The long holds spend 251 cycles in the drain (two recost passes a burst), 256 in the two passes and 320 in the return scan (about 2.5 cycles a returned record), and in release 2.0 the deferred pass waits 125 cycles for the walker.
+The specification now gives each step's longest length and their sum, about 910 cycles for release 1.x and 1,040 for release 2.0, and the interface gives those sums.
+With them as bounds, ``make v2-hold`` on commit b3f2a44 passed all ten entries with the same holds, and its low-bound run failed as it must.
+The constructed case is not proven to be the worst one.

@@ -156,7 +156,7 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model tests, reciprocal proof, case regeneration check, the sign-off command's lock, design, bench, coverage and mutants checks, the flow through detailed placement with its checks and equivalence, the release 1.1 model, cases and testbench on the patched RTL with the sign-off's design and bench checks of signoff/dba_eco.toml, scan shift and reset checks of the placed netlist, and early sign-off on the placed layout |
+| `make ci` | The test command: model tests, reciprocal proof, case regeneration check, the sign-off command's lock, design, bench, coverage and mutants checks, the flow through detailed placement with its checks and equivalence, the release 1.1 model, cases and testbench on the patched RTL with the sign-off's design and bench checks of signoff/dba_eco.toml, scan shift and reset checks of the placed netlist, release 2.0's testbench, unit testbench with its faults, hold-length runs, sign-off design and bench checks and flow through placement with equivalence, and early sign-off on the placed layout |
 | `make bench` | Every testbench run of release 1.0 in Verilator |
 | `make route eco` | Clock trees, routing, and the post-route ECO on the extracted wires, whose database is release 1.0's final one |
 | `make views`, `make views-commit` | Release 1.0's hand-off views with their checks, and the copy of the committed ones into views/ |
