@@ -179,6 +179,16 @@ Overflow is the global placer's final density overflow up to run 6, and the glob
      - 0
      - 10,231
      - `Release 2.0`_
+   * - 17 release run of all three releases, clean checkout
+     - 1950e2a
+     - whole sign-off of dba, dba_eco and dba2 with the release bars, lock included: PASS, PASS and PASS
+     - +51.7 (2.0), +41.9 (1.x)
+     - 0
+     - +8.1 (2.0), +7.0 (1.x), FF
+     - 0
+     - 0
+     - 10,231 (2.0), 22,098 (1.x)
+     - `Run 17`_
 
 First synthesis and lane count
 ------------------------------
@@ -856,7 +866,7 @@ The drop runs with feed points along the M7 straps (``signoff/dba2_feed_*.toml``
      - map store of channel 1
 
 The sign-off counts each macro at its Liberty power plus its stated figure, 43.3 mW in all, which is above the block's power with each macro at the larger of the two (39.0 mW), so 18 um meets the 1.5% share and 36 um does not.
-The full release run from a clean checkout (``make signoff SIGNOFF_ARGS=--release``) has not been run for release 2.0.
+The full release run from a clean checkout (``make signoff SIGNOFF_ARGS=--release``) is run 17 below.
 
 
 Close hold length
@@ -886,3 +896,36 @@ The long holds spend 251 cycles in the drain (two recost passes a burst), 256 in
 The specification now gives each step's longest length and their sum, about 910 cycles for release 1.x and 1,040 for release 2.0, and the interface gives those sums.
 With them as bounds, ``make v2-hold`` on commit b3f2a44 passed all ten entries with the same holds, and its low-bound run failed as it must.
 The constructed case is not proven to be the worst one.
+
+Run 17
+------
+
+Run 17 is ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit 1950e2a, in which the lock check ran and passed in each of the three sign-off runs.
+It rebuilt releases 1.0, 1.1 and 2.0 from the checkout to their final databases and views, ran the project's own checks and planted faults of each, the patched bench on release 1.1, release 2.0's bench and unit testbench, the whole sign-off runs of releases 1.0 and 1.1 side by side at three jobs each, and then release 2.0's at four jobs with its hold-buffer report, in 135 minutes in all (15:10 to 17:25).
+
+.. code-block:: text
+
+   SIGNOFF PASS dba: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS dba_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS dba2: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   signoff run signoff/dba2.toml -j 4 --release
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  rtl          7 of 7 items passed, 825 s
+           note: not a full proof: 921 of 43860 compare points rest on 20000 random cycles ...
+   PASS  drc          3 of 3 items passed, 1547 s
+           note: the deck ran on 69 of the die's 345 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1702 s
+           note: survivor 103 (control): .../rtl/dba_bridge.sv:90: u_bridge.abandon inverted in 'complete || abandon', ...
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: synth_cells=52145 die_area_um2=32149 cell_area_um2=10231 power_mw=43.343 setup_slack_ns=0.051661 hold_slack_ns=0.008143
+
+   setup_hold_buffers: 100 worst core_clk setup paths at SS, 1 carry hold buffers, 1 in all, at most 32.7 ps on one
+   setup_hold_buffers: worst path to g_channel[3].u_channel.u_recost.g_lane[0].s2_product_high[26]$_DFF_P_/D, slack 51.7 ps, carries no hold buffer: PASS
+
+Every figure of the three runs equals the one before it: release 1.0's and 1.1's those of run 14, and release 2.0's those of run 16, whose final DEF, GDS and views the rebuilt check found unchanged.
+Release 1.0's and 1.1's mutant checks left the ``dba_place`` and ``dba_bridge`` control mutants as survivors, and release 2.0's the ``dba_bridge`` one.
+The commits after 1950e2a change only tests, their make targets and CI steps, and documents (the descriptor store's unit runs with reads in flight, the hold-length runs and the corrected hold bound), so no release's RTL, layout scripts, constraints or sign-off configuration differs from what run 17 signed off.
+DRC covers the sampled windows only, and the SRAMs are black boxes in DRC and LVS.

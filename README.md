@@ -8,12 +8,12 @@ It is one flat block, `dba_top`, on ASAP7 with the metal stack cut to M1-M7, at 
 
 | Release | Commit | Sign-off | Run |
 | --- | --- | --- | --- |
-| 2.0, a cost-down derivative: descriptors in a register file a channel, gated macro clocks, its own outline and spare cells | see Release 2.0 below | not signed off from a clean checkout yet; SIGNOFF PASS in run 16 on the working checkout | runs 15, 16 |
-| 1.1, a metal-only ECO of 1.0 that drops every burst costing more than the frame | a6d8748 | SIGNOFF PASS with the release bars, `frozen` passing | run 14 |
-| 1.0 | 03d5108 | SIGNOFF PASS with the release bars | run 11 |
+| 2.0, a cost-down derivative: descriptors in a register file a channel, gated macro clocks, its own outline and spare cells | 1950e2a | SIGNOFF PASS with the release bars, lock included | run 17 |
+| 1.1, a metal-only ECO of 1.0 that drops every burst costing more than the frame | a6d8748 | SIGNOFF PASS with the release bars, `frozen` passing; again from 1950e2a in run 17 | run 14 |
+| 1.0 | 03d5108 | SIGNOFF PASS with the release bars; again from 1950e2a in run 17 | run 11 |
 
 A release is named by its commit; the repository holds no tags.
-The release runs of 1.0 and 1.1 are `make signoff SIGNOFF_ARGS=--release` from a clean checkout (runs/runs.rst).
+Each release run is `make signoff SIGNOFF_ARGS=--release` from a clean checkout (runs/runs.rst). Run 17, on 1950e2a, signed off all three releases in 135 minutes; the later commits change only tests, CI and documents.
 
 ## Release 2.0
 
@@ -42,12 +42,10 @@ Release 1.1's testbench runs on it unchanged from a build copy (`make v2-bench`)
 | Coverage, mutants | 90%; as limited | 100% lines and branches; 30 of 30, 19 of 20 in control | 100%; 30 of 30, 18 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 in 69 sampled windows of 345, LVS 7 of 7, 0 router violations | the same | sign-off |
 
-Runs 15 and 16 ran on the working checkout, not on a clean clone: run 15 passed 29 checks and failed only `record`, since runs/signoff.csv had no row for release 2.0 yet, and run 16, with `--record`, wrote that row and gave SIGNOFF PASS, 29 checks passing (runs/runs.rst).
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout, which runs releases 1.0 and 1.1 side by side and then release 2.0, has not been run for release 2.0, so release 2.0 is not signed off.
+The figures are run 17's, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of 1950e2a, which ran releases 1.0 and 1.1 side by side and then release 2.0 and gave SIGNOFF PASS for each, with 30 checks passing for release 2.0, lock included, and the same figures as runs 15 and 16 on the working checkout (runs/runs.rst).
 
 Open for release 2.0, beside the items below that it shares with release 1.x:
 
-* The full release run from a clean checkout, above.
 * The hold of a close can last about 1,040 cycles against about 910 in release 1.x, because the reopen passes wait for the walker on the descriptor store's read port. The hold-length runs (`make v2-hold`) measured 965 and 840 cycles in a constructed frame, which is not proven to be the worst, and found the interface's earlier figures of about 930 and 800 too low; the interface now gives the sum of the hold's steps.
 * 921 of 43,860 compare points of the final netlist's comparison with the RTL rest on random cycles (SRAM address inputs).
 * The control mutant in `dba_bridge` survives, as in release 1.x.
@@ -164,7 +162,7 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 | `make patch-layout` | Release 1.1's functional ECO: synthesis of the patched RTL, the search for the rewiring, and the patched database `build/patch/10_patch` timed in both modes |
 | `make patch-views`, `make patch-views-commit` | Release 1.1's views with their checks, and the copy into views/1.1 |
 | `make release-checks`, `make patch-checks` | The project's own checks of each release's final layout |
-| `make signoff` | Releases 1.0 and 1.1 from a clean checkout to GDS and views, their own checks and their two whole sign-off runs side by side at three jobs each (104 minutes in run 14), then release 2.0 alone (`make signoff-v2`). `SIGNOFF_ARGS=--release` adds the release bars to every run, and `PATCH_SIGNOFF_ARGS` passes more to release 1.1's run alone |
+| `make signoff` | Releases 1.0 and 1.1 from a clean checkout to GDS and views, their own checks and their two whole sign-off runs side by side at three jobs each, then release 2.0 alone (`make signoff-v2`), 135 minutes in all in run 17. `SIGNOFF_ARGS=--release` adds the release bars to every run, and `PATCH_SIGNOFF_ARGS` passes more to release 1.1's run alone |
 | `make v2-bench`, `make v2-unit`, `make v2-hold` | Release 1.1's testbench on release 2.0's RTL in a build copy, the descriptor store's unit testbench with its fault patches, and the close hold's length in both releases |
 | `make v2-eco`, `make v2-checks` | Release 2.0's layout through its post-route ECO, and the project's own checks of it |
 | `make signoff-v2` | Release 2.0 alone: testbenches, layout, views, own checks, its whole sign-off run and the hold-buffer report |
