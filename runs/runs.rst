@@ -894,7 +894,7 @@ Their first run, on the working tree of commit 1950e2a, failed ``hold_worst`` on
 
 The long holds spend 251 cycles in the drain (two recost passes a burst), 256 in the two passes and 320 in the return scan (about 2.5 cycles a returned record), and in release 2.0 the deferred pass waits 125 cycles for the walker.
 The specification now gives each step's longest length and their sum, about 910 cycles for release 1.x and 1,040 for release 2.0, and the interface gives those sums.
-With them as bounds, ``make v2-hold`` on commit b3f2a44 passed all ten entries with the same holds, and its low-bound run failed as it must.
+With them as bounds, ``make v2-hold`` on the files of commit dbe2f38, and again in CI on commit f094531, passed all ten entries with the same holds, and its low-bound run failed as it must.
 The constructed case is not proven to be the worst one.
 
 Run 17
