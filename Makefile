@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/patch.mk
 include checks/checks.mk
 include flow/v2.mk
+include flow/v21.mk
 
 SIGNOFF_CONFIG := signoff/dba.toml
 
@@ -29,6 +30,11 @@ help:
 	@echo "make v2-eco           release 2.0's layout through the post-route ECO and its timing in both modes"
 	@echo "make v2-checks        the project's own checks of release 2.0's final layout and views"
 	@echo "make signoff-v2       release 2.0 to GDS and views, its own checks and its sign-off run"
+	@echo "make v21-bench        release 2.0's model, cases and testbench at release 2.1's 1.111 ns; v21-bench-four-state alike"
+	@echo "make v21-frame        release 2.1's frame timer at 900 MHz and its failing reset-value run; v21-frame-four-state alike"
+	@echo "make v21-synth        release 2.0's RTL synthesized against the 900 MHz constraints"
+	@echo "make v21-eco          release 2.1's layout through the post-route ECO and its timing in both modes"
+	@echo "make v21-checks       the project's own checks of release 2.1's final layout and views"
 
 # Reference model and directed cases
 model-test:
