@@ -170,7 +170,7 @@ V21_MAKE := $(MAKE) --no-print-directory V2_REUSE=1 FLOW_BUILD=$(V21_BUILD) FLOW
 v21_sdc = $(if $(filter func,$(1)),$(V21_SDC),sdc/dba_shift.sdc)
 
 .PHONY: v21-gds v21-views v21-views-commit v21-handoff-sdc v21-handoff-sdc-bad v21-handoff-compare v21-vt-share v21-port-clock \
-	v21-footprint v21-check-faults v21-gate-checks-bad v21-checks v21-hold-reserve v21-classes
+	v21-footprint v21-check-faults v21-gate-checks-bad v21-checks v21-hold-reserve v21-classes v21-classes-v2
 
 v21-gds: $(V21_FINAL).odb
 	$(V21_MAKE) gds
@@ -336,5 +336,26 @@ v21-frame:
 v21-frame-four-state:
 	FOUR_STATE=1 tests/v21/frame/run.sh
 	FOUR_STATE=1 tests/v21/frame/run.sh --bad
+
+# Worst setup slack by path class at SS, on release 2.1's final database and, for comparison, on release 2.0's
+v21-classes: $(V21_FINAL).odb
+	CHECK_DATABASE=$(V21_FINAL).odb CHECK_SPEF=$(V21_FINAL).spef CHECK_SDC=$(V21_SDC) CHECK_LABEL=2.1 \
+		$(call v21_stage,checks/v21/path_classes.tcl) > $(V21_BUILD)/path_classes.log 2>&1; status=$$?; \
+		grep -h "^classes:\|FAIL" $(V21_BUILD)/path_classes.log; exit $$status
+# Release 2.0's database is read as built, without its stages being brought up to date
+v21-classes-v2:
+	test -f $(V2_FINAL).odb -a -f $(V2_FINAL).spef
+	CHECK_DATABASE=$(V2_FINAL).odb CHECK_SPEF=$(V2_FINAL).spef CHECK_SDC=sdc/dba_func.sdc CHECK_LABEL=2.0 \
+		$(call v2_stage,checks/v21/path_classes.tcl) > $(V2_BUILD)/path_classes.log 2>&1; status=$$?; \
+		grep -h "^classes:\|FAIL" $(V2_BUILD)/path_classes.log; exit $$status
+
+# Leakage at SS by threshold voltage, of release 2.1's final database and of release 2.0's as built
+.PHONY: v21-leakage
+v21-leakage: $(V21_FINAL).odb
+	CHECK_DATABASE=$(V21_FINAL).odb CHECK_SDC=$(V21_SDC) CHECK_LABEL=2.1 $(call v21_stage,checks/v21/leakage.tcl) \
+		> $(V21_BUILD)/leakage.log 2>&1; status=$$?; grep -h "^leakage:" $(V21_BUILD)/leakage.log; exit $$status
+	test -f $(V2_FINAL).odb
+	CHECK_DATABASE=$(V2_FINAL).odb CHECK_SDC=sdc/dba_func.sdc CHECK_LABEL=2.0 $(call v2_stage,checks/v21/leakage.tcl) \
+		> $(V2_BUILD)/leakage.log 2>&1; status=$$?; grep -h "^leakage:" $(V2_BUILD)/leakage.log; exit $$status
 
 endif
