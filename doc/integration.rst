@@ -377,3 +377,80 @@ Each cluster holds a NAND2, a NOR2, an AOI21, an OAI21, an inverter, a buffer, a
 Their inputs are tied low and their outputs are open. The spare flip-flops are outside the scan chains, and their data inputs are tied, so they hold no state that a test needs.
 
 In scan shift the macros' clock gates are open, since their test enable is ``scan_en``, so shifting writes the macros at random, as in release 1.x.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 at a 900 MHz core clock. It drops into release 2.0's place: the outline, every pin, the pin order, the M7 supply straps and their pin shapes are the same, which ``make v21-footprint`` checks against ``views/2.0/dba_top.lef``.
+Its views are in ``views/2.1`` and are built by ``make v21-views``.
+What the top keeps and what it must change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+     - What the top does
+   * - ``core_clk``
+     - 1.25 ns, 38 ps and 10 ps uncertainty
+     - 1.111 ns, the same uncertainty
+     - Drive 900 MHz; the fabric clock stays at 200 MHz and shift at 100 MHz
+   * - ``map{c}_*`` budget outside the block
+     - 812 ps
+     - 722 ps (65% of the period)
+     - The top's side of the framer paths loses 90 ps. The framer's flip-flops stay where they are across the die, so its map paths must be timed again and may need retiming or repeaters
+   * - ``req{c}_*`` budget outside the block
+     - 562 ps
+     - 500 ps (45% of the period)
+     - The top's side of the request paths loses 62 ps
+   * - ``ahb_*``, scan ports
+     - 2.5 ns, 625 ps
+     - unchanged
+     - Nothing
+   * - Liberty views
+     - ``views/2.0``
+     - ``views/2.1``, with SLVT cells inside the block
+     - Read the new models at SS, TT and FF; each was written in a session of its own
+   * - ``FRAME_CYCLES``
+     - 100,000 (125 us)
+     - resets to 100,000, which is 111.1 us at 900 MHz
+     - Software writes 112,500 before it enables the timer (interface, Frame close)
+   * - First access after a core reset
+     - served at the first fabric edge in the testbench
+     - may end with ERROR
+     - Wait eight core and three fabric cycles after ``core_rst_n`` rises, or repeat the access (interface, Resets)
+   * - Power for the grid (each macro once, at the larger of Liberty and its stated figure)
+     - 39.0 mW (stated 3.0 and 2.5 mW)
+     - 43.4 mW (stated 3.375 and 2.8125 mW)
+     - Check the top's grid again at 43.4 mW; the feed points stay only if that check passes
+
+With feed points 18 um apart the block's own static drop is 1.37% on VDD and 1.40% on VSS at SS, at the sign-off's 48.0 mW, which counts each macro at its Liberty power plus the stated figure and so lies above the 43.4 mW that the grid is planned for; at 36 um it is 1.92% and at 9 um 1.24% (``signoff/dba2_900_feed_*.toml``, runs record, Release 2.1).
+The 18 um spacing therefore stays within the block's share of 1.5%, but the top's own drop was planned at release 2.0's 39.0 mW and must be checked again with 43.4 mW before release 2.1 is placed.
+Counted once by Liberty at the workload, the block draws 12.0 mW (cells 7.4, macros 4.5).
+
+Insertion delay and skew at the port registers of release 2.1 (``make v21-port-clock``, one session a corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` port registers (649): mean, spread (ps)
+     - ``core_clk`` all registers: insertion, skew (ps)
+     - ``fabric_clk`` port registers (85): mean, spread (ps)
+   * - SS
+     - 278.8, 14.6
+     - 280.3, 20.9
+     - 159.7, 4.2
+   * - TT
+     - 206.5, 10.0
+     - 206.8, 14.0
+     - 113.7, 6.7
+   * - FF
+     - 165.8, 10.4
+     - 165.6, 13.3
+     - 88.2, 7.2
+
+At SS the core port registers are clocked 9.8 ps earlier than in release 2.0 (278.8 against 288.6 ps) and the fabric port registers 9.5 ps later (159.7 against 150.2 ps), so a top balanced to release 2.0's views takes those differences as skew on its port paths unless it balances again to release 2.1's models.
+The framer's ready leaves 351 ps inside the block (1,111 - 722 - 38), and the block meets it with 70 ps to spare on the routed layout, with SLVT cells on that path.
+The spare cells, scan chains and their order are release 2.0's.

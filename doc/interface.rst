@@ -84,7 +84,7 @@ Channel ``c`` is 0 to 3. Channel 0 is the southmost on the east and west edges.
      - 1
      -
      - south
-     - Core clock, 800 MHz
+     - Core clock, 800 MHz (900 MHz in release 2.1)
    * - ``core_rst_n``
      - in
      - 1
@@ -262,6 +262,7 @@ Frame close
 -----------
 
 A close request comes from the frame timer every ``FRAME_CYCLES`` core cycles, or from a write of ``CMD.CLOSE``.
+The reset value of 100,000 gives 125 us frames at 800 MHz. Release 2.1 runs at 900 MHz with the same reset value, since the ``ID`` register does not name the grade, so software must write ``FRAME_CYCLES`` = 112,500 there before it enables the timer.
 The frame timer counts core cycles from 0 after a core reset and after each write of ``FRAME_CYCLES`` or ``CTRL``.
 When it reaches ``FRAME_CYCLES - 1`` it raises a close request and counts from 0 again.
 A close request is held in each channel until the channel is free, which is when the previous frame's map has been handed to the output stage completely (end beat included) and all of that frame's returned records have been merged.
@@ -277,7 +278,8 @@ At a close of frame ``F``:
 3. Each burst of ``F`` is drained, costed and placed in the order in which the bursts opened, except that bursts reopened into ``F`` come first (see `Returned records`_).
 4. Then the reopen operations are done, the returned records are merged (see `Returned records`_), and the hold ends.
 
-The hold lasts at most about 910 core cycles in release 1.x and about 1,040 in release 2.0, and a few tens in ordinary traffic (70 and 83 cycles in the workload run).
+The hold lasts at most about 910 core cycles in release 1.x and about 1,040 in releases 2.0 and 2.1, and a few tens in ordinary traffic (70 and 83 cycles in the workload run).
+In time that is about 1.14 us in release 1.x, 1.30 us in release 2.0 and 1.16 us in release 2.1 at 900 MHz, and the 16-cycle bound on the first beat below is 20.0 ns at 800 MHz and 17.8 ns at 900 MHz.
 The longest hold measured is 840 cycles in release 1.1 and 965 in release 2.0 (hold-length runs), in a frame of 128 one-record bursts of which the first is placed and the other 127 are deferred, with the framer stalled until the drain ends in release 2.0.
 In release 2.0 the reopen passes share the descriptor store's read port with the walker, which goes first, so a hold in which the walker skips many descriptors back to back can last up to one cycle longer for each descriptor.
 The first beat of the map of ``F`` appears on ``map{c}_valid`` at most 16 core cycles after the close if the framer is ready and at most four bursts are drained ahead of the first placed one.
@@ -501,6 +503,9 @@ A core reset alone:
 * makes an AHB access that needs the core end with ERROR while the core is in reset, as seen through a synchronizer. A write that ends so may or may not have taken effect.
 
 After the release, the core serves an AHB access that is still waiting, and the first map of each channel is that of the first frame after the release.
+The bus side sees the core as running only four core cycles after the core reset's synchronizer has released it and two fabric edges later, so an access that starts in those cycles still ends with ERROR.
+After raising ``core_rst_n``, wait at least eight core cycles and three fabric cycles before the first access that needs the core, or repeat an access that ends with ERROR.
+Whether an access at the first fabric edge after the release is served depends on the ratio of the two clocks. At 800 MHz against a 200 MHz fabric clock it was served in every run of the testbench, and at 900 MHz it was answered with ERROR in one of three resets.
 
 A fabric reset alone:
 

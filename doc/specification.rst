@@ -747,3 +747,133 @@ The outline is 141.75 x 226.80 um (32,149 um2), 46.07% at the floorplan and 49.4
 In runs 15 and 16 the sign-off gave setup +51.7 ps at SS, hold +8.1 ps at FF, 11.3 mW with each macro counted once by Liberty and 43.3 mW as it counts power, and 1.00% of static drop with the straps held along their length (runs record, Release 2.0).
 The worst setup path carries no hold buffer, and one of the 100 worst carries one, on the framer's ready into the map port's clock gate.
 
+
+Release 2.1
+-----------
+
+Release 2.1 is the 900 MHz speed grade of release 2.0.
+Its RTL, ports, register map, outline, pins, pin order, M7 supply straps, macro places, grid and spare cells are release 2.0's, and only the implementation differs: synthesis against a core period of 1,111 ps, and timing repair after placement that may use every threshold voltage.
+The constraints are ``sdc/dba_func_900.sdc``, in which the framer and request port budgets keep their shares of the period (722 ps and 500 ps) and each bound of one core period is 1,111 ps; shift mode, the fabric clock and the AHB and scan budgets are unchanged.
+The flow is ``flow/v21.mk`` with ``flow/v21/``, which reuses release 2.0's floorplan, grid and spare-cell scripts and settings as they are.
+
+Frame timer at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+``FRAME_CYCLES`` resets to 100,000, which is 125 us only at 800 MHz, and the ``ID`` register does not name the grade.
+At 900 MHz software must write ``FRAME_CYCLES`` = 112,500 before it enables the frame timer (124.99 us at 1.111 ns).
+Every figure given in cycles (close latency, hold, throughput) is the same in both grades, and only its time changes.
+
+Path classes at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A full-cycle path has 1,111 ps less the 38 ps setup uncertainty at SS, 1,073 ps for clock-to-output, logic, wires and setup under the 5% late derate, which is 139 ps less than at 800 MHz.
+The port budgets count from the mean clock arrival of the port registers, so a port path's room is the period less its budget and the uncertainty.
+The table gives each class's room at SS, the worst slack of the class on the routed release 2.0 block at 1.25 ns and on the routed release 2.1 block at 1.111 ns (``make v21-classes`` and ``make v21-classes-v2``, on the extracted wires at SS, with the macros derated by 10%; the sign-off's own worst slack is higher, +51.7 ps in both releases), and the means that closes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Room at SS
+     - Release 2.0, 1.25 ns
+     - Release 2.1, 1.111 ns
+     - Means
+   * - Framer ready to the output registers' enables and the map port's clock gate
+     - 351 ps from the pin (1,111 - 722 - 38)
+     - +99.4 ps, gate +87.3 ps
+     - +70.3 ps, gate +69.5 ps
+     - SLVT on the ready's input buffer and the enable gates (4 of 7 cells on the worst path); the output column keeps the registers within a few um of the east pins
+   * - Request inputs to the first register
+     - 573 ps (1,111 - 500 - 38)
+     - +191.0 ps
+     - +190.1 ps
+     - None beyond release 2.0's placement
+   * - ``req_ready`` and map outputs, clock to pin
+     - 573 and 351 ps
+     - +210.4 and +92.0 ps
+     - +165.2 and +85.0 ps
+     - LVT and SLVT output drivers (3 SLVT cells on the worst map output path)
+   * - ONU table read into the merge's first stage
+     - 1,073 ps, the macro's access derated by 10%
+     - +79.6 ps
+     - +74.2 ps
+     - SLVT on 12 of 31 cells of the worst path, the table's pins facing east into the merge
+   * - Merge and ONU table write
+     - 1,073 ps
+     - +143.1 ps
+     - +117.4 ps
+     - Sizing, some SLVT (120 cells on the class's worst ends)
+   * - StartTime loop in ``dba_place``
+     - 1,073 ps
+     - +54.2 ps
+     - +150.9 ps
+     - Synthesis against 1,111 ps restructures the adder chain; LVT
+   * - Recost lanes (reciprocal multiply)
+     - 1,073 ps
+     - +41.8 ps
+     - +39.8 ps, the worst class
+     - SLVT on the multiplier's partial products (507 SLVT cells on the class's worst ends), sizing
+   * - Descriptor store's read ahead
+     - 1,073 ps, the register file's access derated by 10%
+     - +99.6 ps
+     - +145.7 ps
+     - Synthesis; no SLVT beyond 133 cells
+   * - Map store read into the map beat registers
+     - 1,073 ps
+     - +74.4 ps
+     - +49.8 ps
+     - Sizing and LVT (115 SLVT cells on the class's worst ends)
+   * - Macro and open-list clock gates' enables
+     - 1,073 ps less the gate's earlier clock (about 70 ps)
+     - +202.4 ps
+     - +155.4 ps
+     - None beyond placement beside each macro's clock pin
+
+Before the layout the plan expected about 90 ps to be missing at 1.111 ns, from release 2.0's worst slack of +51.7 ps less the 139 ps lost by every full-cycle path.
+Synthesis against 1,111 ps made up most of it: its netlist has 52,422 cells (52,145 for release 2.0) at 45.85% in the floorplan step, and after placement its worst slack at ideal clocks was +13.9 ps, against release 2.0's +57.2 ps at 1.25 ns.
+Repair after placement then swapped about 11,000 cells' threshold voltage, most of them between RVT and LVT, and 3.5% of the cells are SLVT from placement to the final layout.
+
+Clock tree and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in release 2.0. At SS it reaches the 13,957 core registers in 280.3 ps with 20.9 ps of skew, and the 649 port registers lie within 14.6 ps of each other, inside the band of 5% of the period (55.6 ps).
+The macro clock pins lie between 0.9 and 8.0 ps after the registers' mean arrival.
+
+Hold repair and its setup reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair keeps release 2.0's reserve of 60 ps: it puts no cell where that would leave a path under 60 ps of setup slack.
+On the routed release 2.1 block the worst core_clk setup ends at SS lie at +39.8 ps (1st), +54.2 ps (10th), +67.2 ps (50th) and +77.1 ps (100th), so the reserve keeps hold cells off the worst tenth of the 100 worst.
+Every end within 30 ps of failing hold at FF has at least +72.7 ps of setup slack (``make v21-hold-reserve``), so the reserve leaves room to mend any of them, and a higher reserve would start to refuse them.
+The map ready path into the port clock gate needs no hold buffer in release 2.1: at FF it meets hold by +64.8 to +77.5 ps on the four channels, since its gate is clocked about 20 ps before the port registers' mean arrival from which the input budget counts.
+The post-route ECO has margins of 11.1 ps for setup (1% of the period) and 8 ps for hold. Hold repair left two scan inputs under the hold margin, because their drivers also start functional paths under the reserve, and the ECO puts one buffer in front of each of those SI pins, which lengthens only the shift path.
+
+Estimates of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These estimates were made from release 2.0's sign-off figures (run 17) and the first placement of release 2.1, before its routing; the macro figures rest on typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0, run 17
+     - Release 2.1, estimate
+   * - Threshold voltage mix
+     - LVT and RVT, 0% SLVT
+     - 3.5% SLVT, 14% LVT, 82% RVT, as the first placement gave
+   * - Leakage of the standard cells at SS
+     - 0.23 mW
+     - about 0.35 mW, since an SLVT cell leaks about ten times an RVT one
+   * - Power at SS, workload, each macro once by Liberty
+     - 11.3 mW (cells 7.0, macros 4.3)
+     - about 12.6 mW: the dynamic part at 1.125 times, and 0.1 mW more leakage
+   * - Power with each macro at the larger of Liberty and its stated figure, scaled to 900 MHz
+     - 39.0 mW
+     - about 43.5 mW: cells and 36 mW of stated macro power (4 x 3.375 mW and 8 x 2.8125 mW)
+   * - Sign-off power (Liberty plus the stated figures)
+     - 43.3 mW
+     - about 48.5 mW
+   * - Block's drop with feed points 18 um apart, at the sign-off power
+     - 1.25%
+     - about 1.40%, below the 1.5% share
