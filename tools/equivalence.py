@@ -14,10 +14,10 @@ CLOCKS = ["core_clk", "fabric_clk"]
 SCAN_OUTPUT = "scan_out"
 
 
-def liberty_files():
+def liberty_files(vts):
     directory = Path(os.environ["FLOW_HOME"]).resolve() / "platforms" / "asap7" / "lib" / "NLDM"
     files = []
-    for vt in ("LVT", "RVT"):
+    for vt in vts:
         files += [directory / f"asap7sc7p5t_{group}_{vt}_SS_nldm_211120.lib.gz" for group in ("AO", "OA", "SIMPLE")]
         files.append(directory / f"asap7sc7p5t_INVBUF_{vt}_SS_nldm_220122.lib.gz")
         files.append(directory / f"asap7sc7p5t_SEQ_{vt}_SS_nldm_220123.lib")
@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--stages", required=True)
     parser.add_argument("--threads", default="8")
     parser.add_argument("--wall", default="3600")
+    parser.add_argument("--vts", nargs="+", default=["LVT", "RVT"], choices=["LVT", "RVT", "SLVT"],
+                        help="threshold voltages whose cells the netlist may use")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
 
@@ -61,7 +63,7 @@ def main():
     if work.exists():
         shutil.rmtree(work)
     inputs.mkdir(parents=True)
-    libraries = liberty_files()
+    libraries = liberty_files(args.vts)
 
     # Write the reference without the scan outputs
     print("equivalence: writing the reference", flush=True)
