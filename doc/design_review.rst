@@ -6,6 +6,7 @@ Each row gives the failing case they showed, its severity, what the design does 
 Rows C1 to C6 are cases from a second reading of the plan, found by reasoning and not by a run.
 Row E1 is a case of the release 1.0 drop rule, which release 1.1 changes.
 Rows V1 to V14 are the cases that reviewers who had no part in release 2.0's plan found in it before its RTL; they saw the requirements and the plan (specification, Release 2.0).
+Rows W1 to W10 are the cases that reviewers who had no part in release 2.1's plan found in it; they saw the requirements, the plan (specification, Release 2.1), its constraints and the reports of its first layout.
 Test names are the testbench's runs (see the testbench guide), the directed cases in tests/cases, and the runs of the descriptor store's unit testbench (tb/v2).
 
 .. list-table::
@@ -177,3 +178,53 @@ Test names are the testbench's runs (see the testbench guide), the directed case
      - major
      - Spares are added after global placement and before the tree, flip-flops on ``core_clk`` with tied data, outside the scan chains.
      - Release 2.0's sign-off structure, clocks, equivalence and LVS checks, and the scan shift check
+   * - W1
+     - The locked testbench's ``core_reset`` run reads ``ID`` at the first fabric edge after a core reset's release and requires OKAY, but the bridge answers ERROR until the core's running status has crossed to the fabric side, 10.6 to 16.7 ns after the release. At 1.111 ns the first of the run's three resets ends with ERROR, and the run then fails the sign-off's bench and gate-level checks and stops its coverage and mutant checks.
+     - blocker
+     - Release 2.1 keeps release 2.0's RTL, and the testbench is locked, so the run stays as a listed miss and release 2.1 is not signed off. The interface now states how long to wait after the release. Release 2.0's RTL fails the same run at 1.25 ns with the fabric clock at 4.8 or 5.3 ns, so the dependence on the clock ratio is release 2.0's too.
+     - ``core_reset`` at 1.111 ns (sign-off bench and gatesim); ``make v21-bench`` with its listed miss
+   * - W2
+     - ``CTRL`` resets with the frame timer enabled and ``FRAME_CYCLES`` at 100,000, so at 900 MHz every frame after a core reset is 111.1 us until software writes the register again.
+     - major
+     - The interface requires the write of 112,500 after every core reset, and the write restarts the count.
+     - ``make v21-frame``, whose run at the reset value fails the 125 us check; a core reset within that run is not tested
+   * - W3
+     - Counted once at the larger of Liberty and its scaled stated figure, release 2.1 draws 43.4 mW. A top grid planned at its share for 39.0 mW takes about 11% more drop, 1.67% for a top share of 1.5%, which with the block's 1.40% at 18 um exceeds 3%.
+     - major
+     - The integration notes give the 43.4 mW, the block's drop at 9, 18 and 36 um, and require the top's grid to be checked again before release 2.1 is placed.
+     - ``signoff/dba2_900_feed_*.toml``, ``--only ir``
+   * - W4
+     - The top's side of the framer paths loses 90 ps (812 to 722 ps) and of the request paths 62 ps (562 to 500 ps), and the framer's ready cannot take a register without a skid buffer.
+     - major
+     - The integration notes list both losses and the new views, so the top times its side again.
+     - Release 2.1's hand-off views and ``make v21-handoff-compare``
+   * - W5
+     - The hold-reserve report read setup slack only at the hold end, while the repair also judges the paths through the end's driver, and its search stopped at 5,000 ends a group.
+     - minor
+     - The report now reads the driver's paths too and fails when its search is cut off; the specification no longer claims that a higher reserve would refuse the ends.
+     - ``make v21-hold-reserve``
+   * - W6
+     - The clock insertion that the integration notes give for the top is release 1.x's.
+     - minor
+     - The release 2.1 section gives its own insertion at SS, TT and FF, and its difference from release 2.0's.
+     - ``make v21-port-clock``
+   * - W7
+     - The plan's leakage estimate took an SLVT cell at ten times an RVT cell; at SS it is about 40 times, so 3.5% of the cells give a third of the standard cells' leakage.
+     - minor
+     - The estimate is corrected, and the results give the leakage by threshold voltage (fill and decap cells included in each group).
+     - ``make v21-leakage``
+   * - W8
+     - The routing gate kept release 2.0's floor of -12.5 ps, 1% of the old period, and release 2.1's design description named release 2.0's functional constraints.
+     - minor
+     - The floor is -11.1 ps, and the description names ``sdc/dba_func_900.sdc``.
+     - Release 2.1's flow, rebuilt with the same final database
+   * - W9
+     - The room from the framer's ready to the map port's clock gate is about 331 ps, not 351, since the gate's clock arrives about 20 ps before the port registers' mean.
+     - minor
+     - The specification gives both; the routed path has +69.5 ps.
+     - ``make v21-classes``
+   * - W10
+     - The plan recorded no results of the speed grade.
+     - minor
+     - The specification, runs record and README give release 2.1's results and what is open.
+     - Runs 18 and 19

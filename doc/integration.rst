@@ -427,6 +427,7 @@ What the top keeps and what it must change:
 
 With feed points 18 um apart the block's own static drop is 1.37% on VDD and 1.40% on VSS at SS, at the sign-off's 48.0 mW, which counts each macro at its Liberty power plus the stated figure and so lies above the 43.4 mW that the grid is planned for; at 36 um it is 1.92% and at 9 um 1.24% (``signoff/dba2_900_feed_*.toml``, runs record, Release 2.1).
 The 18 um spacing therefore stays within the block's share of 1.5%, but the top's own drop was planned at release 2.0's 39.0 mW and must be checked again with 43.4 mW before release 2.1 is placed.
+The top's share grows with the current, by about 11%: a top grid that took 1.5% at 39.0 mW takes about 1.67% at 43.4 mW, which with the block's 1.40% exceeds the 3% limit, so such a top needs a denser grid or closer feed points (the block's own drop is 1.24% at 9 um).
 Counted once by Liberty at the workload, the block draws 12.0 mW (cells 7.4, macros 4.5).
 
 Insertion delay and skew at the port registers of release 2.1 (``make v21-port-clock``, one session a corner):
@@ -453,4 +454,7 @@ Insertion delay and skew at the port registers of release 2.1 (``make v21-port-c
 
 At SS the core port registers are clocked 9.8 ps earlier than in release 2.0 (278.8 against 288.6 ps) and the fabric port registers 9.5 ps later (159.7 against 150.2 ps), so a top balanced to release 2.0's views takes those differences as skew on its port paths unless it balances again to release 2.1's models.
 The framer's ready leaves 351 ps inside the block (1,111 - 722 - 38), and the block meets it with 70 ps to spare on the routed layout, with SLVT cells on that path.
+The framer's ready is part of a handshake, so the top cannot add a register on it without a skid buffer of its own.
+The Liberty models agree with the routed block within 3.5 ps on the map and request inputs at SS, where the model is the more optimistic, and within 12.2 ps on the outputs, where it is the more pessimistic (``make v21-handoff-compare``).
+The tables above this section (clocks, port budgets, insertion delays and the top's clock frequency) are release 1.x's; for release 2.1 this section replaces them.
 The spare cells, scan chains and their order are release 2.0's.

@@ -262,7 +262,7 @@ Frame close
 -----------
 
 A close request comes from the frame timer every ``FRAME_CYCLES`` core cycles, or from a write of ``CMD.CLOSE``.
-The reset value of 100,000 gives 125 us frames at 800 MHz. Release 2.1 runs at 900 MHz with the same reset value, since the ``ID`` register does not name the grade, so software must write ``FRAME_CYCLES`` = 112,500 there before it enables the timer.
+The reset value of 100,000 gives 125 us frames at 800 MHz. Release 2.1 runs at 900 MHz with the same reset value, since the ``ID`` register does not name the grade, so software must write ``FRAME_CYCLES`` = 112,500 there after every core reset, since ``CTRL`` resets with the timer enabled and the frames are 111.1 us until that write. The write restarts the count.
 The frame timer counts core cycles from 0 after a core reset and after each write of ``FRAME_CYCLES`` or ``CTRL``.
 When it reaches ``FRAME_CYCLES - 1`` it raises a close request and counts from 0 again.
 A close request is held in each channel until the channel is free, which is when the previous frame's map has been handed to the output stage completely (end beat included) and all of that frame's returned records have been merged.

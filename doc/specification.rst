@@ -779,7 +779,7 @@ The table gives each class's room at SS, the worst slack of the class on the rou
      - Release 2.1, 1.111 ns
      - Means
    * - Framer ready to the output registers' enables and the map port's clock gate
-     - 351 ps from the pin (1,111 - 722 - 38)
+     - 351 ps from the pin (1,111 - 722 - 38) to the registers, and about 331 ps to the gate, whose clock arrives about 20 ps before the port registers' mean
      - +99.4 ps, gate +87.3 ps
      - +70.3 ps, gate +69.5 ps
      - SLVT on the ready's input buffer and the enable gates (4 of 7 cells on the worst path); the output column keeps the registers within a few um of the east pins
@@ -844,7 +844,9 @@ Hold repair and its setup reserve
 
 Hold repair keeps release 2.0's reserve of 60 ps: it puts no cell where that would leave a path under 60 ps of setup slack.
 On the routed release 2.1 block the worst core_clk setup ends at SS lie at +39.8 ps (1st), +54.2 ps (10th), +67.2 ps (50th) and +77.1 ps (100th), so the reserve keeps hold cells off the worst tenth of the 100 worst.
-Every end within 30 ps of failing hold at FF has at least +72.7 ps of setup slack (``make v21-hold-reserve``), so the reserve leaves room to mend any of them, and a higher reserve would start to refuse them.
+Each of the 14,338 ends within 30 ps of failing hold at FF has at least +72.7 ps of setup slack on its own worst path (``make v21-hold-reserve``), so the reserve could rise to about 70 ps before hold repair would have to refuse such an end for its own path.
+The repair also judges the paths through the driver of the end, which can be far more critical than the end itself. Eighteen of those ends have a driver with a path under 60 ps, and the two scan inputs that the ECO pads below were refused for that reason.
+A lower reserve would let hold cells onto the worst tenth of the 100 worst setup paths, so 60 ps stays.
 The map ready path into the port clock gate needs no hold buffer in release 2.1: at FF it meets hold by +64.8 to +77.5 ps on the four channels, since its gate is clocked about 20 ps before the port registers' mean arrival from which the input budget counts.
 The post-route ECO has margins of 11.1 ps for setup (1% of the period) and 8 ps for hold. Hold repair left two scan inputs under the hold margin, because their drivers also start functional paths under the reserve, and the ECO puts one buffer in front of each of those SI pins, which lengthens only the shift path.
 
@@ -864,7 +866,7 @@ These estimates were made from release 2.0's sign-off figures (run 17) and the f
      - 3.5% SLVT, 14% LVT, 82% RVT, as the first placement gave
    * - Leakage of the standard cells at SS
      - 0.23 mW
-     - about 0.35 mW, since an SLVT cell leaks about ten times an RVT one
+     - about 0.35 mW, with about 2,000 SLVT cells, each leaking about 40 times an RVT cell at SS
    * - Power at SS, workload, each macro once by Liberty
      - 11.3 mW (cells 7.0, macros 4.3)
      - about 12.6 mW: the dynamic part at 1.125 times, and 0.1 mW more leakage

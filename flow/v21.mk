@@ -26,31 +26,49 @@ v21_stage = FLOW_BUILD=$(V21_BUILD) FLOW_PLATFORM=$(V21_PLATFORM) $(call lay_out
 
 # Copy the sources and apply the bench patch as release 2.0 does, and give the description the 900 MHz period
 $(V21_BUILD)/source.sum: FORCE
-	$(call checksum,source $(V21_PERIOD_NS),eco/bench.patch flow/v2/source.py flow/v21/design.py $(V2_COPIED))
+	$(call checksum,source $(V21_PERIOD_NS) $(V21_SDC),eco/bench.patch flow/v2/source.py flow/v21/design.py $(V2_COPIED))
 $(V21_BUILD)/design.json: $(V21_BUILD)/source.sum
 	rm -rf $(V21_SOURCE)
 	mkdir -p $(V21_SOURCE)
 	cp -r rtl tb model tests sim design.json $(V21_SOURCE)/
 	patch -p1 -s --no-backup-if-mismatch -d $(V21_SOURCE) < eco/bench.patch
 	python3 flow/v2/source.py --source $(V21_SOURCE) --files $(V2_FILE_LIST) --config flow/v21.mk --out $@
-	python3 flow/v21/design.py --design $@ --period $(V21_PERIOD_NS)
+	python3 flow/v21/design.py --design $@ --period $(V21_PERIOD_NS) --sdc $(V21_SDC)
 	sed -i 's/^period_ns=1.25$$/period_ns=$(V21_PERIOD_NS)/' $(V21_SOURCE)/tb/run.sh
 	grep -q '^period_ns=$(V21_PERIOD_NS)$$' $(V21_SOURCE)/tb/run.sh
 v21-source: $(V21_BUILD)/design.json
 
 # Release 2.0's model, cases and testbench runs on the copy, whose run script has the 900 MHz period
+# The testbench passes when exactly the runs listed in tests/v21/bench_misses.txt fail.
 v21-bench: $(V21_BUILD)/design.json
 	cd $(V21_SOURCE) && python3 -m pytest -q model/test_model.py
 	rm -rf $(V21_BUILD)/cases
 	cp -r $(V21_SOURCE)/tests/cases $(V21_BUILD)/cases
 	cd $(V21_SOURCE) && python3 model/gen_cases.py
 	diff -r $(V21_BUILD)/cases $(V21_SOURCE)/tests/cases
-	$(V21_SOURCE)/tb/run.sh
+	$(V21_SOURCE)/tb/run.sh | tee $(V21_BUILD)/bench.log; true
+	python3 checks/v21/bench_misses.py --log $(V21_BUILD)/bench.log --misses tests/v21/bench_misses.txt
 
 v21-bench-four-state: $(V21_BUILD)/design.json
 	mkdir -p $(V21_SOURCE)/tools
 	cp tools/simulate.sh $(V21_SOURCE)/tools/simulate.sh
-	FOUR_STATE=1 $(V21_SOURCE)/tb/run.sh
+	FOUR_STATE=1 $(V21_SOURCE)/tb/run.sh | tee $(V21_BUILD)/bench_four_state.log; true
+	python3 checks/v21/bench_misses.py --log $(V21_BUILD)/bench_four_state.log --misses tests/v21/bench_misses.txt
+
+# The miss check on a copy of the results with one more failing run and on an empty list, each of which must fail
+.PHONY: v21-bench-misses-bad
+v21-bench-misses-bad:
+	mkdir -p $(V21_BUILD)/faults
+	sed 's/^\(+test=closes .*s  \)BENCH PASS$$/\1BENCH FAIL: 1 errors/' $(V21_BUILD)/bench.log > $(V21_BUILD)/faults/bench_more.log
+	! cmp -s $(V21_BUILD)/bench.log $(V21_BUILD)/faults/bench_more.log
+	python3 checks/v21/bench_misses.py --log $(V21_BUILD)/faults/bench_more.log --misses tests/v21/bench_misses.txt \
+		> $(V21_BUILD)/faults/bench_more.verdict 2>&1; test $$? -eq 1
+	grep -q "^bench_misses: +test=closes fails and is not listed" $(V21_BUILD)/faults/bench_more.verdict
+	printf '# none\n' > $(V21_BUILD)/faults/no_misses.txt
+	python3 checks/v21/bench_misses.py --log $(V21_BUILD)/bench.log --misses $(V21_BUILD)/faults/no_misses.txt \
+		> $(V21_BUILD)/faults/no_misses.verdict 2>&1; test $$? -eq 1
+	grep -q "^bench_misses: +test=core_reset fails and is not listed" $(V21_BUILD)/faults/no_misses.verdict
+	@echo "v21-bench-misses-bad: PASS, both copies failed the miss check"
 
 # Technology with the stack cut to M7
 $(V21_BUILD)/platform.sum: FORCE
@@ -350,12 +368,77 @@ v21-classes-v2:
 		grep -h "^classes:\|FAIL" $(V2_BUILD)/path_classes.log; exit $$status
 
 # Leakage at SS by threshold voltage, of release 2.1's final database and of release 2.0's as built
-.PHONY: v21-leakage
+.PHONY: v21-leakage v21-leakage-v2
 v21-leakage: $(V21_FINAL).odb
 	CHECK_DATABASE=$(V21_FINAL).odb CHECK_SDC=$(V21_SDC) CHECK_LABEL=2.1 $(call v21_stage,checks/v21/leakage.tcl) \
 		> $(V21_BUILD)/leakage.log 2>&1; status=$$?; grep -h "^leakage:" $(V21_BUILD)/leakage.log; exit $$status
+v21-leakage-v2:
 	test -f $(V2_FINAL).odb
 	CHECK_DATABASE=$(V2_FINAL).odb CHECK_SDC=sdc/dba_func.sdc CHECK_LABEL=2.0 $(call v2_stage,checks/v21/leakage.tcl) \
 		> $(V2_BUILD)/leakage.log 2>&1; status=$$?; grep -h "^leakage:" $(V2_BUILD)/leakage.log; exit $$status
+
+# CI: release 2.1's flow through placement with its spare cells, its checks, and equivalence with its RTL
+.PHONY: v21-ci-flow signoff-v21
+v21-ci-flow: $(V21_BUILD)/6_place.odb
+	for mode in func shift grid; do \
+		CHECK_MODE=$$mode CHECK_DATABASE=$(V21_BUILD)/6_place.odb $(call v21_stage,checks/v21/flow_check.tcl) > $(V21_BUILD)/flow_check_$$mode.log 2>&1; \
+		status=$$?; grep -h "flow_check:" $(V21_BUILD)/flow_check_$$mode.log; test $$status -eq 0 || exit 1; \
+	done
+	python3 checks/v2/floorplan_check.py --settings $(V2_SETTINGS) --floorplan $(V21_BUILD)/3_scan.def --placed $(V21_BUILD)/6_place.def \
+		--tech-lef $(V21_PLATFORM)/asap7_tech_m7.lef --lef $(wordlist 2,5,$(V21_LEFS)) $(V21_SLVT_LEF)
+	python3 flow/v2/floorplan.py --settings $(V2_SETTINGS) --netlist $(V21_NETLIST) --lef $(wordlist 2,5,$(V21_LEFS)) \
+		--out $(V21_BUILD)/floorplan_check | grep "^floorplan: die"
+	$(call prove_equal_all_vts,$(V21_BUILD)/equivalence,$(V21_BUILD)/6_place.v,$(V21_BUILD)/synth/stages,$(V21_RTL))
+
+# Release 2.1 to GDS and views, its testbenches, its own checks, and its sign-off run
+# The descriptor store's unit testbench is release 2.0's, so make signoff, which runs release 2.0 beside it, leaves it
+# to release 2.0's run (V21_WITH_UNIT=0).
+V21_WITH_UNIT ?= 1
+signoff-v21:
+	status=0; \
+	$(MAKE) --no-print-directory v21-bench || status=1; \
+	$(MAKE) --no-print-directory v21-bench-misses-bad || status=1; \
+	$(MAKE) --no-print-directory v21-bench-four-state || status=1; \
+	$(MAKE) --no-print-directory v21-frame || status=1; \
+	$(MAKE) --no-print-directory v21-hold || status=1; \
+	test "$(V21_WITH_UNIT)" = 0 || $(MAKE) --no-print-directory v2-unit || status=1; \
+	$(MAKE) --no-print-directory v21-checks || status=1; \
+	$(MAKE) --no-print-directory v21-leakage || status=1; \
+	signoff run signoff/dba2_900.toml -j $(V21_SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(V21_BUILD)/signoff.log 2>&1 || status=1; \
+	tail -45 $(V21_BUILD)/signoff.log; \
+	grep -q "^SIGNOFF PASS\|^SIGNOFF OPEN" $(V21_BUILD)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory v21-hold-report || status=1; \
+	$(MAKE) --no-print-directory v21-hold-report-bad || status=1; \
+	for spacing in 18 36 9; do \
+		signoff run signoff/dba2_900_feed_$$spacing.toml --only ir -v -j 2 --out build/signoff/dba2_900_feed_$$spacing \
+			> $(V21_BUILD)/feed_$$spacing.log 2>&1 || status=1; \
+		grep -h "drop/\|^SIGNOFF" $(V21_BUILD)/feed_$$spacing.log; \
+	done; \
+	exit $$status
+
+# Hold buffers on the 100 worst core_clk setup paths at SS of release 2.1's sign-off run, and the same with one planted
+V21_SIGNOFF_OUT ?= build/signoff/dba2_900
+.PHONY: v21-hold-report v21-hold-report-bad
+v21-hold-report:
+	SIGNOFF_OUT=$(V21_SIGNOFF_OUT) CHECK_COUNT=100 FLOW_PLATFORM=$(V21_PLATFORM) $(call time_as_signoff,checks/v21/setup_hold_buffers.tcl) \
+		> $(V21_BUILD)/setup_hold_buffers.log 2>&1; status=$$?; grep -h "^setup_hold_buffers:" $(V21_BUILD)/setup_hold_buffers.log; exit $$status
+v21-hold-report-bad:
+	CHECK_PLANT=1 SIGNOFF_OUT=$(V21_SIGNOFF_OUT) CHECK_COUNT=100 FLOW_PLATFORM=$(V21_PLATFORM) \
+		$(call time_as_signoff,checks/v21/setup_hold_buffers.tcl) > $(V21_BUILD)/setup_hold_buffers_bad.log 2>&1; test $$? -eq 1
+	grep -h "planted\|FAIL" $(V21_BUILD)/setup_hold_buffers_bad.log
+	grep -q "^setup_hold_buffers: worst path .* carries 1 hold buffers .*: FAIL$$" $(V21_BUILD)/setup_hold_buffers_bad.log
+
+# The close hold's length on release 2.1 at its 1.111 ns period, by a build copy of the hold-length runs
+# The copy stands three folders below the root, where the script finds the project, and runs the release 2.0 RTL alone.
+.PHONY: v21-hold
+v21-hold:
+	mkdir -p build/v21-hold/run
+	sed -e 's/^period_ns=1\.25$$/period_ns=$(V21_PERIOD_NS)/' -e 's|^build=build/v2-hold$$|build=build/v21-hold|' \
+		-e 's/^releases=(1\.1 2\.0)$$/releases=(2.0)/' tests/v2/hold/run.sh > build/v21-hold/run/run.sh
+	grep -q '^period_ns=$(V21_PERIOD_NS)$$' build/v21-hold/run/run.sh
+	grep -q '^build=build/v21-hold$$' build/v21-hold/run/run.sh
+	grep -q '^releases=(2.0)$$' build/v21-hold/run/run.sh
+	bash build/v21-hold/run/run.sh
+	bash build/v21-hold/run/run.sh --bad
 
 endif

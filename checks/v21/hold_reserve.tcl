@@ -29,18 +29,32 @@ puts [format "hold_reserve: worst core_clk setup ends at SS: 1st %+.1f ps, 10th 
 
 # Read each end within the window at FF, by default the ECO's hold margin, with the setup slack of its worst path at SS
 set margin [expr {[info exists ::env(CHECK_HOLD_WINDOW)] ? $::env(CHECK_HOLD_WINDOW) : $eco_hold_margin}]
-set ends [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+set cap 50000
+set ends [find_timing_paths -path_delay min -corner fast -group_path_count $cap -endpoint_path_count 1 -slack_max $margin]
+if {[llength $ends] >= $cap} { error "hold_reserve: the search stopped at $cap ends, so the window is not covered" }
 set least ""
+set below_reserve 0
 foreach path $ends {
     set pin [$path pin]
     set hold [expr {[$path slack] * 1e12}]
     set worst [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
     set slack [expr {$worst eq "" ? 1e9 : [$worst slack] * 1e12}]
     if {$least eq "" || $slack < [lindex $least 0]} { set least [list $slack $hold [get_full_name $pin]] }
+
+    # The repair buffers at the driver too, so read the worst setup path through the pin that drives the end
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver ne ""} {
+        set through [lindex [find_timing_paths -through $driver -path_delay max -corner slow] 0]
+        if {$through ne ""} {
+            set driver_slack [expr {[$through slack] * 1e12}]
+            if {$driver_slack < $hold_setup_margin} { incr below_reserve }
+        }
+    }
 }
 puts "hold_reserve: [llength $ends] ends under $margin ps of hold slack at FF"
 if {$least ne ""} {
     lassign $least slack hold name
     puts [format "hold_reserve: the least setup slack at SS among them is %+.1f ps (hold %+.1f ps at FF) at %s" $slack $hold $name]
 }
+puts "hold_reserve: $below_reserve of them are driven by a pin that also starts a path under the reserve"
 puts "hold_reserve: setup reserve in the settings $hold_setup_margin ps"

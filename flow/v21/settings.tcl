@@ -13,8 +13,8 @@ set flow_vts {LVT RVT SLVT}
 # short branch and the worst setup paths carry no hold buffer. Release 2.0 kept 60 ps at 1.25 ns.
 set hold_setup_margin 60
 
-# Global routing: detailed routing starts only with setup within this floor
-set route_setup_floor -12.5
+# Global routing: detailed routing starts only with setup within 1% of the period
+set route_setup_floor -11.1
 
 # Post-route ECO: setup keeps 1% of the 1,111 ps period in hand for the wires routed again; hold as release 2.0
 set eco_setup_margin 11.1
