@@ -37,26 +37,68 @@ step model make model-test
 step reciprocal make reciprocal-check
 step cases make cases-check
 
-# Start the sign-off function checks beside the flow, which needs no simulation
-echo "ci: function (in the background)"
-function_started=$SECONDS
-signoff run signoff/dba.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function > build/ci/function.log 2>&1 &
+# Run a list of steps one after the other in the background, each with its own log and a status file
+lane() {
+    local spec name started status
+    for spec in "$@"; do
+        name=${spec%%:*}
+        started=$SECONDS
+        bash -c "${spec#*:}" > "build/ci/$name.log" 2>&1
+        status=$?
+        echo "$status $((SECONDS - started))" > "build/ci/$name.status"
+    done
+}
+
+# Count the steps of a finished lane from their status files
+collect() {
+    local spec name status seconds
+    for spec in "$@"; do
+        name=${spec%%:*}
+        if [ -f "build/ci/$name.status" ]; then
+            read -r status seconds < "build/ci/$name.status"
+        else
+            status=1
+            seconds=0
+            echo "no status" >> "build/ci/$name.log"
+        fi
+        count "$name" "$status" "$seconds"
+    done
+}
+rm -f build/ci/*.status
+
+# Release 1.0's sign-off function checks beside the flow; its mutant check runs in make signoff, not here
+function_lane=("function:signoff run signoff/dba.toml --only lock,design,bench,coverage -j 4 --out build/signoff/function")
+lane "${function_lane[@]}" &
 function_job=$!
 
+# The simulation-only steps of releases 2.0 and 2.1 in a second lane, with source copies of their own
+# The flow steps copy the sources into build/v2 and build/v21, so the lane must not share those folders.
+bench_lane=(
+    "v2-hold:env HOLD_JOBS=4 make v2-hold"
+    "v2-unit:make v2-unit"
+    "v21-frame:make v21-frame"
+    "v2-bench:make V2_BUILD=build/ci-v2 v2-bench"
+    "v21-bench:make V21_BUILD=build/ci-v21 v21-bench && make V21_BUILD=build/ci-v21 v21-bench-misses-bad"
+)
+lane "${bench_lane[@]}" &
+bench_job=$!
+
 step flow make ci-flow FLOW_THREADS=8
+step sources make v2-source v21-source
 step patch make patch-bench
 step patch-function signoff run signoff/dba_eco.toml --only design,bench -j 4 --out build/signoff/patch-function
 step gates make gate-checks
-step v2-bench make v2-bench
-step v2-unit make v2-unit
-step v2-hold env HOLD_JOBS=4 make v2-hold
 step v2-function signoff run signoff/dba2.toml --only design,bench -j 4 --out build/signoff/v2-function
 step v2-flow make v2-ci-flow FLOW_THREADS=8
+step v21-function signoff run signoff/dba2_900.toml --only lock,design -j 4 --out build/signoff/v21-function
+step v21-flow make v21-ci-flow FLOW_THREADS=8
 step early signoff run signoff/dba.toml --early build/flow/5_place.def -j 8 --out build/signoff/early
 grep -h "^SIGNOFF" build/ci/early.log
 
+wait $bench_job
+collect "${bench_lane[@]}"
 wait $function_job
-count function $? $((SECONDS - function_started))
+collect "${function_lane[@]}"
 grep -h "^PASS\|^FAIL\|^OPEN\|^SIGNOFF\|^figures" build/ci/function.log
 
 for name in "${failures[@]}"; do
