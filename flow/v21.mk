@@ -441,4 +441,12 @@ v21-hold:
 	bash build/v21-hold/run/run.sh
 	bash build/v21-hold/run/run.sh --bad
 
+# Pictures of the routed release 2.1 block, and the small one for the README, committed with this rule as their generator
+.PHONY: v21-doc-picture
+$(V21_BUILD)/routed.png: $(V21_FINAL).odb flow/v21/picture.tcl
+	PICTURE_DEF=$(V21_FINAL).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.15 FLOW_BUILD=$(V21_BUILD) FLOW_PLATFORM=$(V21_PLATFORM) \
+		$(call draw,flow/v21/picture.tcl) > $(V21_BUILD)/picture_routed.log 2>&1 || { tail -20 $(V21_BUILD)/picture_routed.log; exit 1; }
+v21-doc-picture: $(V21_BUILD)/routed.png
+	convert $(V21_BUILD)/routed.png -resize 480x -colors 64 -strip PNG8:doc/images/routed_2.1.png
+
 endif
