@@ -879,3 +879,10 @@ These estimates were made from release 2.0's sign-off figures (run 17) and the f
    * - Block's drop with feed points 18 um apart, at the sign-off power
      - 1.25%
      - about 1.40%, below the 1.5% share
+
+Results at release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+In runs 18 and 19 the sign-off gave setup +51.7 ps at SS at 1.111 ns, hold +9.2 ps at FF, 52,422 cells after synthesis, 3.53% SLVT, 12.0 mW with each macro counted once by Liberty and 48.0 mW as the sign-off counts power, 1.12% of static drop with the straps held along their length and 1.40% with feed points 18 um apart (runs record, Release 2.1).
+Every check passed except those that run the testbench: its ``core_reset`` run ends its first core reset with an ERROR on the first AHB access after the release, which the interface allows and the locked testbench does not, so release 2.1 is not signed off (design review, row W1).
+The estimates above held within 5% for the power and the drop; the SLVT share matched the first placement's, since later stages changed it by under 0.1 point.
