@@ -8,7 +8,7 @@ It is one flat block, `dba_top`, on ASAP7 with the metal stack cut to M1-M7, at 
 
 | Release | Commit | Sign-off | Run |
 | --- | --- | --- | --- |
-| 2.1, the 900 MHz speed grade of 2.0 in its footprint | the commit of this README | not signed off: SIGNOFF FAIL on the locked testbench's `core_reset` run alone, 25 checks passing | runs 18 and 19 |
+| 2.1, the 900 MHz speed grade of 2.0 in its footprint | 56130bc | not signed off: SIGNOFF FAIL on the locked testbench's `core_reset` run alone, 26 checks passing with lock | runs 18 to 20 |
 | 2.0, a cost-down derivative: descriptors in a register file a channel, gated macro clocks, its own outline and spare cells | 1950e2a | SIGNOFF PASS with the release bars, lock included | run 17 |
 | 1.1, a metal-only ECO of 1.0 that drops every burst costing more than the frame | a6d8748 | SIGNOFF PASS with the release bars, `frozen` passing; again from 1950e2a in run 17 | run 14 |
 | 1.0 | 03d5108 | SIGNOFF PASS with the release bars; again from 1950e2a in run 17 | run 11 |
@@ -26,7 +26,7 @@ Software must write `FRAME_CYCLES` = 112,500 after every core reset, since the r
 
 **Release 2.1 is not signed off.** The locked testbench's `core_reset` run fails at 1.111 ns: the first AHB access after a core reset's release ends with ERROR, because the bridge sees the core running only after its status has crossed to the fabric side. The run holds only at some clock ratios, and release 2.0's RTL fails it at 800 MHz too with the fabric clock at 4.8 or 5.3 ns (runs record, Release 2.1). The RTL and testbench stay as they are, so the run fails the sign-off's `bench` and `gatesim` checks and stops `coverage` and `mutants`; every other check passes. No pending row can carry it, since the locked tb/pending is the sign-off's one list of open items.
 
-| Target | Limit | Release 2.1 (run 19) | Release 2.0 (run 17) | Source |
+| Target | Limit | Release 2.1 (runs 19 and 20) | Release 2.0 (run 17) | Source |
 | --- | --- | --- | --- | --- |
 | Setup, core clock, SS (TT, FF) | 1.111 ns with 5% OCV and 38 ps | +51.7 ps (+151.5, +196.9) | +51.7 ps at 1.25 ns | sign-off slack |
 | Hold, SS / TT / FF | 10 ps uncertainty | +29.7 / +17.8 / +9.2 ps | +28.8 / +17.0 / +8.1 ps | sign-off slack |
@@ -50,7 +50,7 @@ Software must write `FRAME_CYCLES` = 112,500 after every core reset, since the r
 | DRC, LVS, routing | clean | 0 in 69 sampled windows of 345, LVS 7 of 7, 0 router violations | the same | sign-off |
 | Spare cells | release 2.0's | 702 in 78 clusters, by release 2.0's script and settings | 702 | spare-cell step |
 
-Runs 18 and 19 are the whole sign-off of the working checkout at commits 9c05611 and e9d5066, whose release 2.1 layout the reviewed settings of the later commits rebuild byte for byte. `make signoff-v21` runs release 2.1 alone: its testbench with the listed miss, the four-state simulator, the frame and hold-length runs, layout, views, own checks, the sign-off run, the hold-buffer report and the drop runs.
+Runs 18 and 19 are the whole sign-off of the working checkout at commits 9c05611 and e9d5066, whose release 2.1 layout the reviewed settings of the later commits rebuild byte for byte. Run 20 is `make signoff-v21` in a clean clone of 56130bc (77 minutes): the same layout, figures and verdict, with lock and record passing. `make signoff-v21` runs release 2.1 alone: its testbench with the listed miss, the four-state simulator, the frame and hold-length runs, layout, views, own checks, the sign-off run, the hold-buffer report and the drop runs.
 
 Open for release 2.1:
 
