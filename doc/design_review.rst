@@ -187,7 +187,7 @@ Test names are the testbench's runs (see the testbench guide), the directed case
      - ``CTRL`` resets with the frame timer enabled and ``FRAME_CYCLES`` at 100,000, so at 900 MHz every frame after a core reset is 111.1 us until software writes the register again.
      - major
      - The interface requires the write of 112,500 after every core reset, and the write restarts the count.
-     - ``make v21-frame``, whose run at the reset value fails the 125 us check; a core reset within that run is not tested
+     - ``make v21-frame``: its core-reset run reads 100,000 back after the reset, sees 111.1 us frames until the write and 125 us after it, and its run at the reset value fails the 125 us check
    * - W3
      - Counted once at the larger of Liberty and its scaled stated figure, release 2.1 draws 43.4 mW. A top grid planned at its share for 39.0 mW takes about 11% more drop, 1.67% for a top share of 1.5%, which with the block's 1.40% at 18 um exceeds 3%.
      - major

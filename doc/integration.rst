@@ -419,7 +419,7 @@ What the top keeps and what it must change:
    * - First access after a core reset
      - served at the first fabric edge in the testbench
      - may end with ERROR
-     - Wait eight core and three fabric cycles after ``core_rst_n`` rises, or repeat the access (interface, Resets)
+     - Wait eight core cycles and then three fabric cycles after ``core_rst_n`` rises, or repeat the access (interface, Resets)
    * - Power for the grid (each macro once, at the larger of Liberty and its stated figure)
      - 39.0 mW (stated 3.0 and 2.5 mW)
      - 43.4 mW (stated 3.375 and 2.8125 mW)

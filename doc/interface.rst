@@ -504,7 +504,7 @@ A core reset alone:
 
 After the release, the core serves an AHB access that is still waiting, and the first map of each channel is that of the first frame after the release.
 The bus side sees the core as running only four core cycles after the core reset's synchronizer has released it and two fabric edges later, so an access that starts in those cycles still ends with ERROR.
-After raising ``core_rst_n``, wait at least eight core cycles and three fabric cycles before the first access that needs the core, or repeat an access that ends with ERROR.
+After raising ``core_rst_n``, wait at least eight core cycles and then three more fabric cycles before the first access that needs the core, or repeat an access that ends with ERROR.
 Whether an access at the first fabric edge after the release is served depends on the ratio of the two clocks. At 800 MHz against a 200 MHz fabric clock it was served in every run of the testbench, and at 900 MHz it was answered with ERROR in one of three resets.
 
 A fabric reset alone:

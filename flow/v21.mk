@@ -344,7 +344,8 @@ v21-checks: $(V21_FINAL).odb
 	$(MAKE) --no-print-directory v21-check-faults || status=1; \
 	exit $$status
 
-# Release 2.1's frame timer at 900 MHz: FRAME_CYCLES of 112,500 gives 125 us frames, and the reset value must fail
+# Release 2.1's frame timer at 900 MHz: FRAME_CYCLES of 112,500 gives 125 us frames, a core reset returns it to 100,000
+# until it is written again, and a run left at the reset value must fail the 125 us check
 # The two share one source copy, so they run one after the other.
 .PHONY: v21-frame v21-frame-four-state
 v21-frame:

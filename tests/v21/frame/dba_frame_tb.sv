@@ -6,10 +6,14 @@ module dba_frame_tb;
 
   localparam int CHANNELS = 4;
   localparam int MAX_CLOSES = 32;
+  localparam int RECORDS = 2 * MAX_CLOSES + 2;
   localparam int AHB_LIMIT = 2000;
   localparam int RESET_FRAME_CYCLES = 100000;
   localparam int LATENCY_LIMIT = 16;
   localparam real FRAME_NS = 125000.0;
+  localparam real RESET_FRAME_NS = RESET_FRAME_CYCLES / 0.9;
+  localparam int RESET_FRAMES = 2;
+  localparam real WRITE_DELAY_NS = 20000.0;
 
   // The 900 MHz period is 1.111 ns at the picosecond, 0.01% short of 1/900 MHz, so a whole number of
   // cycles cannot hit 125 us exactly. The band of 0.1% takes that rounding with room to spare, and the
@@ -31,6 +35,7 @@ module dba_frame_tb;
   real fabric_offset = 1.1;
   int frame_cycles = 0;
   int closes = 4;
+  bit core_reset = 1'b0;
   int expected_cycles = RESET_FRAME_CYCLES;
 
   // Clocks and resets
@@ -45,6 +50,7 @@ module dba_frame_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("frame_cycles=%d", frame_cycles));
     void'($value$plusargs("closes=%d", closes));
+    core_reset = $test$plusargs("core_reset");
   endfunction
 
   // Split the period into whole picoseconds, because two rounded half periods of 1.111 ns would make 1.112 ns
@@ -142,6 +148,9 @@ module dba_frame_tb;
   int errors = 0;
   int frame_failures = 0;
   int intervals_judged = 0;
+  int reset_failures = 0;
+  int reset_intervals_judged = 0;
+  int first_closes_judged = 0;
   string step = "start";
 
   function automatic void fail(string message);
@@ -218,17 +227,43 @@ module dba_frame_tb;
   // closes. The first beat is taken as the mark, and its distance from the ready fall is held to the
   // interface's 16 cycles.
   bit timer_enabled = 1'b0;
-  longint enable_cycle = 0;
-  realtime enable_time = 0.0;
   int seen [CHANNELS];
   longint close_cycle [CHANNELS];
-  longint first_cycle [CHANNELS][MAX_CLOSES];
-  realtime first_time [CHANNELS][MAX_CLOSES];
+  longint first_cycle [CHANNELS][RECORDS];
+  realtime first_time [CHANNELS][RECORDS];
   logic previous_ready [CHANNELS];
   int edges_after_release = 0;
   longint interval_cycles;
   realtime interval_ns;
   real deviation;
+
+  // Frames since the last event that restarted the timer. The first close after the event is reported
+  // against it, and each later one up to the limit is judged against the one before.
+  int segment_start [CHANNELS];
+  int segment_closes = 0;
+  bit reset_value_frames = 1'b0;
+  real first_close_ns = 0.0;
+  string reference_name = "CTRL write";
+  longint reference_cycle = 0;
+  realtime reference_time = 0.0;
+
+  function automatic void start_segment(string name, int judged_closes, bit reset_value, real first_ns);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      segment_start[channel] = seen[channel];
+    segment_closes = judged_closes;
+    reset_value_frames = reset_value;
+    first_close_ns = first_ns;
+    reference_name = name;
+    reference_cycle = cycle;
+    reference_time = $realtime;
+  endfunction
+
+  function automatic bit segment_done(int count);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (seen[channel] < segment_start[channel] + count)
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   function automatic real microseconds(realtime value);
     return value / 1000.0;
@@ -242,6 +277,10 @@ module dba_frame_tb;
     cycle++;
     if (!core_rst_n) begin
       edges_after_release = 0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        previous_ready[channel] = 1'b0;
+        close_cycle[channel] = -1;
+      end
     end else if (edges_after_release < 2) begin
       edges_after_release++;
     end else begin
@@ -261,7 +300,7 @@ module dba_frame_tb;
                            channel, map_first[channel], map_last[channel], map_data[channel]));
           if (!timer_enabled)
             fail($sformatf("channel %0d: map before the frame timer was enabled", channel));
-          else if (seen[channel] < MAX_CLOSES)
+          else if (seen[channel] < RECORDS)
             record_close(channel);
           seen[channel]++;
         end
@@ -271,8 +310,11 @@ module dba_frame_tb;
 
   function automatic void record_close(int channel);
     int index;
+    int position;
+    real frame_ns;
     string latency;
     index = seen[channel];
+    position = index - segment_start[channel];
     first_cycle[channel][index] = cycle;
     first_time[channel][index] = $realtime;
     latency = "no close seen";
@@ -285,25 +327,53 @@ module dba_frame_tb;
                      index + 1, cycle - close_cycle[channel], LATENCY_LIMIT));
     close_cycle[channel] = -1;
 
-    // Report the first close against the CTRL write, and judge each later one against the one before
-    if (index == 0) begin
-      note($sformatf("channel %0d close 1: first beat at %0.4f us, %s, %0d cycles after the CTRL write", channel,
-                     microseconds($realtime), latency, cycle - enable_cycle));
+    // Report the first close of a segment against its event, and judge it in time after a core reset or a write
+    if (position == 0 && first_close_ns == 0.0) begin
+      note($sformatf("channel %0d close %0d: first beat at %0.4f us, %s, %0d cycles after the %s", channel, index + 1,
+                     microseconds($realtime), latency, cycle - reference_cycle, reference_name));
       return;
     end
+    if (position == 0) begin
+      interval_ns = $realtime - reference_time;
+      deviation = (interval_ns - first_close_ns) / first_close_ns;
+      note({$sformatf("channel %0d close %0d: first beat at %0.4f us, %s, ", channel, index + 1,
+                      microseconds($realtime), latency),
+            $sformatf("%0d cycles and %0.4f us after the %s (%s%0.4f%%)", cycle - reference_cycle,
+                      microseconds(interval_ns), reference_name, deviation < 0.0 ? "-" : "+",
+                      absolute(deviation) * 100.0)});
+      first_closes_judged++;
+      if (absolute(deviation) > TOLERANCE) begin
+        reset_failures++;
+        fail($sformatf("channel %0d close %0d: first beat %0.4f us after the %s, outside %0.1f us +- %0.1f%%", channel,
+                       index + 1, microseconds(interval_ns), reference_name, microseconds(first_close_ns),
+                       TOLERANCE * 100.0));
+      end
+      return;
+    end
+    frame_ns = reset_value_frames ? RESET_FRAME_NS : FRAME_NS;
     interval_cycles = cycle - first_cycle[channel][index - 1];
     interval_ns = $realtime - first_time[channel][index - 1];
-    deviation = (interval_ns - FRAME_NS) / FRAME_NS;
+    deviation = (interval_ns - frame_ns) / frame_ns;
     note($sformatf("channel %0d close %0d: first beat at %0.4f us, %s, interval %0d cycles, %0.4f us (%s%0.4f%%)",
                    channel, index + 1, microseconds($realtime), latency, interval_cycles, microseconds(interval_ns),
                    deviation < 0.0 ? "-" : "+", absolute(deviation) * 100.0));
-    if (index >= closes)
+    if (position >= segment_closes)
       return;
-    intervals_judged++;
-    if (interval_cycles != expected_cycles)
+    if (reset_value_frames)
+      reset_intervals_judged++;
+    else
+      intervals_judged++;
+    if (interval_cycles != expected_cycles) begin
+      if (reset_value_frames)
+        reset_failures++;
       fail($sformatf("channel %0d close %0d: interval of %0d cycles, FRAME_CYCLES holds %0d", channel, index + 1,
                      interval_cycles, expected_cycles));
-    if (absolute(deviation) > TOLERANCE) begin
+    end
+    if (absolute(deviation) > TOLERANCE && reset_value_frames) begin
+      reset_failures++;
+      fail($sformatf("channel %0d close %0d: interval %0.4f us is outside %0.1f us +- %0.1f%% after the core reset",
+                     channel, index + 1, microseconds(interval_ns), microseconds(frame_ns), TOLERANCE * 100.0));
+    end else if (absolute(deviation) > TOLERANCE) begin
       frame_failures++;
       fail($sformatf("channel %0d close %0d: interval %0.4f us is outside 125 us +- %0.1f%%", channel, index + 1,
                      microseconds(interval_ns), TOLERANCE * 100.0));
@@ -323,8 +393,10 @@ module dba_frame_tb;
   // Watchdog
   initial begin
     real limit_ns;
+    int frames;
     read_settings();
-    limit_ns = (closes + 1) * (frame_cycles > RESET_FRAME_CYCLES ? frame_cycles : RESET_FRAME_CYCLES) * core_period
+    frames = core_reset ? 2 * closes + RESET_FRAMES + 2 : closes + 1;
+    limit_ns = frames * (frame_cycles > RESET_FRAME_CYCLES ? frame_cycles : RESET_FRAME_CYCLES) * core_period
                + 20000.0;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
@@ -334,24 +406,89 @@ module dba_frame_tb;
     $finish;
   end
 
+  task automatic check_counters(input int expected);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reg_check(ADDR_FRAMES + 16'(32 * channel), expected, 32'h0000FFFF, $sformatf("FRAMES of channel %0d", channel));
+      reg_check(ADDR_HELD_CLOSES + 16'(32 * channel), 0, 32'h0000FFFF,
+                $sformatf("HELD_CLOSES of channel %0d", channel));
+    end
+  endtask
+
+  // Core reset alone, then the frames at the reset value and again after FRAME_CYCLES is written
+  task automatic reset_core();
+    int errors_before;
+    realtime release_time;
+
+    // Pulse core_rst_n between clock edges while the fabric side runs
+    step = "core reset";
+    @(negedge fabric_clk);
+    #0.29 core_rst_n = 1'b0;
+    repeat (8) @(posedge fabric_clk);
+    @(posedge core_clk);
+    #0.37 core_rst_n = 1'b1;
+    release_time = $realtime;
+    expected_cycles = RESET_FRAME_CYCLES;
+    start_segment("core reset release", RESET_FRAMES, 1'b1, RESET_FRAME_NS);
+    note($sformatf("core_rst_n released at %0.4f us, %0d cycles expected between closes", microseconds(release_time),
+                   expected_cycles));
+
+    // Wait eight core cycles, then three fabric cycles. Taken in turn they meet the rule even if it means the sum
+    repeat (8) @(posedge core_clk);
+    repeat (3) @(posedge fabric_clk);
+    note($sformatf("first address phase after the core reset sampled %0.3f ns after the release",
+                   $realtime - release_time + fabric_period));
+    errors_before = errors;
+    reg_check(ADDR_FRAME_CYCLES, RESET_FRAME_CYCLES, 32'h000FFFFF, "FRAME_CYCLES after the core reset");
+    reg_check(ADDR_CTRL, CTRL_CHANNELS | CTRL_TIMER, 32'hFFFFFFFF, "CTRL after the core reset");
+    reset_failures += errors - errors_before;
+
+    // Frames at the reset value
+    step = "reset frames";
+    wait (segment_done(RESET_FRAMES));
+
+    // Write in mid-frame, so a count that kept running through the write would close early
+    #(WRITE_DELAY_NS);
+    step = "restart";
+    errors_before = errors;
+    reg_write(ADDR_FRAME_CYCLES, frame_cycles);
+    expected_cycles = frame_cycles;
+    start_segment("FRAME_CYCLES write", closes, 1'b0, FRAME_NS);
+    note($sformatf("FRAME_CYCLES written at %0.4f us, %0d cycles expected between closes", microseconds(reference_time),
+                   expected_cycles));
+    reg_check(ADDR_FRAME_CYCLES, frame_cycles, 32'h000FFFFF, "FRAME_CYCLES rewritten");
+    reset_failures += errors - errors_before;
+
+    // Frames after the write, and the counters cleared by the core reset
+    step = "frames after the reset";
+    wait (segment_done(closes));
+    step = "counters after the reset";
+    check_counters(RESET_FRAMES + closes);
+  endtask
+
   // Run
   initial begin
     logic [31:0] data;
     bit done;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       seen[channel] = 0;
+      segment_start[channel] = 0;
       close_cycle[channel] = -1;
       previous_ready[channel] = 1'b0;
     end
     read_settings();
-    $display("dba_frame_tb: core period %0.3f ns, fabric period %0.3f ns, FRAME_CYCLES %s, %0d closes", core_period,
-             fabric_period, frame_cycles > 0 ? $sformatf("%0d", frame_cycles) : "left at reset", closes);
+    $display("dba_frame_tb: core period %0.3f ns, fabric period %0.3f ns, FRAME_CYCLES %s, %0d closes%s", core_period,
+             fabric_period, frame_cycles > 0 ? $sformatf("%0d", frame_cycles) : "left at reset", closes,
+             core_reset ? $sformatf(", core reset") : $sformatf(""));
     if (closes < 2 || closes > MAX_CLOSES) begin
       $display("BENCH FAIL: +closes=%0d, must be 2 to %0d", closes, MAX_CLOSES);
       $finish;
     end
     if (frame_cycles != 0 && (frame_cycles < 1024 || frame_cycles >= 1 << 20)) begin
       $display("BENCH FAIL: +frame_cycles=%0d, must be 1024 to %0d", frame_cycles, (1 << 20) - 1);
+      $finish;
+    end
+    if (core_reset && frame_cycles == 0) begin
+      $display("BENCH FAIL: +core_reset needs +frame_cycles");
       $finish;
     end
 
@@ -386,26 +523,38 @@ module dba_frame_tb;
     // Start the timer and wait for every channel's closes
     step = "frames";
     reg_write(ADDR_CTRL, CTRL_CHANNELS | CTRL_TIMER);
-    enable_cycle = cycle;
-    enable_time = $realtime;
+    start_segment("CTRL write", closes, 1'b0, 0.0);
     timer_enabled = 1'b1;
     note($sformatf("frame timer enabled at %0.4f us, %0d cycles expected between closes, %0.4f us at this period",
-                   microseconds(enable_time), expected_cycles, microseconds(expected_cycles * core_period)));
+                   microseconds(reference_time), expected_cycles, microseconds(expected_cycles * core_period)));
     wait (seen[0] >= closes && seen[1] >= closes && seen[2] >= closes && seen[3] >= closes);
 
     // Counters against the closes seen
     step = "counters";
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      reg_check(ADDR_FRAMES + 16'(32 * channel), closes, 32'h0000FFFF, $sformatf("FRAMES of channel %0d", channel));
-      reg_check(ADDR_HELD_CLOSES + 16'(32 * channel), 0, 32'h0000FFFF,
-                $sformatf("HELD_CLOSES of channel %0d", channel));
-    end
+    check_counters(closes);
+
+    if (core_reset)
+      reset_core();
 
     // Verdict
     note($sformatf("core period %0.6f ns over the closes of channel 0",
                    (first_time[0][closes - 1] - first_time[0][0]) / (first_cycle[0][closes - 1] - first_cycle[0][0])));
-    if (intervals_judged != CHANNELS * (closes - 1))
-      fail($sformatf("%0d intervals judged, %0d expected", intervals_judged, CHANNELS * (closes - 1)));
+    if (intervals_judged != (core_reset ? 2 : 1) * CHANNELS * (closes - 1))
+      fail($sformatf("%0d intervals judged, %0d expected", intervals_judged,
+                     (core_reset ? 2 : 1) * CHANNELS * (closes - 1)));
+    if (core_reset && (reset_intervals_judged != CHANNELS * (RESET_FRAMES - 1) || first_closes_judged != 2 * CHANNELS))
+    begin
+      reset_failures++;
+      fail($sformatf("%0d intervals and %0d first closes judged after the core reset, %0d and %0d expected",
+                     reset_intervals_judged, first_closes_judged, CHANNELS * (RESET_FRAMES - 1), 2 * CHANNELS));
+    end
+    if (core_reset && reset_failures == 0)
+      $display("RESET PASS: %s, %s", "reset values read back, first closes on time after the release and the write",
+               $sformatf("%0d intervals of %0d cycles within %0.1f us +- %0.1f%%", reset_intervals_judged,
+                         RESET_FRAME_CYCLES, microseconds(RESET_FRAME_NS), TOLERANCE * 100.0));
+    else if (core_reset)
+      $display("RESET FAIL: %0d failed checks from the core reset to the first close after the FRAME_CYCLES write",
+               reset_failures);
     if (frame_failures == 0 && intervals_judged > 0)
       $display("FRAME PASS: %0d intervals on %0d channels within 125 us +- %0.1f%%", intervals_judged, CHANNELS,
                TOLERANCE * 100.0);

@@ -112,7 +112,7 @@ simulate() {
     last="no log"
     return
   fi
-  grep "close [0-9]*:\|^ERROR\|^FRAME" "$log"
+  grep "close [0-9]*:\|after the core reset\|^ERROR\|^FRAME\|^RESET" "$log"
   last=$(grep -v '^- ' "$log" | tail -n 1)
 }
 
@@ -133,13 +133,28 @@ if [ "$mode" = --bad ]; then
 fi
 
 # FRAME_CYCLES written for 125 us at 900 MHz
+passed=0
+failed=0
 name=frame_${frame_cycles}_$simulator
 simulate "$name" +period_ns=$period_ns +frame_cycles=$frame_cycles +closes=$closes
 printf '%-24s %6.1f s  %s\n' "$name" "$seconds" "$last"
 if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log" \
     && grep -q '^FRAME PASS' "$log"; then
-  echo "1 passed, 0 failed"
-  exit 0
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
 fi
-echo "0 passed, 1 failed"
-exit 1
+
+# Core reset after those frames: 100,000 cycles until the same value is written again
+name=core_reset_$simulator
+simulate "$name" +period_ns=$period_ns +frame_cycles=$frame_cycles +closes=$closes +core_reset
+printf '%-24s %6.1f s  %s\n' "$name" "$seconds" "$last"
+if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log" \
+    && grep -q '^FRAME PASS' "$log" && grep -q '^RESET PASS' "$log"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -44,7 +44,7 @@ Software must write `FRAME_CYCLES` = 112,500 after every core reset, since the r
 | Block's drop with feed points 18 um apart | 1.5% | 1.40% at the sign-off's 48.0 mW | 1.25% | `signoff/dba2_900_feed_18.toml`; 36 um gives 1.92%, 9 um 1.24% |
 | Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on the worst (+51.7 ps); 9 paths carry 10, each with at least +79.8 ps | 1 path | `make v21-hold-report` |
 | Close latency, throughput, acceptance | 16 cycles, 1000, 1000 | 15 worst, 1000, 1000 (at 1.112 ns, the bench's rounding) | 16, 1000, 1000 | sign-off goals |
-| Frame timer at 112,500 cycles | 125 us | 124.9875 us on all four channels; the reset value fails the check | | `make v21-frame` |
+| Frame timer at 112,500 cycles | 125 us | 124.9875 us on all four channels, 111.1 us after a core reset until the rewrite and 125 us after it; the reset value fails the check | | `make v21-frame` |
 | Close hold | about 1,040 cycles | 965 cycles (1.07 us) in `hold_worst` | 965 cycles (1.21 us) | `make v21-hold` |
 | Coverage, mutants | 90%; as limited | not measured: stopped by the `core_reset` run | 100%; 30 of 30, 19 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 in 69 sampled windows of 345, LVS 7 of 7, 0 router violations | the same | sign-off |
@@ -57,7 +57,7 @@ Open for release 2.1:
 * The `core_reset` run fails, so release 2.1 has no SIGNOFF PASS; coverage, mutants and gate-level simulation of that run are not measured at 1.111 ns. Its RTL and testbench are release 2.0's, whose coverage and mutants passed at 1.25 ns in run 17.
 * The top's grid, planned for release 2.0's 39.0 mW, must be checked again at 43.4 mW; the feed points stay only if that check passes.
 * The top's side of the framer and request paths loses 90 and 62 ps.
-* The frame bench has no core reset inside its run, so the rule to rewrite `FRAME_CYCLES` after a core reset is stated but not tested.
+* The frame bench's core-reset run waits as the interface says and releases the reset at one phase only; a core reset during a close hold or a streaming map is not run there.
 * The macros' power and the paths through them rest on typical-only views, as in release 2.0.
 
 ## Release 2.0
