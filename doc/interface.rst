@@ -500,12 +500,59 @@ A core reset alone:
 * drops ``req{c}_ready`` and ``map{c}_valid`` in the same cycle in which ``core_rst_n`` falls, and keeps them low until two core cycles after it rises;
 * empties every channel (requests in flight, open bursts, maps not yet sent and returned records are lost), clears the open vectors, and returns every core register and counter to its reset value;
 * keeps the ONU tables' contents, which are ignored until rewritten;
-* makes an AHB access that needs the core end with ERROR while the core is in reset, as seen through a synchronizer. A write that ends so may or may not have taken effect.
+* makes an AHB access that needs the core end with ERROR while the core is in reset (see `Core reset and the AHB port`_).
 
-After the release, the core serves an AHB access that is still waiting, and the first map of each channel is that of the first frame after the release.
-The bus side sees the core as running only four core cycles after the core reset's synchronizer has released it and two fabric edges later, so an access that starts in those cycles still ends with ERROR.
+After the release, the first map of each channel is that of the first frame after the release.
+
+Core reset and the AHB port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.1 the bus side keeps its own view of the core reset: ``core_rst_n`` through a reset synchronizer on ``fabric_clk``.
+The view falls with the pin, however short the pulse, and rises on the second fabric edge after the pin rises.
+The bridge reads it through one more fabric flip-flop, so it decides on the view as it was one fabric edge earlier.
+An access reaches the bridge two fabric edges after its address phase is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - When the access reaches the bridge
+     - Outcome in release 2.1
+   * - The view shows the core in reset
+     - ERROR at once, and the core never sees the access
+   * - The view shows the release, and the core's own reset synchronizer is not yet seen released
+     - Wait states until it is seen released through two fabric flip-flops, then passed to the core
+   * - The view falls again while the access waits
+     - ERROR, and the core never sees the access
+   * - Passed to the core, and the core takes it out of reset
+     - Served, with OKAY or with the register's ERROR
+   * - Passed to the core, and the core sees it while in reset
+     - ERROR, not applied
+   * - Taken by the core, and a core reset comes before the registers respond
+     - ERROR, not applied (but see the ``ONU_CONFIG`` case below)
+   * - Answered by the core, and a core reset comes before the answer reaches the bus
+     - The answer given, OKAY or ERROR
+
+So an access whose address phase is accepted on the second fabric edge after ``core_rst_n`` rises, or later, is served, at any ratio of the two clocks.
+Only fabric edges that come at least the synchronizer's recovery time after the rise count.
+An address phase accepted on the first such edge ends with ERROR.
+
+Every access ends exactly once, and the core sees it at most once.
+A write that ends with OKAY has taken effect exactly once, and a write that ends with ERROR has not, with one exception.
+The channel writes an ``ONU_CONFIG`` word into the ONU table one core edge before it answers.
+If a core reset's first core edge falls on that table write or on the edge after it, the access ends with ERROR although the table holds the new word.
+Read ``ONU_CONFIG`` back after a core reset if this matters, since the table is kept over the reset.
+A write that ends with OKAY just before a core reset is then cleared by that reset like every other register, except in the ONU tables.
+
+The core side answers an access that it sees in reset by its own clock, so ``core_clk`` must run while ``core_rst_n`` is low.
+An access that waits for the core's release waits as long as the core is held in reset by its synchronizer.
+
+Erratum of releases 1.0, 1.1 and 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0, 1.1 and 2.0 the bus side has no view of the core reset of its own.
+It sees the core as running only four core cycles after the core reset's synchronizer has released it and two fabric edges later, and it refuses every access with ERROR until then.
+At every ratio of the two clocks an access can therefore reach the bridge in that gap and end with ERROR, however long after the release it was sent in fabric cycles, and whether the first access after a release is served depends on where the two clocks' edges fall.
 After raising ``core_rst_n``, wait at least eight core cycles and then three more fabric cycles before the first access that needs the core, or repeat an access that ends with ERROR.
-Whether an access at the first fabric edge after the release is served depends on the ratio of the two clocks. At 800 MHz against a 200 MHz fabric clock it was served in every run of the testbench, and at 900 MHz it was answered with ERROR in one of three resets.
 
 A fabric reset alone:
 

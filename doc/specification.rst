@@ -277,6 +277,7 @@ Only the request and acknowledge flip-flops are reset; the held fields are not, 
 The core side also sends a ``core busy`` level (from seeing a request until the acknowledge falls again) and its reset state, each through a two-flop synchronizer.
 The bus side starts an access only when both the acknowledge and ``core busy`` are seen low, so after a fabric reset it waits for any access the core side still has.
 It answers an access with ERROR while the core is seen in reset.
+Release 2.1 replaces this unit with the bridge described under `Bridge around a core reset`_.
 
 ``dba_ahb`` is the AHB-Lite subordinate.
 An address phase accepted while the fabric side is in reset is captured by a flip-flop that the fabric reset does not clear, and is answered with ERROR after the release.
@@ -755,6 +756,30 @@ Release 2.1 is the 900 MHz speed grade of release 2.0.
 Its RTL, ports, register map, outline, pins, pin order, M7 supply straps, macro places, grid and spare cells are release 2.0's, and only the implementation differs: synthesis against a core period of 1,111 ps, and timing repair after placement that may use every threshold voltage.
 The constraints are ``sdc/dba_func_900.sdc``, in which the framer and request port budgets keep their shares of the period (722 ps and 500 ps) and each bound of one core period is 1,111 ps; shift mode, the fabric clock and the AHB and scan budgets are unchanged.
 The flow is ``flow/v21.mk`` with ``flow/v21/``, which reuses release 2.0's floorplan, grid and spare-cell scripts and settings as they are.
+Release 2.1's RTL (``rtl/v21/files.f``) is release 2.0's with a new bridge, described below, and a top that takes the core reset pin and test mode to it.
+
+Bridge around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's bridge refuses an access until it sees the core running, which it learns four core cycles after the core's reset synchronizer releases and two fabric edges later.
+Whether the first access after a release is served therefore depends on where the edges of the two asynchronous clocks fall, and a core reset too short for the fabric side to see can let the core serve a request for a second time after the reset.
+Release 2.1's bridge (``rtl/v21/dba_bridge.sv``) removes both faults, and its behaviour is given in the interface document (Resets, Core reset and the AHB port).
+
+The bus side decides on its own view of the core reset: ``core_rst_n`` through a ``dba_reset_sync`` on ``fabric_clk``, which asserts with the pin and releases on the second fabric edge.
+One plain flip-flop samples the view, and every decision reads that flip-flop, so the view's asynchronous assertion meets one flip-flop only, which has a fabric cycle to settle.
+An access that arrives with the view low ends at once with ERROR.
+Otherwise it waits until the core's own reset synchronizer output, sampled through two fabric flip-flops, is seen high, and until the last access's acknowledge and ``core busy`` are low, and is then requested.
+The synchronizer output falls with the pin and rises only on a core edge after the release, and the bus side samples it only after its own view has released, so a high value it sees always belongs to the latest release, at any ratio of the clocks.
+
+The core side answers every request that it sees exactly once, and its handshake state is not cleared by a core reset while a request is seen.
+A request seen with the core out of reset is served. One seen with the core in reset is declined with ERROR, and a served request whose response has not come when the core reset reaches the bridge ends with ERROR, since the register unit drops it.
+The response wins when both come at one edge, and an acknowledge raised before a core reset stays up until the request falls, so its answer reaches the bus.
+The answer's error bit is kept in the bridge beside the acknowledge, because the register unit's own error flag is not held over a core reset.
+The state clears when the request falls and, while no request is seen, with the core reset, which also sets it after power-up.
+The bus side therefore needs no abandon term, and every access ends with the acknowledge of its own request.
+
+The channel writes an ``ONU_CONFIG`` word into its table one core edge before the register unit answers, and both units are release 2.0's.
+A core reset whose first edge falls on that write or the next edge therefore ends the access with ERROR although the word is written, and the interface states this.
 
 Frame timer at 900 MHz
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -7,7 +7,8 @@ V21_BUILD ?= build/v21
 V21_SOURCE := $(V21_BUILD)/source
 V21_PLATFORM := $(V21_BUILD)/platform
 V21_PERIOD_NS := 1.111
-V21_RTL := $(addprefix $(V21_SOURCE)/,$(shell cat $(V2_FILE_LIST) 2>/dev/null))
+V21_FILE_LIST := rtl/v21/files.f
+V21_RTL := $(addprefix $(V21_SOURCE)/,$(shell cat $(V21_FILE_LIST) 2>/dev/null))
 V21_NETLIST := $(V21_BUILD)/synth/dba_top.v
 V21_FINAL := $(V21_BUILD)/10_eco
 V21_SDC := sdc/dba_func_900.sdc
@@ -32,7 +33,7 @@ $(V21_BUILD)/design.json: $(V21_BUILD)/source.sum
 	mkdir -p $(V21_SOURCE)
 	cp -r rtl tb model tests sim design.json $(V21_SOURCE)/
 	patch -p1 -s --no-backup-if-mismatch -d $(V21_SOURCE) < eco/bench.patch
-	python3 flow/v2/source.py --source $(V21_SOURCE) --files $(V2_FILE_LIST) --config flow/v21.mk --out $@
+	python3 flow/v2/source.py --source $(V21_SOURCE) --files $(V21_FILE_LIST) --config flow/v21.mk --out $@
 	python3 flow/v21/design.py --design $@ --period $(V21_PERIOD_NS) --sdc $(V21_SDC)
 	sed -i 's/^period_ns=1.25$$/period_ns=$(V21_PERIOD_NS)/' $(V21_SOURCE)/tb/run.sh
 	grep -q '^period_ns=$(V21_PERIOD_NS)$$' $(V21_SOURCE)/tb/run.sh
@@ -55,7 +56,7 @@ v21-bench-four-state: $(V21_BUILD)/design.json
 	FOUR_STATE=1 $(V21_SOURCE)/tb/run.sh | tee $(V21_BUILD)/bench_four_state.log; true
 	python3 checks/v21/bench_misses.py --log $(V21_BUILD)/bench_four_state.log --misses tests/v21/bench_misses.txt
 
-# The miss check on a copy of the results with one more failing run and on an empty list, each of which must fail
+# The miss check on a copy of the results with one more failing run and on a list that names a passing run, each of which must fail
 .PHONY: v21-bench-misses-bad
 v21-bench-misses-bad:
 	mkdir -p $(V21_BUILD)/faults
@@ -64,10 +65,10 @@ v21-bench-misses-bad:
 	python3 checks/v21/bench_misses.py --log $(V21_BUILD)/faults/bench_more.log --misses tests/v21/bench_misses.txt \
 		> $(V21_BUILD)/faults/bench_more.verdict 2>&1; test $$? -eq 1
 	grep -q "^bench_misses: +test=closes fails and is not listed" $(V21_BUILD)/faults/bench_more.verdict
-	printf '# none\n' > $(V21_BUILD)/faults/no_misses.txt
-	python3 checks/v21/bench_misses.py --log $(V21_BUILD)/bench.log --misses $(V21_BUILD)/faults/no_misses.txt \
-		> $(V21_BUILD)/faults/no_misses.verdict 2>&1; test $$? -eq 1
-	grep -q "^bench_misses: +test=core_reset fails and is not listed" $(V21_BUILD)/faults/no_misses.verdict
+	printf '+test=core_reset  listed although it passes\n' > $(V21_BUILD)/faults/stale_misses.txt
+	python3 checks/v21/bench_misses.py --log $(V21_BUILD)/bench.log --misses $(V21_BUILD)/faults/stale_misses.txt \
+		> $(V21_BUILD)/faults/stale_misses.verdict 2>&1; test $$? -eq 1
+	grep -q "^bench_misses: +test=core_reset passes, so it is no longer a miss" $(V21_BUILD)/faults/stale_misses.verdict
 	@echo "v21-bench-misses-bad: PASS, both copies failed the miss check"
 
 # Technology with the stack cut to M7
@@ -76,11 +77,11 @@ $(V21_BUILD)/platform.sum: FORCE
 $(V21_PLATFORM)/asap7_tech_m7.lef: $(V21_BUILD)/platform.sum
 	python3 flow/tech/reduce_stack.py --out $(V21_PLATFORM)
 
-# Synthesize release 2.0's RTL against the 900 MHz constraints, with release 2.0's script and libraries
+# Synthesize release 2.1's RTL against the 900 MHz constraints, with release 2.0's script and libraries
 $(V21_BUILD)/synth.sum: FORCE $(V21_BUILD)/design.json $(V21_PLATFORM)/asap7_tech_m7.lef
 	$(call checksum,synth $(V21_RTL),$(V21_RTL) tools/synth.tcl $(V21_SDC) sdc/dba_ports.sdc)
 $(V21_NETLIST): $(V21_BUILD)/synth.sum
-	@test -n "$(V21_RTL)" || { echo "v21: $(V2_FILE_LIST) lists no RTL"; exit 1; }
+	@test -n "$(V21_RTL)" || { echo "v21: $(V21_FILE_LIST) lists no RTL"; exit 1; }
 	rm -rf $(V21_BUILD)/synth
 	FLOW_TECH_LEF=$(V21_PLATFORM)/asap7_tech_m7.lef $(call synthesize,$(V21_BUILD)/synth,$(V21_SDC),$(V21_RTL)) \
 		> $(V21_BUILD)/synth.log 2>&1 || { tail -20 $(V21_BUILD)/synth.log; exit 1; }

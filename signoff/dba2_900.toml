@@ -1,10 +1,10 @@
-# Release 2.1 sign-off: release 2.0's RTL, outline and pins, closed at a 900 MHz core clock
+# Release 2.1 sign-off: release 2.0's RTL with release 2.1's bridge, outline and pins, closed at a 900 MHz core clock
 
 include = "signoff/dba_900.limits.toml"
 name = "dba2_900"
 design = "build/v21/design.json"
 
-# The netlist synthesized from the release 2.0 RTL against the 900 MHz constraints, and its layout
+# The netlist synthesized from the release 2.1 RTL against the 900 MHz constraints, and its layout
 [files]
 synth = "build/v21/synth/dba_top.v"
 def = "build/v21/10_eco.def"
@@ -39,8 +39,8 @@ reason = "the scan chains are stitched by the flow after global placement"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.request", "u_bridge.acknowledge", "u_bridge.busy", "u_bridge.release_count[2]"]
-reason = "the bridge's four-phase handshake: the request enters the core through three flip-flops, acknowledge, core busy and core running enter the fabric through two, and each level holds until the other side answers"
+from = ["u_bridge.request", "u_bridge.acknowledge", "u_bridge.busy", "u_core_reset_sync.u_second"]
+reason = "the bridge's four-phase handshake: the request enters the core through three flip-flops, acknowledge and core busy enter the fabric through two, and each level holds until the other side answers; the core reset synchronizer's output enters the fabric through two, so that the bus side sees the core's release"
 
 [[crossing]]
 scheme = "qualified"
@@ -50,15 +50,21 @@ reason = "held from the start of the request until its acknowledge, and captured
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.reg_error", "u_regs.reg_read_data"]
-to = ["u_bridge.bus_error", "u_ahb.ahb_hrdata"]
+from = ["u_regs.reg_read_data"]
+to = ["u_ahb.ahb_hrdata"]
 reason = "held by the registers from their response until the next request, and taken on the fabric side once the synchronized acknowledge completes the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.answer_error"]
+to = ["u_bridge.bus_error"]
+reason = "set by the bridge's core side with its acknowledge and held until the request falls, and taken on the fabric side once the synchronized acknowledge completes the access"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through dba_reset_sync"
+reason = "outside pins, asserted asynchronously and released through dba_reset_sync; the core reset also has a synchronizer on the fabric clock in the bridge, which gives the bus side its own view of the core reset"
 
 [[allow]]
 what = "unread_input"
