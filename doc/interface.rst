@@ -494,6 +494,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a synchronizer in its own domain. Its effect starts at once at the ports.
+At power-up, and after a scan test, assert both resets with both clocks running, and keep ``core_rst_n`` low until ``fabric_rst_n`` has been low over at least one fabric edge and then for four more core cycles.
+The bridge's core side clears its handshake only while the core is in reset and no request from the bus side is seen, so a shorter core reset at power-up can leave it waiting for an access that never comes.
+Hold each reset low for at least one cycle of its own clock. A shorter pulse acts too, down to the minimum pulse width of the synchronizer cells, but the two synchronizers of the core reset may then disagree on it. Release 2.1 still ends every access exactly once.
 
 A core reset alone:
 
@@ -504,11 +507,23 @@ A core reset alone:
 
 After the release, the first map of each channel is that of the first frame after the release.
 
+A fabric reset alone:
+
+* drops ``ahb_hreadyout`` in the same cycle in which ``fabric_rst_n`` falls;
+* aborts the access in progress on the bus side. A write aborted so may or may not take effect in the core;
+* leaves traffic on the request and map ports running.
+
+An address phase that is accepted on the bus while the fabric side is in reset (``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` high) is remembered, and answered with ERROR after the release.
+After a fabric reset, the bus side starts no new access until the core side has finished the access it had, so an abandoned access never completes a new one.
+This needs ``core_clk`` to be at least as fast as ``fabric_clk``, so that the core side's busy level reaches the bus side before the next access does.
+An access that was in its data phase when the fabric reset fell is also answered with ERROR after the release, since the manager still waits for it.
+If the bus manager is reset together with the block, it has no such access, and the ERROR then arrives in a cycle in which the manager has no data phase; hold the manager's first transfer until ``ahb_hreadyout`` has been high for two cycles after the release.
+
 Core reset and the AHB port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In release 2.1 the bus side keeps its own view of the core reset: ``core_rst_n`` through a reset synchronizer on ``fabric_clk``.
-The view falls with the pin, however short the pulse, and rises on the second fabric edge after the pin rises.
+The view falls with the pin and rises on the second fabric edge after the pin rises.
 The bridge reads it through one more fabric flip-flop, so it decides on the view as it was one fabric edge earlier.
 An access reaches the bridge two fabric edges after its address phase is accepted.
 
@@ -528,7 +543,7 @@ An access reaches the bridge two fabric edges after its address phase is accepte
    * - Passed to the core, and the core sees it while in reset
      - ERROR, not applied
    * - Taken by the core, and a core reset comes before the registers respond
-     - ERROR, not applied (but see the ``ONU_CONFIG`` case below)
+     - ERROR, not applied (but see ``ONU_CONFIG`` below)
    * - Answered by the core, and a core reset comes before the answer reaches the bus
      - The answer given, OKAY or ERROR
 
@@ -538,32 +553,24 @@ An address phase accepted on the first such edge ends with ERROR.
 
 Every access ends exactly once, and the core sees it at most once.
 A write that ends with OKAY has taken effect exactly once, and a write that ends with ERROR has not, with one exception.
-The channel writes an ``ONU_CONFIG`` word into the ONU table one core edge before it answers.
-If a core reset's first core edge falls on that table write or on the edge after it, the access ends with ERROR although the table holds the new word.
-Read ``ONU_CONFIG`` back after a core reset if this matters, since the table is kept over the reset.
-A write that ends with OKAY just before a core reset is then cleared by that reset like every other register, except in the ONU tables.
+The channel writes an ``ONU_CONFIG`` word into the ONU table one core edge before it answers, and the core reset reaches the channel, the register unit and the bridge through a tree whose arrival can differ by up to a core cycle.
+An ``ONU_CONFIG`` write that ends with ERROR because of a core reset may therefore have been written. Read it back after the reset if this matters, since the table is kept over the reset.
+Every other register that a write ending with OKAY has changed just before a core reset is cleared by that reset.
 
 The core side answers an access that it sees in reset by its own clock, so ``core_clk`` must run while ``core_rst_n`` is low.
-An access that waits for the core's release waits as long as the core is held in reset by its synchronizer.
+An access that waits for the core's release waits as long as the core is held in reset.
+
+With the core running, and across fabric resets, release 2.1's bus port behaves cycle for cycle as release 2.0's.
+An access that meets a core reset can end in another cycle than in release 2.0, since it ends with the core side's answer, and one that the core answered before the reset ends with that answer where release 2.0 gave ERROR.
 
 Erratum of releases 1.0, 1.1 and 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In releases 1.0, 1.1 and 2.0 the bus side has no view of the core reset of its own.
-It sees the core as running only four core cycles after the core reset's synchronizer has released it and two fabric edges later, and it refuses every access with ERROR until then.
-At every ratio of the two clocks an access can therefore reach the bridge in that gap and end with ERROR, however long after the release it was sent in fabric cycles, and whether the first access after a release is served depends on where the two clocks' edges fall.
+It sees the core as running only four core cycles after the core reset's synchronizer has released it and two fabric edges later, and until then it answers every access with ERROR.
+An access whose address phase is accepted in the first few fabric cycles after ``core_rst_n`` rises can therefore end with ERROR at every ratio of the two clocks, and whether it does depends on where the two clocks' edges fall.
 After raising ``core_rst_n``, wait at least eight core cycles and then three more fabric cycles before the first access that needs the core, or repeat an access that ends with ERROR.
-
-A fabric reset alone:
-
-* drops ``ahb_hreadyout`` in the same cycle in which ``fabric_rst_n`` falls;
-* aborts the access in progress on the bus side. A write aborted so may or may not take effect in the core;
-* leaves traffic on the request and map ports running.
-
-An address phase that is accepted on the bus while the fabric side is in reset (``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` high) is remembered, and answered with ERROR after the release.
-After a fabric reset, the bus side starts no new access until the core side has finished the access it had, so an abandoned access never completes a new one.
-An access that was in its data phase when the fabric reset fell is also answered with ERROR after the release, since the manager still waits for it.
-If the bus manager is reset together with the block, it has no such access, and the ERROR then arrives in a cycle in which the manager has no data phase; hold the manager's first transfer until ``ahb_hreadyout`` has been high for two cycles after the release.
+A write that ends with ERROR around a core reset may or may not have taken effect.
 
 Meeting cases
 -------------
@@ -592,6 +599,6 @@ Meeting cases
    * - Returned record against a new request
      - The returned record is merged first, during the close hold
    * - AHB access during a core reset
-     - ERROR
+     - ERROR (see `Core reset and the AHB port`_)
    * - AHB address phase during a fabric reset
      - Remembered, ERROR after the release

@@ -774,12 +774,18 @@ The synchronizer output falls with the pin and rises only on a core edge after t
 The core side answers every request that it sees exactly once, and its handshake state is not cleared by a core reset while a request is seen.
 A request seen with the core out of reset is served. One seen with the core in reset is declined with ERROR, and a served request whose response has not come when the core reset reaches the bridge ends with ERROR, since the register unit drops it.
 The response wins when both come at one edge, and an acknowledge raised before a core reset stays up until the request falls, so its answer reaches the bus.
-The answer's error bit is kept in the bridge beside the acknowledge, because the register unit's own error flag is not held over a core reset.
+The answer's error bit is kept in the bridge beside the acknowledge, because the bridge itself answers ERROR for a declined or cut request.
 The state clears when the request falls and, while no request is seen, with the core reset, which also sets it after power-up.
 The bus side therefore needs no abandon term, and every access ends with the acknowledge of its own request.
 
 The channel writes an ``ONU_CONFIG`` word into its table one core edge before the register unit answers, and both units are release 2.0's.
-A core reset whose first edge falls on that write or the next edge therefore ends the access with ERROR although the word is written, and the interface states this.
+The core reset's assertion reaches the channel, the register unit and the bridge through its buffer tree, bounded at one core period, so they can take it one edge apart.
+An ``ONU_CONFIG`` write that a core reset ends with ERROR can therefore have been written, and the interface says so.
+
+``core_out_of_reset`` is the one flip-flop that samples the view's asynchronous assertion, and every decision of the bus side reads it, so two decisions never disagree on one reset.
+Its data has a fabric cycle, less the decision logic, to settle before the request, done and error flip-flops and the held-field clock gate take it.
+The core side's handshake flip-flops sample the core reset synchronizer's output directly, as every core register does, and each combination of their outcomes at the reset's first edge ends the request with ERROR one edge later.
+At power-up the handshake clears only once the bus side's request is seen low with the core in reset, so the interface asks for the core reset to outlast the fabric reset's first edge by four core cycles.
 
 Frame timer at 900 MHz
 ~~~~~~~~~~~~~~~~~~~~~~

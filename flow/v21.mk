@@ -115,7 +115,7 @@ $(V21_BUILD)/3_scan.odb: $(V21_BUILD)/scan.sum
 
 # Global placement against the 900 MHz constraints, and scan stitching
 $(V21_BUILD)/gplace.sum: FORCE $(V21_BUILD)/3_scan.odb
-	$(call checksum,gplace,$(V21_BUILD)/3_scan.def $(V21_COMMON) flow/v21/global_place.tcl flow/scan_stitch.tcl flow/output_registers.tcl)
+	$(call checksum,gplace,$(V21_BUILD)/3_scan.def $(V21_COMMON) flow/v21/global_place.tcl flow/v21/scan_stitch.tcl flow/output_registers.tcl)
 $(V21_BUILD)/4_gplace.odb: $(V21_BUILD)/gplace.sum
 	$(call v21_stage,flow/v21/global_place.tcl) > $(V21_BUILD)/4_gplace.log 2>&1 || { tail -20 $(V21_BUILD)/4_gplace.log; exit 1; }
 	@grep -h "GPL-1019\|GPL-0106\|scan_stitch:.*other clock" $(V21_BUILD)/4_gplace.log

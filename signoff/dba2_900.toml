@@ -64,7 +64,7 @@ reason = "set by the bridge's core side with its acknowledge and held until the 
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through dba_reset_sync; the core reset also has a synchronizer on the fabric clock in the bridge, which gives the bus side its own view of the core reset"
+reason = "outside pins, asserted asynchronously and released through dba_reset_sync; the core reset also has a synchronizer on the fabric clock in the bridge, whose output, the bus side's own view of the core reset, is sampled by one flip-flop (u_bridge.core_out_of_reset) that every decision of the bus side reads"
 
 [[allow]]
 what = "unread_input"

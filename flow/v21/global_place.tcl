@@ -16,7 +16,7 @@ source flow/output_registers.tcl
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # Stitch the chains by the places just found
-source flow/scan_stitch.tcl
+source flow/v21/scan_stitch.tcl
 
 write_db $build/4_gplace.odb
 write_def $build/4_gplace.def
