@@ -7,6 +7,7 @@ Rows C1 to C6 are cases from a second reading of the plan, found by reasoning an
 Row E1 is a case of the release 1.0 drop rule, which release 1.1 changes.
 Rows V1 to V14 are the cases that reviewers who had no part in release 2.0's plan found in it before its RTL; they saw the requirements and the plan (specification, Release 2.0).
 Rows W1 to W10 are the cases that reviewers who had no part in release 2.1's plan found in it; they saw the requirements, the plan (specification, Release 2.1), its constraints and the reports of its first layout.
+Rows X1 to X10 are the cases that a reviewer who had no part in release 2.1's bridge found in it; the reviewer saw the requirements, the interface and the change, and ran scratch benches of the bridge with the real bus port, register unit and reset synchronizers at core periods from 0.5 to 40 ns, a lock-step comparison of release 2.0's and 2.1's bridges, four-state power-up runs and the sign-off's crossing check on a trial layout.
 Test names are the testbench's runs (see the testbench guide), the directed cases in tests/cases, and the runs of the descriptor store's unit testbench (tb/v2).
 
 .. list-table::
@@ -181,8 +182,8 @@ Test names are the testbench's runs (see the testbench guide), the directed case
    * - W1
      - The locked testbench's ``core_reset`` run reads ``ID`` at the first fabric edge after a core reset's release and requires OKAY, but the bridge answers ERROR until the core's running status has crossed to the fabric side, 10.6 to 16.7 ns after the release. At 1.111 ns the first of the run's three resets ends with ERROR, and the run then fails the sign-off's bench and gate-level checks and stops its coverage and mutant checks.
      - blocker
-     - Release 2.1 keeps release 2.0's RTL, and the testbench is locked, so the run stays as a listed miss and release 2.1 is not signed off. The interface now states how long to wait after the release. Release 2.0's RTL fails the same run at 1.25 ns with the fabric clock at 4.8 or 5.3 ns, so the dependence on the clock ratio is release 2.0's too.
-     - ``core_reset`` at 1.111 ns (sign-off bench and gatesim); ``make v21-bench`` with its listed miss
+     - Release 2.0's RTL fails the same run at 1.25 ns with the fabric clock at 4.8 or 5.3 ns, so the dependence on the clock ratio is release 2.0's too, and the interface gives it as the erratum of releases 1.0 to 2.0 with the wait that avoids it. Release 2.1 has a bridge of its own that decides on its own view of the core reset and waits for the core's release (specification, Bridge around a core reset), and the run passes.
+     - ``core_reset`` at 1.111 ns (sign-off bench and gatesim); ``make v21-bench``; the clock-ratio run
    * - W2
      - ``CTRL`` resets with the frame timer enabled and ``FRAME_CYCLES`` at 100,000, so at 900 MHz every frame after a core reset is 111.1 us until software writes the register again.
      - major
@@ -228,3 +229,53 @@ Test names are the testbench's runs (see the testbench guide), the directed case
      - minor
      - The specification, runs record and README give release 2.1's results and what is open.
      - Runs 18 and 19
+   * - X1
+     - The bridge's new status stage for the core reset synchronizer (``u_status_sync`` bit 0) was stitched as the last flip-flop of scan chain 15, so it fed ``scan_out[15]`` as well as its second stage, and the sign-off's crossing check failed. The stitching kept off chain ends only the receivers of scan flip-flops of the other clock, and the synchronizer's cells are not scan flip-flops.
+     - blocker
+     - Release 2.1's stitching (``flow/v21/scan_stitch.tcl``) takes the senders from every register of each clock. Releases 1.0 to 2.0 keep their script.
+     - Sign-off ``crossings`` of release 2.1
+   * - X2
+     - The claim that every cycle release 2.0's testbench sees stays as it is holds with the core running and across fabric resets (no mismatch in about 300,000 fabric edges of the lock-step comparison), but not around a core reset's assertion: an access in flight ends with the core side's answer, later than release 2.0's abandon, and one answered before the reset ends with that answer where release 2.0 gave ERROR.
+     - major
+     - Intended, since an answer given before a core reset must reach the bus for a write to take effect only when it ends with OKAY. The interface says where release 2.1's cycles differ from release 2.0's.
+     - The directed bridge testbench (short core resets at each step of the handshake); release 2.0's testbench on release 2.1 (12 of 12 runs)
+   * - X3
+     - The core side's handshake clears only while the core is in reset and no request is seen, so a core reset at power-up that ends before the bus side's reset has cleared the request (or with the fabric clock stopped) leaves it unknown. In the four-state simulator the first access then never ends. Release 2.0 cleared it with the core reset alone.
+     - major
+     - The interface gives the power-up order: both resets with both clocks running, the core reset held until the fabric reset has been low over a fabric edge and then four more core cycles.
+     - The four-state reset check (``reset_unknowns``) and the sign-off's gate-level runs from random starts, which follow that order
+   * - X4
+     - The core reset reaches the channel, the register unit and the bridge through a tree bounded at one core period, so they can take its assertion one edge apart, and an ``ONU_CONFIG`` write can reach the table although the bridge ends the access with ERROR at more places than the two edges the interface first named.
+     - major
+     - The interface now says that an ``ONU_CONFIG`` write ended with ERROR by a core reset may have been written and should be read back. Both units that write the table are release 2.0's.
+     - The directed bridge testbench, which accepts a table write after ERROR only for ``ONU_CONFIG`` cut by a core reset
+   * - X5
+     - The interface said that the view of the core reset falls however short the pulse, but the reset cells have a minimum pulse width, and a runt pulse can reach one synchronizer of the core reset and miss the other.
+     - minor
+     - The interface asks for each reset to be held for a cycle of its own clock. The bridge still ends every access once if the synchronizers disagree, by reasoning: the view alone refuses new accesses, the core side alone declines or cuts the request. Not simulated, since the cell models take any pulse.
+     - None
+   * - X6
+     - After a fabric reset the bus side waits for the core side's busy level before a new access, which reaches it in time only if the core clock is at least as fast as the fabric clock; at a core period of 10 ns against 5 ns an aborted read completed the next access with its old data. Release 2.0 behaves the same.
+     - minor
+     - The interface states the condition. It holds at 800 and 900 MHz against the 200 MHz fabric clock.
+     - The locked testbench's ``fabric_reset`` run at every clock pair of the ratio run
+   * - X7
+     - Which flip-flops sample an asynchronous event: the view's assertion is sampled by ``core_out_of_reset`` alone, the core reset synchronizer's output by the status synchronizer's first stage, and on the core side by the handshake flip-flops, as by every core register.
+     - minor
+     - Every decision of the bus side reads ``core_out_of_reset``, which has a fabric cycle less its logic to settle, and each outcome of the core side's flip-flops at the reset's first edge ends the request with ERROR one edge later. The sign-off's crossing entry for the resets names it.
+     - By reasoning; the sign-off does not judge reset-domain crossings
+   * - X8
+     - The path from ``core_rst_n`` through the view synchronizer's set pin to ``core_out_of_reset`` was not shown to be bounded.
+     - minor
+     - The pin's wires are bounded by the constraint of one core period (81 ps to the set pin at SS on a trial layout), the set-to-output arc is one cell, and the release is timed as a fabric path (+4.68 ns on that layout). The assertion is asynchronous by design and sampled as X7 says.
+     - Timing report of the trial layout
+   * - X9
+     - The specification gave the wrong reason for the bridge's own error flag: the register unit's ``reg_error`` is held over a core reset.
+     - minor
+     - The specification now gives the reason, which is that the bridge itself answers ERROR for a declined or cut request.
+     - None
+   * - X10
+     - The interface's fabric reset paragraphs fell under the heading of the earlier releases' erratum.
+     - minor
+     - The Resets section is reordered.
+     - None

@@ -570,7 +570,16 @@ In releases 1.0, 1.1 and 2.0 the bus side has no view of the core reset of its o
 It sees the core as running only four core cycles after the core reset's synchronizer has released it and two fabric edges later, and until then it answers every access with ERROR.
 An access whose address phase is accepted in the first few fabric cycles after ``core_rst_n`` rises can therefore end with ERROR at every ratio of the two clocks, and whether it does depends on where the two clocks' edges fall.
 After raising ``core_rst_n``, wait at least eight core cycles and then three more fabric cycles before the first access that needs the core, or repeat an access that ends with ERROR.
-A write that ends with ERROR around a core reset may or may not have taken effect.
+
+A core reset also clears the core side's handshake while the bus side still holds its request, and a reset that ends before the bus side has seen it lets the core take the same access again after the release.
+The directed bridge testbench shows these outcomes on release 2.0's bridge at every clock pair it runs (core 1.0 to 1.3 ns against fabric 4.8 to 5.3 ns, and 1.111 ns against 1.5 ns):
+
+* a write that ends with ERROR has taken effect, once or twice;
+* a write that ends with OKAY has taken effect twice, a ``CMD`` close is counted twice, and a repeated ``ONU_CONFIG`` write lands on ONU 0 of channel 0, because the reset has cleared ``ONU_SELECT``;
+* a read ends with OKAY and the data of the second answer, or with ERROR after the core has answered it;
+* an access that reaches the bridge while the core is in reset can still be passed to the core.
+
+Software for releases 1.0, 1.1 and 2.0 must therefore assert ``core_rst_n`` only with no AHB access in flight, and, after a core reset that it did not start, rewrite the configuration of ONU 0 of channel 0 and treat the counters and the last write as unknown.
 
 Meeting cases
 -------------

@@ -345,6 +345,24 @@ v21-checks: $(V21_FINAL).odb
 	$(MAKE) --no-print-directory v21-check-faults || status=1; \
 	exit $$status
 
+# Release 2.1's bridge around core resets, by its directed testbench in both simulators
+# Release 2.0's bridge must fail the same runs, which shows that the testbench can fail.
+.PHONY: v21-bridge v21-bridge-short v21-bridge-v20
+v21-bridge:
+	tests/v21/bridge/run.sh
+	FOUR_STATE=1 tests/v21/bridge/run.sh
+	$(MAKE) --no-print-directory v21-bridge-v20
+
+v21-bridge-short:
+	SHORT=1 tests/v21/bridge/run.sh
+	SHORT=1 FOUR_STATE=1 tests/v21/bridge/run.sh
+
+v21-bridge-v20:
+	mkdir -p build/bridge-bench
+	SHORT=1 BRIDGE=v20 tests/v21/bridge/run.sh > build/bridge-bench/v20.log 2>&1; test $$? -ne 0
+	grep -E "^[0-9]+ passed, [1-9][0-9]* failed$$" build/bridge-bench/v20.log
+	@echo "v21-bridge-v20: PASS, release 2.0's bridge failed the testbench"
+
 # Release 2.1's frame timer at 900 MHz: FRAME_CYCLES of 112,500 gives 125 us frames, a core reset returns it to 100,000
 # until it is written again, and a run left at the reset value must fail the 125 us check
 # The two share one source copy, so they run one after the other.
@@ -402,6 +420,7 @@ signoff-v21:
 	$(MAKE) --no-print-directory v21-bench-misses-bad || status=1; \
 	$(MAKE) --no-print-directory v21-bench-four-state || status=1; \
 	$(MAKE) --no-print-directory v21-frame || status=1; \
+	$(MAKE) --no-print-directory v21-bridge || status=1; \
 	$(MAKE) --no-print-directory v21-hold || status=1; \
 	test "$(V21_WITH_UNIT)" = 0 || $(MAKE) --no-print-directory v2-unit || status=1; \
 	$(MAKE) --no-print-directory v21-checks || status=1; \
