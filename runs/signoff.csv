@@ -34,19 +34,19 @@ dba2,wire_length_um,396321
 dba2_900,bench_accepted_requests_per_kcycle,1000
 dba2_900,bench_close_latency_cycles,11
 dba2_900,bench_placed_bursts_per_kcycle,1000
-dba2_900,cell_area_um2,10173.2
+dba2_900,cell_area_um2,10205
 dba2_900,core_area_um2,31357.5
 dba2_900,die_area_um2,32148.9
-dba2_900,excepted_endpoints,354
+dba2_900,excepted_endpoints,358
 dba2_900,exceptions,18
-dba2_900,hold_slack_ns,0.009232
+dba2_900,hold_slack_ns,0.008388
 dba2_900,max_delays_ns,16.111
 dba2_900,period_ns,1.111
-dba2_900,power_mw,47.9836
-dba2_900,setup_slack_ns,0.051704
-dba2_900,synth_cells,52422
-dba2_900,timed_endpoints,60185
-dba2_900,wire_length_um,391466
+dba2_900,power_mw,47.8961
+dba2_900,setup_slack_ns,0.019687
+dba2_900,synth_cells,52884
+dba2_900,timed_endpoints,60184
+dba2_900,wire_length_um,404574
 dba_eco,bench_accepted_requests_per_kcycle,1000
 dba_eco,bench_close_latency_cycles,11
 dba_eco,bench_placed_bursts_per_kcycle,1000
