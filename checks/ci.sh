@@ -79,6 +79,8 @@ bench_lane=(
     "v21-frame:make v21-frame"
     "v2-bench:make V2_BUILD=build/ci-v2 v2-bench"
     "v21-bench:make V21_BUILD=build/ci-v21 v21-bench && make V21_BUILD=build/ci-v21 v21-bench-misses-bad"
+    "v21-bridge:make v21-bridge-short && make v21-bridge-v20"
+    "v21-ratio:make v21-ratio-short"
 )
 lane "${bench_lane[@]}" &
 bench_job=$!
@@ -90,7 +92,7 @@ step patch-function signoff run signoff/dba_eco.toml --only design,bench -j 4 --
 step gates make gate-checks
 step v2-function signoff run signoff/dba2.toml --only design,bench -j 4 --out build/signoff/v2-function
 step v2-flow make v2-ci-flow FLOW_THREADS=8
-step v21-function signoff run signoff/dba2_900.toml --only lock,design -j 4 --out build/signoff/v21-function
+step v21-function signoff run signoff/dba2_900.toml --only lock,design,bench -j 4 --out build/signoff/v21-function
 step v21-flow make v21-ci-flow FLOW_THREADS=8
 step early signoff run signoff/dba.toml --early build/flow/5_place.def -j 8 --out build/signoff/early
 grep -h "^SIGNOFF" build/ci/early.log

@@ -363,6 +363,28 @@ v21-bridge-v20:
 	grep -E "^[0-9]+ passed, [1-9][0-9]* failed$$" build/bridge-bench/v20.log
 	@echo "v21-bridge-v20: PASS, release 2.0's bridge failed the testbench"
 
+# The locked testbench's core_reset and fabric_reset runs over clock pairs and release phases, on releases 2.1, 2.0
+# and 1.1, and its whole run list on release 2.1 against fabric clocks of 4.8 and 5.3 ns (tests/v21/ratio)
+# Release 2.1 passes when exactly the runs in tests/v21/ratio/misses.txt fail; the other releases' failures are
+# their erratum. The planted runs are release 2.1 built from release 2.0's RTL, and a list naming a passing run.
+.PHONY: v21-ratio v21-ratio-short v21-ratio-bad
+v21-ratio:
+	python3 tests/v21/ratio/ratio.py
+	python3 tests/v21/ratio/ratio.py --bench
+	$(MAKE) --no-print-directory v21-ratio-bad
+
+v21-ratio-short:
+	python3 tests/v21/ratio/ratio.py --short
+
+v21-ratio-bad:
+	python3 tests/v21/ratio/ratio.py --planted
+	mkdir -p build/ratio/faults
+	printf 'core_reset_1.0_4.8_0.25_1  listed although it passes\n' > build/ratio/faults/stale_misses.txt
+	python3 tests/v21/ratio/ratio.py --short --misses $(CURDIR)/build/ratio/faults/stale_misses.txt \
+		> build/ratio/faults/stale_misses.log 2>&1; test $$? -eq 1
+	grep -q "core_reset_1.0_4.8_0.25_1 passes, so it is no longer a miss" build/ratio/faults/stale_misses.log
+	@echo "v21-ratio-bad: PASS, both planted inputs failed the ratio verdict"
+
 # Release 2.1's frame timer at 900 MHz: FRAME_CYCLES of 112,500 gives 125 us frames, a core reset returns it to 100,000
 # until it is written again, and a run left at the reset value must fail the 125 us check
 # The two share one source copy, so they run one after the other.
@@ -421,6 +443,7 @@ signoff-v21:
 	$(MAKE) --no-print-directory v21-bench-four-state || status=1; \
 	$(MAKE) --no-print-directory v21-frame || status=1; \
 	$(MAKE) --no-print-directory v21-bridge || status=1; \
+	$(MAKE) --no-print-directory v21-ratio || status=1; \
 	$(MAKE) --no-print-directory v21-hold || status=1; \
 	test "$(V21_WITH_UNIT)" = 0 || $(MAKE) --no-print-directory v2-unit || status=1; \
 	$(MAKE) --no-print-directory v21-checks || status=1; \
