@@ -417,9 +417,17 @@ What the top keeps and what it must change:
      - resets to 100,000, which is 111.1 us at 900 MHz
      - Software writes 112,500 before it enables the timer (interface, Frame close)
    * - First access after a core reset
-     - served at the first fabric edge in the testbench
-     - may end with ERROR
-     - Wait eight core cycles and then three fabric cycles after ``core_rst_n`` rises, or repeat the access (interface, Resets)
+     - may end with ERROR, depending on where the clocks' edges fall (interface, Erratum of releases 1.0, 1.1 and 2.0)
+     - served if its address phase is accepted on the second fabric edge after ``core_rst_n`` rises, or later, at any clock ratio
+     - Nothing. Software written for release 2.0's wait after a core reset works unchanged
+   * - Core reset with an AHB access in flight
+     - the access can be applied twice, or end with ERROR after it took effect
+     - every access ends once, and a write ends with OKAY only if it took effect (interface, Core reset and the AHB port)
+     - Keep ``core_clk`` running while ``core_rst_n`` is low, and at power-up hold ``core_rst_n`` low until ``fabric_rst_n`` has been low over a fabric edge and then four more core cycles
+   * - Core reset pin
+     - reaches the core's reset synchronizers
+     - also reaches a synchronizer on ``fabric_clk`` in the bridge, under the same bound of one core period
+     - Nothing: the pin, its constraints and its place are unchanged
    * - Power for the grid (each macro once, at the larger of Liberty and its stated figure)
      - 39.0 mW (stated 3.0 and 2.5 mW)
      - 43.4 mW (stated 3.375 and 2.8125 mW)
@@ -440,21 +448,21 @@ Insertion delay and skew at the port registers of release 2.1 (``make v21-port-c
      - ``core_clk`` all registers: insertion, skew (ps)
      - ``fabric_clk`` port registers (85): mean, spread (ps)
    * - SS
-     - 278.8, 14.6
-     - 280.3, 20.9
-     - 159.7, 4.2
+     - 305.7, 13.0
+     - 307.3, 17.8
+     - 158.6, 2.0
    * - TT
-     - 206.5, 10.0
-     - 206.8, 14.0
-     - 113.7, 6.7
+     - 228.1, 10.4
+     - 228.1, 11.7
+     - 113.1, 2.8
    * - FF
-     - 165.8, 10.4
-     - 165.6, 13.3
-     - 88.2, 7.2
+     - 184.6, 11.3
+     - 183.9, 12.7
+     - 87.9, 3.5
 
-At SS the core port registers are clocked 9.8 ps earlier than in release 2.0 (278.8 against 288.6 ps) and the fabric port registers 9.5 ps later (159.7 against 150.2 ps), so a top balanced to release 2.0's views takes those differences as skew on its port paths unless it balances again to release 2.1's models.
-The framer's ready leaves 351 ps inside the block (1,111 - 722 - 38), and the block meets it with 70 ps to spare on the routed layout, with SLVT cells on that path.
+At SS the core port registers are clocked 17.1 ps later than in release 2.0 (305.7 against 288.6 ps) and the fabric port registers 8.4 ps later (158.6 against 150.2 ps), so a top balanced to release 2.0's views takes those differences as skew on its port paths unless it balances again to release 2.1's models.
+The framer's ready leaves 351 ps inside the block (1,111 - 722 - 38), and the block meets it with 62.7 ps to spare on the routed layout, with SLVT cells on that path.
 The framer's ready is part of a handshake, so the top cannot add a register on it without a skid buffer of its own.
-The Liberty models agree with the routed block within 3.5 ps on the map and request inputs at SS, where the model is the more optimistic, and within 12.2 ps on the outputs, where it is the more pessimistic (``make v21-handoff-compare``).
+The Liberty models agree with the routed block within 3.9 ps on the map and request inputs at SS, where the model is the more optimistic, and within 14.7 ps on the outputs, where it is the more pessimistic (``make v21-handoff-compare``).
 The tables above this section (clocks, port budgets, insertion delays and the top's clock frequency) are release 1.x's; for release 2.1 this section replaces them.
 The spare cells, scan chains and their order are release 2.0's.

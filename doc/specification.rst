@@ -867,19 +867,19 @@ Repair after placement then swapped about 11,000 cells' threshold voltage, most 
 Clock tree and port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree is built as in release 2.0. At SS it reaches the 13,957 core registers in 280.3 ps with 20.9 ps of skew, and the 649 port registers lie within 14.6 ps of each other, inside the band of 5% of the period (55.6 ps).
-The macro clock pins lie between 0.9 and 8.0 ps after the registers' mean arrival.
+The tree is built as in release 2.0. On the layout with release 2.1's bridge (run 21) it reaches the 13,955 core registers at SS in 307.3 ps with 17.8 ps of skew, and the 649 port registers lie within 13.0 ps of each other, inside the band of 5% of the period (55.6 ps).
+The macro clock pins lie between 5.4 ps before and 8.0 ps after the registers' mean arrival.
+The first layout, with release 2.0's bridge, reached the registers in 280.3 ps (run 19); the tree's depth follows the placement of the clock gates, and both are balanced within the band.
 
 Hold repair and its setup reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Hold repair keeps release 2.0's reserve of 60 ps: it puts no cell where that would leave a path under 60 ps of setup slack.
-On the routed release 2.1 block the worst core_clk setup ends at SS lie at +39.8 ps (1st), +54.2 ps (10th), +67.2 ps (50th) and +77.1 ps (100th), so the reserve keeps hold cells off the worst tenth of the 100 worst.
-Each of the 14,338 ends within 30 ps of failing hold at FF has at least +72.7 ps of setup slack on its own worst path (``make v21-hold-reserve``), so the reserve could rise to about 70 ps before hold repair would have to refuse such an end for its own path.
-The repair also judges the paths through the driver of the end, which can be far more critical than the end itself. Eighteen of those ends have a driver with a path under 60 ps, and the two scan inputs that the ECO pads below were refused for that reason.
-A lower reserve would let hold cells onto the worst tenth of the 100 worst setup paths, so 60 ps stays.
-The map ready path into the port clock gate needs no hold buffer in release 2.1: at FF it meets hold by +64.8 to +77.5 ps on the four channels, since its gate is clocked about 20 ps before the port registers' mean arrival from which the input budget counts.
-The post-route ECO has margins of 11.1 ps for setup (1% of the period) and 8 ps for hold. Hold repair left two scan inputs under the hold margin, because their drivers also start functional paths under the reserve, and the ECO puts one buffer in front of each of those SI pins, which lengthens only the shift path.
+On the routed block of run 21 the worst core_clk setup ends at SS lie at +11.7 ps (1st), +20.3 ps (10th), +35.9 ps (50th) and +49.9 ps (100th) by the flow's timing, so all of the 100 worst lie under the reserve on the routed layout, which the repair judged at earlier stages.
+Of the 14,294 ends within 30 ps of failing hold at FF, the one with the least setup slack on its own worst path has +33.1 ps (an ONU table's write data pin, with +27.5 ps of hold), and 89 have a driver that also starts a path under the reserve (``make v21-hold-reserve``).
+None of them fails hold, so the reserve refuses no repair that the layout needs, and a lower reserve would let hold cells onto the worst paths, so 60 ps stays.
+The hold-buffer report finds no hold cell on the worst path and three on three of the 100 worst, each on a path with at least +41.4 ps (``make v21-hold-report``).
+The post-route ECO has margins of 11.1 ps for setup (1% of the period) and 8 ps for hold. The routed layout of run 21 meets both (+11.7 and +9.0 ps), so the ECO leaves it unchanged; on the first layout it put one buffer in front of each of two scan inputs that hold repair had refused.
 
 Estimates of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -914,6 +914,7 @@ These estimates were made from release 2.0's sign-off figures (run 17) and the f
 Results at release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In runs 18 and 19 the sign-off gave setup +51.7 ps at SS at 1.111 ns, hold +9.2 ps at FF, 52,422 cells after synthesis, 3.53% SLVT, 12.0 mW with each macro counted once by Liberty and 48.0 mW as the sign-off counts power, 1.12% of static drop with the straps held along their length and 1.40% with feed points 18 um apart (runs record, Release 2.1).
-Every check passed except those that run the testbench: its ``core_reset`` run ends its first core reset with an ERROR on the first AHB access after the release, which the interface allows and the locked testbench does not, so release 2.1 is not signed off (design review, row W1).
-The estimates above held within 5% for the power and the drop; the SLVT share matched the first placement's, since later stages changed it by under 0.1 point.
+With release 2.0's bridge the sign-off gave setup +51.7 ps at SS and hold +9.2 ps at FF (runs 18 to 20), and failed only the locked testbench's ``core_reset`` run (design review, row W1).
+With release 2.1's bridge, whole sign-off run 21 gave SIGNOFF PASS: setup +19.7 ps at SS at 1.111 ns (+149.1 TT, +194.2 FF), hold +27.4, +18.4 and +8.4 ps at SS, TT and FF, 52,884 cells after synthesis at 45.98% in the floorplan step, 2.92% SLVT, 47.9 mW as the sign-off counts power and 1.12% of static drop with the straps held along their length, with every drawn mutant caught (runs record, Release 2.1 bridge).
+The bridge itself adds few cells, but synthesis and placement moved with it, and setup lost 32 ps to a different placement of the recost lanes, whose paths remain the worst.
+The estimates above held within 5% for the power and the drop; the SLVT share came out lower than the first placement's, 2.9% against 3.5%.
