@@ -267,8 +267,8 @@ Test names are the testbench's runs (see the testbench guide), the directed case
    * - X8
      - The path from ``core_rst_n`` through the view synchronizer's set pin to ``core_out_of_reset`` was not shown to be bounded.
      - minor
-     - The pin's wires are bounded by the constraint of one core period (81 ps to the set pin at SS on a trial layout), the set-to-output arc is one cell, and the release is timed as a fabric path (+4.68 ns on that layout). The assertion is asynchronous by design and sampled as X7 says.
-     - Timing report of the trial layout
+     - The pin's wires are bounded by the constraint of one core period (81 ps to the set pin at SS on run 21's layout), the set-to-output arc is one cell, and the release is timed as a fabric path (+4.68 ns). The assertion is asynchronous by design and sampled as X7 says.
+     - Timing report of run 21's layout
    * - X9
      - The specification gave the wrong reason for the bridge's own error flag: the register unit's ``reg_error`` is held over a core reset.
      - minor

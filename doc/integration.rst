@@ -433,10 +433,10 @@ What the top keeps and what it must change:
      - 43.4 mW (stated 3.375 and 2.8125 mW)
      - Check the top's grid again at 43.4 mW; the feed points stay only if that check passes
 
-With feed points 18 um apart the block's own static drop is 1.37% on VDD and 1.40% on VSS at SS, at the sign-off's 48.0 mW, which counts each macro at its Liberty power plus the stated figure and so lies above the 43.4 mW that the grid is planned for; at 36 um it is 1.92% and at 9 um 1.24% (``signoff/dba2_900_feed_*.toml``, runs record, Release 2.1).
+With feed points 18 um apart the block's own static drop is 1.37% on VDD and 1.39% on VSS at SS, at the sign-off's 47.9 mW, which counts each macro at its Liberty power plus the stated figure and so lies above the 43.4 mW that the grid is planned for; at 36 um it is 1.91% and at 9 um 1.24% (``signoff/dba2_900_feed_*.toml`` on run 21's layout, runs record, Release 2.1 bridge).
 The 18 um spacing therefore stays within the block's share of 1.5%, but the top's own drop was planned at release 2.0's 39.0 mW and must be checked again with 43.4 mW before release 2.1 is placed.
-The top's share grows with the current, by about 11%: a top grid that took 1.5% at 39.0 mW takes about 1.67% at 43.4 mW, which with the block's 1.40% exceeds the 3% limit, so such a top needs a denser grid or closer feed points (the block's own drop is 1.24% at 9 um).
-Counted once by Liberty at the workload, the block draws 12.0 mW (cells 7.4, macros 4.5).
+The top's share grows with the current, by about 11%: a top grid that took 1.5% at 39.0 mW takes about 1.67% at 43.4 mW, which with the block's 1.39% exceeds the 3% limit, so such a top needs a denser grid or closer feed points (the block's own drop is 1.24% at 9 um).
+Counted once by Liberty at the workload, the block draws 11.9 mW (cells 7.4, macros 4.5).
 
 Insertion delay and skew at the port registers of release 2.1 (``make v21-port-clock``, one session a corner):
 

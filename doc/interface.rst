@@ -495,7 +495,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer in its own domain. Its effect starts at once at the ports.
 At power-up, and after a scan test, assert both resets with both clocks running, and keep ``core_rst_n`` low until ``fabric_rst_n`` has been low over at least one fabric edge and then for four more core cycles.
-The bridge's core side clears its handshake only while the core is in reset and no request from the bus side is seen, so a shorter core reset at power-up can leave it waiting for an access that never comes.
+In release 2.1 the bridge's core side clears its handshake only while the core is in reset and no request from the bus side is seen, so a shorter core reset at power-up can leave it waiting for an access that never comes.
 Hold each reset low for at least one cycle of its own clock. A shorter pulse acts too, down to the minimum pulse width of the synchronizer cells, but the two synchronizers of the core reset may then disagree on it. Release 2.1 still ends every access exactly once.
 
 A core reset alone:
