@@ -8,56 +8,65 @@ It is one flat block, `dba_top`, on ASAP7 with the metal stack cut to M1-M7, at 
 
 | Release | Commit | Sign-off | Run |
 | --- | --- | --- | --- |
-| 2.1, the 900 MHz speed grade of 2.0 in its footprint | 56130bc | not signed off: SIGNOFF FAIL on the locked testbench's `core_reset` run alone, 26 checks passing with lock | runs 18 to 20 |
-| 2.0, a cost-down derivative: descriptors in a register file a channel, gated macro clocks, its own outline and spare cells | 1950e2a | SIGNOFF PASS with the release bars, lock included | run 17 |
-| 1.1, a metal-only ECO of 1.0 that drops every burst costing more than the frame | a6d8748 | SIGNOFF PASS with the release bars, `frozen` passing; again from 1950e2a in run 17 | run 14 |
-| 1.0 | 03d5108 | SIGNOFF PASS with the release bars; again from 1950e2a in run 17 | run 11 |
+| 2.1, the 900 MHz speed grade of 2.0 in its footprint, with a bridge that answers every access once around a core reset | d081daa | SIGNOFF PASS with the release bars, lock included | run 22 |
+| 2.0, a cost-down derivative: descriptors in a register file a channel, gated macro clocks, its own outline and spare cells | 1950e2a | SIGNOFF PASS with the release bars, lock included; again from d081daa in run 22 | run 17 |
+| 1.1, a metal-only ECO of 1.0 that drops every burst costing more than the frame | a6d8748 | SIGNOFF PASS with the release bars, `frozen` passing; again from 1950e2a in run 17 and from d081daa in run 22 | run 14 |
+| 1.0 | 03d5108 | SIGNOFF PASS with the release bars; again from 1950e2a in run 17 and from d081daa in run 22 | run 11 |
 
 A release is named by its commit; the repository holds no tags.
-Each release run is `make signoff SIGNOFF_ARGS=--release` from a clean checkout (runs/runs.rst). Run 17, on 1950e2a, signed off releases 1.0, 1.1 and 2.0 in 135 minutes. The later commits leave their RTL, stages, settings, constraints and sign-off configurations as they were, and add release 2.1 beside them; `make signoff` with all four releases has not been run from a clean checkout.
+Each release run is `make signoff SIGNOFF_ARGS=--release` from a clean checkout (runs/runs.rst). Run 22, on d081daa, signed off all four releases in 207 minutes, releases 1.0 and 1.1 side by side and then releases 2.0 and 2.1 side by side, lock included; the machine used at most 39.4 GB. Releases 1.0, 1.1 and 2.0 keep the RTL, stages, settings, constraints and sign-off configurations with which run 17 signed them off, and their records held every figure to theirs. Releases 1.0, 1.1 and 2.0 keep release 2.0's bridge, whose behaviour around a core reset is an erratum with a software workaround (interface, Erratum of releases 1.0, 1.1 and 2.0).
 
 ## Release 2.1
 
-Release 2.1 is release 2.0 at a 900 MHz core clock, for the same place in the top: the same RTL, outline, pins, pin order, M7 supply straps and feed points, macro places, grid and spare cells (specification, Release 2.1).
-Only the implementation differs: synthesis against `sdc/dba_func_900.sdc` (1,111 ps, framer budget 722 ps, request budget 500 ps), and timing repair after placement that may use SLVT cells.
+Release 2.1 is release 2.0 at a 900 MHz core clock, for the same place in the top: the same outline, pins, pin order, M7 supply straps and feed points, macro places, grid and spare cells (specification, Release 2.1).
+Its RTL (`rtl/v21/files.f`) is release 2.0's with a new register bridge, `rtl/v21/dba_bridge.sv`, and a top that takes the core reset pin and test mode to it; every other unit is release 2.0's.
+The implementation differs in synthesis against `sdc/dba_func_900.sdc` (1,111 ps, framer budget 722 ps, request budget 500 ps), in timing repair after placement that may use SLVT cells, and in scan stitching that keeps the bridge's new synchronizer off the chain ends.
 Its flow is `flow/v21.mk` and `flow/v21/`, its sign-off configuration `signoff/dba2_900.toml` with the locked `signoff/dba_900.limits.toml`, and its views `views/2.1/`.
 Software must write `FRAME_CYCLES` = 112,500 after every core reset, since the register still resets to 100,000 (interface, Frame close). The integration notes give what the top keeps and what it must change.
 <img src="doc/images/routed_2.1.png" width="200" alt="Routed release 2.1 block: the same floorplan as release 2.0">
 
-**Release 2.1 is not signed off.** The locked testbench's `core_reset` run fails at 1.111 ns: the first AHB access after a core reset's release ends with ERROR, because the bridge sees the core running only after its status has crossed to the fabric side. The run holds only at some clock ratios, and release 2.0's RTL fails it at 800 MHz too with the fabric clock at 4.8 or 5.3 ns (runs record, Release 2.1). The RTL and testbench stay as they are, so the run fails the sign-off's `bench` and `gatesim` checks and stops `coverage` and `mutants`; every other check passes. No pending row can carry it, since the locked tb/pending is the sign-off's one list of open items.
+The new bridge answers every AHB access exactly once around a core reset, at any ratio of the two clocks: the bus side decides on its own synchronizer of the core reset pin, waits for the core's release instead of refusing, and the core side answers each request once through a core reset (interface, Core reset and the AHB port; specification, Bridge around a core reset).
+Release 2.0's bridge, which releases 1.0 to 2.0 keep, could serve the first access after a core reset or end it with ERROR depending on where the clocks' edges fell, and could apply an access twice around a short core reset; the interface gives that erratum and its software workaround.
 
-| Target | Limit | Release 2.1 (runs 19 and 20) | Release 2.0 (run 17) | Source |
+| Target | Limit | Release 2.1 (runs 21 and 22) | Release 2.0 (run 17) | Source |
 | --- | --- | --- | --- | --- |
-| Setup, core clock, SS (TT, FF) | 1.111 ns with 5% OCV and 38 ps | +51.7 ps (+151.5, +196.9) | +51.7 ps at 1.25 ns | sign-off slack |
-| Hold, SS / TT / FF | 10 ps uncertainty | +29.7 / +17.8 / +9.2 ps | +28.8 / +17.0 / +8.1 ps | sign-off slack |
-| Port budgets: map 722 ps, request 500 ps, AHB 2.5 ns, others 625 ps | as limited | met | met at 812 and 562 ps | sign-off slack |
-| Shift mode setup, SS | 10 ns | +4.471 ns | +4.395 ns | sign-off slack |
-| Cells after synthesis | at most 55,200 | 52,422 | 52,145 | sign-off size and goals |
-| Utilization at the floorplan step, fixed outline | at most 47% | 45.85% (141.75 x 226.80 um, 32,149 um2) | 46.07% | floorplan step |
+| Setup, core clock, SS (TT, FF) | 1.111 ns with 5% OCV and 38 ps | +19.7 ps (+149.1, +194.2) | +51.7 ps at 1.25 ns | sign-off slack |
+| Hold, SS / TT / FF | 10 ps uncertainty | +27.4 / +18.4 / +8.4 ps | +28.8 / +17.0 / +8.1 ps | sign-off slack |
+| Port budgets: map 722 ps, request 500 ps, AHB 2.5 ns, others 625 ps | as limited | met; the framer's ready with 62.7 ps to spare | met at 812 and 562 ps | sign-off slack |
+| Shift mode setup, SS | 10 ns | +4.452 ns | +4.395 ns | sign-off slack |
+| Cells after synthesis | at most 55,200 | 52,884 | 52,145 | sign-off size and goals |
+| Utilization at the floorplan step, fixed outline | at most 47% | 45.98% (141.75 x 226.80 um, 32,149 um2) | 46.07% | floorplan step |
 | Footprint: outline, pins, supply shapes | release 2.0's | equal: 600 signal pins, 20 M7 supply shapes | | own check `make v21-footprint`, seen to fail on a moved pin |
-| SLVT share | at most 32% | 3.53% (LVT 13.66%, RVT 82.80%) | 0% | own check `make v21-vt-share` |
-| Leakage of the standard cells at SS | none set | 0.346 mW, of which SLVT 0.110 | 0.233 mW | `make v21-leakage` |
-| Power at SS, workload, each macro once by Liberty | none set | 12.0 mW (cells 7.4, macros 4.5) | 11.3 mW | sign-off power less the stated macro figures |
-| Power as the sign-off counts it | none set | 48.0 mW | 43.3 mW | sign-off power |
+| SLVT share | at most 32% | 2.92% (LVT 12.86%, RVT 84.22%) | 0% | own check `make v21-vt-share` |
+| Leakage of the standard cells at SS | none set | 0.319 mW, of which SLVT 0.088 | 0.233 mW | `make v21-leakage` |
+| Power at SS, workload, each macro once by Liberty | none set | 11.9 mW (cells 7.4, macros 4.5) | 11.3 mW | sign-off power less the stated macro figures |
+| Power as the sign-off counts it | none set | 47.9 mW | 43.3 mW | sign-off power |
 | Power for the top's grid (each macro once, the larger of Liberty and its scaled stated figure) | none set | 43.4 mW | 39.0 mW | integration notes |
 | Static IR drop, straps held along their length | 3% | 1.12% | 1.00% | sign-off ir |
-| Block's drop with feed points 18 um apart | 1.5% | 1.40% at the sign-off's 48.0 mW | 1.25% | `signoff/dba2_900_feed_18.toml`; 36 um gives 1.92%, 9 um 1.24% |
-| Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on the worst (+51.7 ps); 9 paths carry 10, each with at least +79.8 ps | 1 path | `make v21-hold-report` |
+| Block's drop with feed points 18 um apart | 1.5% | 1.39% at the sign-off's 47.9 mW | 1.25% | `signoff/dba2_900_feed_18.toml`; 36 um gives 1.91%, 9 um 1.24% |
+| Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on the worst (+19.7 ps); 3 paths carry 3, each with at least +41.4 ps | 1 path | `make v21-hold-report` |
 | Close latency, throughput, acceptance | 16 cycles, 1000, 1000 | 15 worst, 1000, 1000 (at 1.112 ns, the bench's rounding) | 16, 1000, 1000 | sign-off goals |
 | Frame timer at 112,500 cycles | 125 us | 124.9875 us on all four channels, 111.1 us after a core reset until the rewrite and 125 us after it; the reset value fails the check | | `make v21-frame` |
 | Close hold | about 1,040 cycles | 965 cycles (1.07 us) in `hold_worst` | 965 cycles (1.21 us) | `make v21-hold` |
-| Coverage, mutants | 90%; as limited | not measured: stopped by the `core_reset` run | 100%; 30 of 30, 19 of 20 | sign-off |
+| First access after a core reset, every access exactly once | the locked testbench's `core_reset` run | served at every clock pair and release phase; 80 of 80 directed runs | fails at some clock ratios | sign-off bench, `make v21-bridge`, `make v21-ratio` |
+| Coverage, mutants | 90%; as limited | 100% lines and branches; 30 of 30, 20 of 20 | 100%; 30 of 30, 19 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 in 69 sampled windows of 345, LVS 7 of 7, 0 router violations | the same | sign-off |
 | Spare cells | release 2.0's | 702 in 78 clusters, by release 2.0's script and settings | 702 | spare-cell step |
 
-Runs 18 and 19 are the whole sign-off of the working checkout at commits 9c05611 and e9d5066, whose release 2.1 layout the reviewed settings of the later commits rebuild byte for byte. Run 20 is `make signoff-v21` in a clean clone of 56130bc (77 minutes): the same layout, figures and verdict, with lock and record passing. `make signoff-v21` runs release 2.1 alone: its testbench with the listed miss, the four-state simulator, the frame and hold-length runs, layout, views, own checks, the sign-off run, the hold-buffer report and the drop runs.
+Run 21 is the whole sign-off of the working checkout with `--record`; run 22 is `make signoff SIGNOFF_ARGS=--release` in a clean clone of d081daa, which rebuilt release 2.1 to the same layout, views and figures and gave SIGNOFF PASS with 30 checks passing, lock and record among them. `make signoff-v21` runs release 2.1 alone: its testbenches, the bridge testbench and clock-ratio run, the frame and hold-length runs, layout, views, own checks, the sign-off run, the hold-buffer report and the drop runs.
+
+Beside the sign-off, release 2.1 has three benches of its own.
+Release 2.0's testbench runs on it at 1.111 ns (`make v21-bench`), all 12 runs passing, in Verilator and in the four-state simulator.
+The directed bridge testbench (`make v21-bridge`, tests/v21/bridge/README.rst) pulses the core reset from 0.2 core cycles to two fabric cycles at each step of an access and sweeps its release in 0.1 ns steps at 16 clock pairs; release 2.1's bridge passes all 80 runs and release 2.0's fails 64.
+The clock-ratio run (`make v21-ratio`, tests/v21/ratio/README.rst) runs the locked testbench's `core_reset` and `fabric_reset` runs at 15 clock pairs with every release phase in steps of at most 0.25 ns on releases 2.1, 2.0 and 1.1, and the whole run list at 1.111 ns against fabric clocks of 4.8 and 5.3 ns. Release 2.1 passes every run but one listed miss, a `fabric_reset` seed whose own traffic leaves the run's check nothing to see on every release.
 
 Open for release 2.1:
 
-* The `core_reset` run fails, so release 2.1 has no SIGNOFF PASS; coverage, mutants and gate-level simulation of that run are not measured at 1.111 ns. Its RTL and testbench are release 2.0's, whose coverage and mutants passed at 1.25 ns in run 17.
 * The top's grid, planned for release 2.0's 39.0 mW, must be checked again at 43.4 mW; the feed points stay only if that check passes.
-* The top's side of the framer and request paths loses 90 and 62 ps.
-* The frame bench's core-reset run waits as the interface says and releases the reset at one phase only; a core reset during a close hold or a streaming map is not run there.
+* The top's side of the framer and request paths loses 90 and 62 ps, and the port registers are clocked 17.1 ps later at SS than in release 2.0.
+* An `ONU_CONFIG` write that a core reset ends with ERROR may have been written, since the channel writes the table an edge before it answers and both are release 2.0's units; the interface asks software to read it back.
+* A core reset shorter than the reset cells' minimum pulse width, and the recovery time of the bridge's synchronizer, are not simulated: the benches are zero-delay.
+* The frame bench's core-reset run releases the reset at one phase only; a core reset during a close hold or a streaming map is not run there.
 * The macros' power and the paths through them rest on typical-only views, as in release 2.0.
 
 ## Release 2.0
@@ -183,8 +192,9 @@ CI (`make ci`, about 20 minutes) runs the checks that need no routed layout; `ma
 
 | Check | CI | `make signoff` |
 | --- | --- | --- |
-| Model, cases, every release's testbench (release 2.1's with its listed miss), unit, frame and hold-length runs | yes | yes, and the four-state simulator |
-| Sign-off lock, design and bench checks | release 1.0 (with coverage), 1.1, 2.0; release 2.1 lock and design | whole sign-off of every release |
+| Model, cases, every release's testbench, unit, frame and hold-length runs | yes | yes, and the four-state simulator |
+| Release 2.1's bridge testbench and clock-ratio run | short forms, with release 2.0's bridge as the planted fault | whole, with their planted faults |
+| Sign-off lock, design and bench checks | release 1.0 (with coverage), 1.1, 2.0; release 2.1 lock, design and bench | whole sign-off of every release |
 | Sign-off mutant check | no: release 1.0's took 25 minutes of CI and moved to `make signoff` | every release |
 | Flow through placement, its checks and equivalence | every release | flow to GDS and views, own checks and planted faults |
 | Early sign-off | release 1.0's placed layout | |
@@ -211,7 +221,7 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command (below, Where each check runs): model tests, reciprocal proof, case regeneration check, release 1.0's lock, design, bench and coverage checks, its flow through detailed placement with its checks and equivalence, release 1.1's model, cases and testbench on the patched RTL with its design and bench checks, scan shift and reset checks of the placed netlist, release 2.0's testbench, unit testbench with its faults, hold-length runs, design and bench checks and flow through placement with equivalence, release 2.1's design checks, testbench with its listed miss, frame bench and flow through placement with equivalence, and early sign-off on the placed layout |
+| `make ci` | The test command (below, Where each check runs): model tests, reciprocal proof, case regeneration check, release 1.0's lock, design, bench and coverage checks, its flow through detailed placement with its checks and equivalence, release 1.1's model, cases and testbench on the patched RTL with its design and bench checks, scan shift and reset checks of the placed netlist, release 2.0's testbench, unit testbench with its faults, hold-length runs, design and bench checks and flow through placement with equivalence, release 2.1's lock, design and bench checks, testbench, short bridge testbench and clock-ratio run, frame bench and flow through placement with equivalence, and early sign-off on the placed layout |
 | `make bench` | Every testbench run of release 1.0 in Verilator |
 | `make route eco` | Clock trees, routing, and the post-route ECO on the extracted wires, whose database is release 1.0's final one |
 | `make views`, `make views-commit` | Release 1.0's hand-off views with their checks, and the copy of the committed ones into views/ |
@@ -219,8 +229,9 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 | `make patch-layout` | Release 1.1's functional ECO: synthesis of the patched RTL, the search for the rewiring, and the patched database `build/patch/10_patch` timed in both modes |
 | `make patch-views`, `make patch-views-commit` | Release 1.1's views with their checks, and the copy into views/1.1 |
 | `make release-checks`, `make patch-checks` | The project's own checks of each release's final layout |
-| `make signoff` | Releases 1.0 and 1.1 from a clean checkout to GDS and views, their own checks and their two whole sign-off runs side by side at three jobs each, then releases 2.0 and 2.1 side by side (`make signoff-v2`, `make signoff-v21`). Run 17 took 135 minutes for the first three; while run 19 ran, the machine used at most 18.4 GB in all, so two 2.x runs fit beside each other. `SIGNOFF_ARGS=--release` adds the release bars to every run, and `PATCH_SIGNOFF_ARGS` passes more to release 1.1's run alone |
-| `make v21-bench`, `make v21-frame`, `make v21-hold` | Release 2.0's testbench at 1.111 ns with its listed miss, the frame timer bench at 900 MHz, and the hold-length runs at 1.111 ns |
+| `make signoff` | Releases 1.0 and 1.1 from a clean checkout to GDS and views, their own checks and their two whole sign-off runs side by side at three jobs each, then releases 2.0 and 2.1 side by side (`make signoff-v2`, `make signoff-v21`). Run 22 took 207 minutes for all four and the machine used at most 39.4 GB of its 47 GB. `SIGNOFF_ARGS=--release` adds the release bars to every run, and `PATCH_SIGNOFF_ARGS` passes more to release 1.1's run alone |
+| `make v21-bench`, `make v21-frame`, `make v21-hold` | Release 2.0's testbench at 1.111 ns on release 2.1's RTL, the frame timer bench at 900 MHz, and the hold-length runs at 1.111 ns |
+| `make v21-bridge`, `make v21-ratio` | Release 2.1's directed bridge testbench in both simulators with release 2.0's bridge as its planted fault, and the clock-ratio run of the locked testbench on releases 2.1, 2.0 and 1.1 with its planted faults |
 | `make v21-eco`, `make v21-checks`, `make signoff-v21` | Release 2.1's layout through its post-route ECO, the project's own checks of it, and release 2.1 alone with its sign-off run |
 | `make v2-bench`, `make v2-unit`, `make v2-hold` | Release 1.1's testbench on release 2.0's RTL in a build copy, the descriptor store's unit testbench with its fault patches, and the close hold's length in both releases |
 | `make v2-eco`, `make v2-checks` | Release 2.0's layout through its post-route ECO, and the project's own checks of it |
