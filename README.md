@@ -8,14 +8,14 @@ It is one flat block, `dba_top`, on ASAP7 with the metal stack cut to M1-M7, at 
 
 | Release | Commit | Sign-off | Run |
 | --- | --- | --- | --- |
-| 2.0.1, a metal-only ECO of 2.0 on its spare cells that gives its bridge release 2.1's rule around a core reset | aa4ab8e | SIGNOFF PASS with the release bars, lock included, in run 26 on the clean build of release run 25 (b77e826), whose own release 2.0.1 run lacked the synthesized netlist; no single release run has yet passed all five configurations with the fix, so release 2.0.1 is not yet signed off | runs 24 to 26 |
-| 2.1, the 900 MHz speed grade of 2.0 in its footprint, with a bridge that answers every access once around a core reset | d081daa | SIGNOFF PASS with the release bars, lock included | run 22 |
-| 2.0, a cost-down derivative: descriptors in a register file a channel, gated macro clocks, its own outline and spare cells | 1950e2a | SIGNOFF PASS with the release bars, lock included; again from d081daa in run 22 | run 17 |
-| 1.1, a metal-only ECO of 1.0 that drops every burst costing more than the frame | a6d8748 | SIGNOFF PASS with the release bars, `frozen` passing; again from 1950e2a in run 17 and from d081daa in run 22 | run 14 |
-| 1.0 | 03d5108 | SIGNOFF PASS with the release bars; again from 1950e2a in run 17 and from d081daa in run 22 | run 11 |
+| 2.0.1, a metal-only ECO of 2.0 on its spare cells that gives its bridge release 2.1's rule around a core reset | a4a894a | SIGNOFF PASS with the release bars, lock included | run 27 (runs 24 to 26 before it) |
+| 2.1, the 900 MHz speed grade of 2.0 in its footprint, with a bridge that answers every access once around a core reset | d081daa | SIGNOFF PASS with the release bars, lock included; again from a4a894a in run 27 | run 22 |
+| 2.0, a cost-down derivative: descriptors in a register file a channel, gated macro clocks, its own outline and spare cells | 1950e2a | SIGNOFF PASS with the release bars, lock included; again from d081daa in run 22 and from a4a894a in run 27 | run 17 |
+| 1.1, a metal-only ECO of 1.0 that drops every burst costing more than the frame | a6d8748 | SIGNOFF PASS with the release bars, `frozen` passing; again from 1950e2a in run 17, from d081daa in run 22 and from a4a894a in run 27 | run 14 |
+| 1.0 | 03d5108 | SIGNOFF PASS with the release bars; again from 1950e2a in run 17, from d081daa in run 22 and from a4a894a in run 27 | run 11 |
 
 A release is named by its commit; the repository holds no tags.
-Each release run is `make signoff SIGNOFF_ARGS=--release` from a clean checkout (runs/runs.rst). Run 22, on d081daa, signed off all four releases in 207 minutes, releases 1.0 and 1.1 side by side and then releases 2.0 and 2.1 side by side, lock included; the machine used at most 39.4 GB. Releases 1.0, 1.1 and 2.0 keep the RTL, stages, settings, constraints and sign-off configurations with which run 17 signed them off, and their records held every figure to theirs. Releases 1.0, 1.1 and 2.0 keep release 2.0's bridge, whose behaviour around a core reset is an erratum with a software workaround (interface, Erratum of releases 1.0, 1.1 and 2.0).
+Each release run is `make signoff SIGNOFF_ARGS=--release` from a clean checkout (runs/runs.rst). Run 22, on d081daa, signed off all four releases in 207 minutes, releases 1.0 and 1.1 side by side and then releases 2.0 and 2.1 side by side, lock included; the machine used at most 39.4 GB. Run 27, on a4a894a, signed off all five configurations (releases 1.0, 1.1, 2.0, 2.0.1 and 2.1) in 239 minutes, releases 1.0 and 1.1 side by side, then release 2.0 followed by release 2.0.1 beside release 2.1, never three sign-off runs at once, lock included; memory in use, sampled every 30 seconds, peaked at 40,734 MiB of the machine's 48,330 MiB. Releases 1.0, 1.1 and 2.0 keep the RTL, stages, settings, constraints and sign-off configurations with which run 17 signed them off, and their records held every figure to theirs. Releases 1.0, 1.1 and 2.0 keep release 2.0's bridge, whose behaviour around a core reset is an erratum with a software workaround (interface, Erratum of releases 1.0, 1.1 and 2.0).
 
 ## Release 2.0.1
 
@@ -49,7 +49,7 @@ Releases 1.0, 1.1 and 2.0 keep the erratum and its software workaround; releases
 The block's `ID` register is the same in releases 2.0 and 2.0.1, so software tells the parts apart by the chip's own revision (integration notes).
 
 Run 23 was the whole sign-off of the working checkout before its views and record row were committed (29 passed, rebuilt and record failing), and run 24 the whole sign-off with `--record`.
-Release run 25 (`make signoff SIGNOFF_ARGS=--release` in a clean clone of b77e826) took 229 minutes and used at most 39.3 GB of the machine's 47 GB. It gave SIGNOFF PASS for dba, dba_eco, dba2 and dba2_900, and failed dba2_eco's size, equiv, gatesim, goals and record alone, because `make signoff-v201` did not synthesize the patched RTL, whose netlist those checks read. Commit aa4ab8e adds that step. Run 26 ran it and release 2.0.1's sign-off with the release bars in run 25's clone, in 29 minutes: SIGNOFF PASS, 31 passed, with run 24's figures. Release 2.0.1 is signed off only when one release run from a clean checkout passes all five configurations, and that run has not yet been made.
+Release run 27 (`make signoff SIGNOFF_ARGS=--release` in a clean clone of a4a894a, with the lock compared) signs off release 2.0.1: SIGNOFF PASS for dba2_eco with the release bars, 31 passed, lock, rebuilt, frozen and record included, beside SIGNOFF PASS for dba, dba_eco, dba2 and dba2_900, in 239 minutes with memory in use peaking at 40,734 MiB of 48,330 MiB. Its figures are run 24's: setup +51.7 ps at SS, hold +8.1 ps at FF, 52,603 cells after synthesis, 43.342 mW. Before it, release run 25 (b77e826) failed dba2_eco's size, equiv, gatesim, goals and record alone, because `make signoff-v201` did not synthesize the patched RTL; commit aa4ab8e adds that step, and run 26 passed dba2_eco on run 25's build after it.
 `make signoff-v201` runs release 2.0.1 alone after release 2.0's flow: its testbenches, bridge testbench, release 2.1's bridge testbench unchanged on it (which must fail in `refused` alone), its first-edge testbench (added after run 25's commit), the clock-ratio run, its layout checks and its sign-off run.
 
 Open for release 2.0.1:
@@ -274,7 +274,7 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 | `make patch-layout` | Release 1.1's functional ECO: synthesis of the patched RTL, the search for the rewiring, and the patched database `build/patch/10_patch` timed in both modes |
 | `make patch-views`, `make patch-views-commit` | Release 1.1's views with their checks, and the copy into views/1.1 |
 | `make release-checks`, `make patch-checks` | The project's own checks of each release's final layout |
-| `make signoff` | Releases 1.0 and 1.1 from a clean checkout to GDS and views, their own checks and their two whole sign-off runs side by side at three jobs each, then release 2.0 followed by release 2.0.1 beside release 2.1 (`make signoff-v2`, `make signoff-v201`, `make signoff-v21`), never three sign-off runs at once. Run 22 took 207 minutes for releases 1.0 to 2.1 and the machine used at most 39.4 GB of its 47 GB. `SIGNOFF_ARGS=--release` adds the release bars to every run, and `PATCH_SIGNOFF_ARGS` passes more to release 1.1's run alone |
+| `make signoff` | Releases 1.0 and 1.1 from a clean checkout to GDS and views, their own checks and their two whole sign-off runs side by side at three jobs each, then release 2.0 followed by release 2.0.1 beside release 2.1 (`make signoff-v2`, `make signoff-v201`, `make signoff-v21`), never three sign-off runs at once. Run 27 took 239 minutes for releases 1.0 to 2.1 with release 2.0.1, and the machine's memory in use peaked at 40,734 MiB of its 48,330 MiB (run 22, without release 2.0.1: 207 minutes, 39.4 GB). `SIGNOFF_ARGS=--release` adds the release bars to every run, and `PATCH_SIGNOFF_ARGS` passes more to release 1.1's run alone |
 | `make v21-bench`, `make v21-frame`, `make v21-hold` | Release 2.0's testbench at 1.111 ns on release 2.1's RTL, the frame timer bench at 900 MHz, and the hold-length runs at 1.111 ns |
 | `make v21-bridge`, `make v21-ratio` | Release 2.1's directed bridge testbench in both simulators with release 2.0's bridge as its planted fault, and the clock-ratio run of the locked testbench on releases 2.1, 2.0 and 1.1 with its planted faults |
 | `make v21-eco`, `make v21-checks`, `make signoff-v21` | Release 2.1's layout through its post-route ECO, the project's own checks of it, and release 2.1 alone with its sign-off run |
