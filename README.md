@@ -22,7 +22,7 @@ Each release run is `make signoff SIGNOFF_ARGS=--release` from a clean checkout 
 Release 2.0.1 is release 2.0 with release 2.1's fix of the register bridge around a core reset, made as a metal-only ECO of release 2.0's final database on its spare cells, so that later wafers of release 2.0 change only metal and via masks (specification, Release 2.0.1).
 Every cell keeps its master, place and orientation: 33 input pins move onto 12 spare cells and existing nets, and only the 38 nets whose pins change are routed again. Two spare flip-flops have their clock pins moved to fabric clock leaves to form the bus side's view of the core reset, and a third keeps the answer's error bit.
 The RTL change is `eco/bridge_201.patch`, applied to a copy of release 2.0's RTL and written to the spare-cell mapping `flow/v201/mapping.tsv`; the ECO stage is `flow/v201/spare_eco.tcl` (`make v201-eco`), the sign-off configuration `signoff/dba2_eco.toml`, and the views `views/2.0.1/`.
-<img src="doc/images/change_2.0.1.png" width="320" alt="The bridge's corner of the release 2.0.1 block with only the 38 nets that the ECO routed again">
+<img src="doc/images/change_2.0.1.png" width="320" alt="A 48 by 37.5 um frame of the release 2.0.1 block at its south edge. The 38 nets that the ECO routed again are drawn in cyan (one of them is left with only its driver and has no wire, and one leaves the top of the frame toward a gate farther north). Green boxes labelled u_bridge are the bridge's cells, and yellow boxes labelled spare_3, spare_4 and spare_9 are the spare cells on those nets. The lower grey line is the die edge and the upper one the core edge. Other cells and wires are hidden.">
 
 | Figure | Release 2.0.1 (runs 23 and 24) | Release 2.0 (run 17) | Source |
 | --- | --- | --- | --- |
