@@ -23,8 +23,17 @@ case "$bridge" in
     bridge_file=build/v201/source/rtl/dba_bridge.sv
     define=""
     ;;
+  v22)
+    # Release 2.2's bridge, the one that its file list names
+    bridge_file=$(grep '/dba_bridge\.sv$' rtl/v22/files.f)
+    define=""
+    if [ -z "$bridge_file" ]; then
+      echo "FAIL: rtl/v22/files.f names no bridge"
+      exit 1
+    fi
+    ;;
   *)
-    echo "usage: [BRIDGE=v21|v20|v201] [FOUR_STATE=1] [SHORT=1] $0"
+    echo "usage: [BRIDGE=v21|v20|v201|v22] [FOUR_STATE=1] [SHORT=1] $0"
     exit 2
     ;;
 esac
