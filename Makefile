@@ -9,6 +9,7 @@ include checks/checks.mk
 include flow/v2.mk
 include flow/v21.mk
 include flow/v201.mk
+include flow/v22.mk
 
 SIGNOFF_CONFIG := signoff/dba.toml
 

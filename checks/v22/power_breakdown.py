@@ -457,6 +457,8 @@ class Design:
         for port, direction in self.netlist.ports.items():
             bits = self.port_bits(port)
             for bit in bits:
+                # An output that the netlist assigns from an inner net is a load on that net
+                bit = self.netlist.aliases.get(bit, bit)
                 if direction == "input":
                     self.driver[bit] = ("<port>", port)
                 else:

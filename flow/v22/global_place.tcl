@@ -1,0 +1,21 @@
+# Release 2.2 global placement
+
+source flow/v22/settings.tcl
+set build $::env(FLOW_BUILD)
+set tech $::env(FLOW_PLATFORM)
+read_db $build/3_scan.odb
+source flow/v22/libraries.tcl
+read_sdc sdc/dba_func.sdc
+
+# Set wire values and layers
+source $tech/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Place the cells, timing driven, with the map output registers in the east column
+# The scan chains are stitched after detailed placement, so their order cannot steer the placement.
+source flow/output_registers.tcl
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+write_db $build/4_gplace.odb
+write_def $build/4_gplace.def
+write_verilog $build/4_gplace.v

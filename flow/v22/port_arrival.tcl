@@ -1,0 +1,93 @@
+# Port registers' clock arrival, held to release 2.0's
+
+# Clock pins of the registers that a list of ports reaches, or is reached from
+proc port_register_pins {ports direction} {
+    set found {}
+    foreach port $ports {
+        if {$direction eq "in"} {
+            set ends [get_fanout -flat -endpoints_only -from $port]
+        } else {
+            set ends [get_fanin -flat -startpoints_only -to $port]
+        }
+        foreach pin $ends {
+            if {[get_property $pin is_port]} continue
+            foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"] {
+                dict set found [get_full_name $clock_pin] 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Mean late rising arrival at those pins, in ps, the slow corner's with both corners loaded
+proc port_register_mean {pins} {
+    set sum 0.0
+    foreach name $pins {
+        set value [get_property [get_pins $name] arrival_max_rise]
+        if {![string is double -strict $value]} { error "port_arrival: no clock arrival at $name" }
+        set sum [expr {$sum + $value}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Delay a clock's whole tree at its root with buffers until its port registers come nearest the target at SS
+# The tree's own skew is kept, and only the root's net changes. The last buffer is then sized for the finer step.
+proc hold_port_arrival {clock pins target buffer sizes least_step} {
+    set block [ord::get_db_block]
+    set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    set added 0
+    set step 0.0
+    set delays {}
+
+    # Size the tree's own root first, which moves every register by less than a buffer's delay
+    estimate_parasitics -placement
+    set root [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    set kept [[$root getMaster] getName]
+    set best [list $kept [expr {abs([port_register_mean $pins] - $target)}]]
+    foreach size $sizes {
+        replace_cell [get_cells [$root getName]] $size
+        estimate_parasitics -placement
+        set error [expr {abs([port_register_mean $pins] - $target)}]
+        if {$error < [lindex $best 1]} { set best [list $size $error] }
+    }
+    replace_cell [get_cells [$root getName]] [lindex $best 0]
+    puts [format "port_arrival: %s root %s sized %s from %s" $clock [$root getName] [lindex $best 0] $kept]
+
+    while 1 {
+        estimate_parasitics -placement
+        set mean [port_register_mean $pins]
+        puts [format "port_arrival: %s %d port registers at %.1f ps at SS, target %.1f ps, %d root buffers added" \
+            $clock [llength $pins] $mean $target $added]
+        set short [expr {$target - $mean}]
+        if {$short < $least_step / 2 || ($added > 0 && $short < $step / 2) || $added >= 40} break
+        set root [lindex [[[$block findBTerm $port] getNet] getITerms] 0]
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [[$root getInst] getLocation] x y
+        insert_buffer -buffer_cell $buffer -load_pins [list [sta::db_to_sta_pin $root]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay_net
+        # The new buffer is the driver of the old root's input
+        foreach iterm [[$root getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { lappend delays [[$iterm getInst] getName] }
+        }
+        incr added
+        estimate_parasitics -placement
+        set step [expr {[port_register_mean $pins] - $mean}]
+    }
+    if {!$added} { return 0 }
+
+    # Size the last buffer for the mean nearest the target
+    set last [get_cells [lindex $delays end]]
+    set best {}
+    foreach size $sizes {
+        replace_cell $last $size
+        estimate_parasitics -placement
+        set error [expr {abs([port_register_mean $pins] - $target)}]
+        if {$best eq "" || $error < [lindex $best 1]} { set best [list $size $error] }
+    }
+    replace_cell $last [lindex $best 0]
+    estimate_parasitics -placement
+    puts [format "port_arrival: %s %d root buffers, the last one %s, port registers at %.1f ps at SS, target %.1f ps" \
+        $clock $added [lindex $best 0] [port_register_mean $pins] $target]
+    return $added
+}
