@@ -314,13 +314,19 @@ v2-doc-picture: $(V2_BUILD)/routed.png
 	convert $(V2_BUILD)/routed.png -resize 480x -colors 64 -strip PNG8:doc/images/routed_2.0.png
 
 # Every release from a clean checkout: releases 1.0 and 1.1 side by side, then release 2.0 followed by release 2.0.1
-# beside release 2.1,
-# never three sign-off runs at once, since two release 1.x runs side by side took up to 43.9 of the machine's 47 GB
-.PHONY: signoff
+# beside release 2.1 followed by release 2.2, never three sign-off runs at once, since two release 1.x runs side by
+# side took up to 43.9 of the machine's 47 GB
+.PHONY: signoff signoff-v21-v22
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-1x || status=1; \
-	$(MAKE) --no-print-directory -j 2 -O signoff-v2-v201 signoff-v21 V21_WITH_UNIT=0 || status=1; \
+	$(MAKE) --no-print-directory -j 2 -O signoff-v2-v201 signoff-v21-v22 V21_WITH_UNIT=0 || status=1; \
+	exit $$status
+
+signoff-v21-v22:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-v21 || status=1; \
+	$(MAKE) --no-print-directory signoff-v22 || status=1; \
 	exit $$status
 
 endif

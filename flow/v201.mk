@@ -176,14 +176,21 @@ signoff-v201:
 	status=0; \
 	$(MAKE) --no-print-directory v201-bench || status=1; \
 	$(MAKE) --no-print-directory v201-bench-four-state || status=1; \
-	$(MAKE) --no-print-directory v201-bridge || status=1; \
-	$(MAKE) --no-print-directory v201-bridge-v21-bench || status=1; \
-	$(MAKE) --no-print-directory v201-first-edge || status=1; \
-	$(MAKE) --no-print-directory v201-ratio || status=1; \
 	$(MAKE) --no-print-directory v201-checks || status=1; \
 	$(MAKE) --no-print-directory v201-synth || status=1; \
 	signoff run signoff/dba2_eco.toml -j $(V201_SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(V201_BUILD)/signoff.log 2>&1 || status=1; \
 	tail -45 $(V201_BUILD)/signoff.log; \
+	exit $$status
+
+# Release 2.0.1's regressions that judge no sign-off figure: its bridge testbench, release 2.1's on it, the first-edge
+# testbench and the clock-ratio run, run for release 2.0.1 alone and recorded by commit
+.PHONY: v201-regressions
+v201-regressions:
+	status=0; \
+	$(MAKE) --no-print-directory v201-bridge || status=1; \
+	$(MAKE) --no-print-directory v201-bridge-v21-bench || status=1; \
+	$(MAKE) --no-print-directory v201-first-edge || status=1; \
+	$(MAKE) --no-print-directory v201-ratio || status=1; \
 	exit $$status
 
 # Release 2.0 and then release 2.0.1, which starts from release 2.0's final database; make signoff runs the two beside

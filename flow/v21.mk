@@ -442,8 +442,6 @@ signoff-v21:
 	$(MAKE) --no-print-directory v21-bench-misses-bad || status=1; \
 	$(MAKE) --no-print-directory v21-bench-four-state || status=1; \
 	$(MAKE) --no-print-directory v21-frame || status=1; \
-	$(MAKE) --no-print-directory v21-bridge || status=1; \
-	$(MAKE) --no-print-directory v21-ratio || status=1; \
 	$(MAKE) --no-print-directory v21-hold || status=1; \
 	test "$(V21_WITH_UNIT)" = 0 || $(MAKE) --no-print-directory v2-unit || status=1; \
 	$(MAKE) --no-print-directory v21-checks || status=1; \
@@ -453,7 +451,19 @@ signoff-v21:
 	grep -q "^SIGNOFF PASS\|^SIGNOFF OPEN" $(V21_BUILD)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory v21-hold-report || status=1; \
 	$(MAKE) --no-print-directory v21-hold-report-bad || status=1; \
-	for spacing in 18 36 9; do \
+	signoff run signoff/dba2_900_feed_18.toml --only ir -v -j 2 --out build/signoff/dba2_900_feed_18 \
+		> $(V21_BUILD)/feed_18.log 2>&1 || status=1; \
+	grep -h "drop/\|^SIGNOFF" $(V21_BUILD)/feed_18.log; \
+	exit $$status
+
+# Release 2.1's regressions that judge no sign-off figure: its bridge testbench, the clock-ratio run and the drop at
+# feed spacings other than 18 um, run for release 2.1 alone and recorded by commit
+.PHONY: v21-regressions
+v21-regressions:
+	status=0; \
+	$(MAKE) --no-print-directory v21-bridge || status=1; \
+	$(MAKE) --no-print-directory v21-ratio || status=1; \
+	for spacing in 36 9; do \
 		signoff run signoff/dba2_900_feed_$$spacing.toml --only ir -v -j 2 --out build/signoff/dba2_900_feed_$$spacing \
 			> $(V21_BUILD)/feed_$$spacing.log 2>&1 || status=1; \
 		grep -h "drop/\|^SIGNOFF" $(V21_BUILD)/feed_$$spacing.log; \
