@@ -87,9 +87,9 @@ set core_port_pins [concat [port_register_pins $request_inputs in] [port_registe
     [port_register_pins $map_inputs in] [port_register_pins $map_outputs out]]
 set fabric_port_pins [concat [port_register_pins $bus_inputs in] [port_register_pins $bus_outputs out]]
 hold_port_arrival core_clk [lsort -unique $core_port_pins] [expr {$port_arrival_core + $port_arrival_allowance_core}] \
-    $root_delay_buffer $root_delay_sizes $root_delay_least_step
+    $root_delay_buffer $root_delay_sizes $port_arrival_tolerance
 hold_port_arrival fabric_clk [lsort -unique $fabric_port_pins] [expr {$port_arrival_fabric + $port_arrival_allowance_fabric}] \
-    $root_delay_buffer $root_delay_sizes $root_delay_least_step
+    $root_delay_buffer $root_delay_sizes $port_arrival_tolerance
 
 # Repair slew and load, then setup at the slow corner and hold at both
 repair_design

@@ -30,9 +30,26 @@ proc port_register_mean {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
+# Give one cell of a clock's root the size that brings the port registers nearest the target
+proc size_for_target {clock name pins target sizes} {
+    set cell [get_cells $name]
+    set kept [get_property $cell ref_name]
+    estimate_parasitics -placement
+    set best [list $kept [expr {abs([port_register_mean $pins] - $target)}]]
+    foreach size $sizes {
+        replace_cell $cell $size
+        estimate_parasitics -placement
+        set error [expr {abs([port_register_mean $pins] - $target)}]
+        if {$error < [lindex $best 1]} { set best [list $size $error] }
+    }
+    replace_cell $cell [lindex $best 0]
+    estimate_parasitics -placement
+    puts [format "port_arrival: %s %s sized %s from %s, %.1f ps from the target" $clock $name [lindex $best 0] $kept [lindex $best 1]]
+}
+
 # Delay a clock's whole tree at its root with buffers until its port registers come nearest the target at SS
 # The tree's own skew is kept, and only the root's net changes. The last buffer is then sized for the finer step.
-proc hold_port_arrival {clock pins target buffer sizes least_step} {
+proc hold_port_arrival {clock pins target buffer sizes tolerance} {
     set block [ord::get_db_block]
     set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
     set added 0
@@ -40,18 +57,8 @@ proc hold_port_arrival {clock pins target buffer sizes least_step} {
     set delays {}
 
     # Size the tree's own root first, which moves every register by less than a buffer's delay
-    estimate_parasitics -placement
-    set root [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
-    set kept [[$root getMaster] getName]
-    set best [list $kept [expr {abs([port_register_mean $pins] - $target)}]]
-    foreach size $sizes {
-        replace_cell [get_cells [$root getName]] $size
-        estimate_parasitics -placement
-        set error [expr {abs([port_register_mean $pins] - $target)}]
-        if {$error < [lindex $best 1]} { set best [list $size $error] }
-    }
-    replace_cell [get_cells [$root getName]] [lindex $best 0]
-    puts [format "port_arrival: %s root %s sized %s from %s" $clock [$root getName] [lindex $best 0] $kept]
+    set tree_root [[[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst] getName]
+    size_for_target $clock $tree_root $pins $target $sizes
 
     while 1 {
         estimate_parasitics -placement
@@ -59,15 +66,15 @@ proc hold_port_arrival {clock pins target buffer sizes least_step} {
         puts [format "port_arrival: %s %d port registers at %.1f ps at SS, target %.1f ps, %d root buffers added" \
             $clock [llength $pins] $mean $target $added]
         set short [expr {$target - $mean}]
-        if {$short < $least_step / 2 || ($added > 0 && $short < $step / 2) || $added >= 40} break
-        set root [lindex [[[$block findBTerm $port] getNet] getITerms] 0]
+        if {$short < $tolerance || ($added > 0 && $short < $step / 2) || $added >= 40} break
+        set load [lindex [[[$block findBTerm $port] getNet] getITerms] 0]
         set dbu [$block getDbUnitsPerMicron]
-        lassign [[$root getInst] getLocation] x y
-        insert_buffer -buffer_cell $buffer -load_pins [list [sta::db_to_sta_pin $root]] \
+        lassign [[$load getInst] getLocation] x y
+        insert_buffer -buffer_cell $buffer -load_pins [list [sta::db_to_sta_pin $load]] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay_net
         # The new buffer is the driver of the old root's input
-        foreach iterm [[$root getNet] getITerms] {
+        foreach iterm [[$load getNet] getITerms] {
             if {[$iterm isOutputSignal]} { lappend delays [[$iterm getInst] getName] }
         }
         incr added
@@ -76,18 +83,10 @@ proc hold_port_arrival {clock pins target buffer sizes least_step} {
     }
     if {!$added} { return 0 }
 
-    # Size the last buffer for the mean nearest the target
-    set last [get_cells [lindex $delays end]]
-    set best {}
-    foreach size $sizes {
-        replace_cell $last $size
-        estimate_parasitics -placement
-        set error [expr {abs([port_register_mean $pins] - $target)}]
-        if {$best eq "" || $error < [lindex $best 1]} { set best [list $size $error] }
-    }
-    replace_cell $last [lindex $best 0]
-    estimate_parasitics -placement
-    puts [format "port_arrival: %s %d root buffers, the last one %s, port registers at %.1f ps at SS, target %.1f ps" \
-        $clock $added [lindex $best 0] [port_register_mean $pins] $target]
+    # Size the last buffer, and then the tree's root again, for the mean nearest the target
+    size_for_target $clock [lindex $delays end] $pins $target $sizes
+    size_for_target $clock $tree_root $pins $target $sizes
+    puts [format "port_arrival: %s %d root buffers, port registers at %.1f ps at SS, target %.1f ps" \
+        $clock $added [port_register_mean $pins] $target]
     return $added
 }

@@ -34,11 +34,13 @@ set clock_gate_lvt ICGx1_ASAP7_75t_L
 # Mean clock arrival of release 2.0's port registers at SS, in ps, from its final layout's port register report
 set port_arrival_core 288.6
 set port_arrival_fabric 150.2
-# Amount by which the placement's estimate at the clock tree stage exceeds the arrival on the routed wires: on
-# release 2.0's placement and tree, 315.8 and 162.4 ps against 288.6 and 150.2 ps after routing
-set port_arrival_allowance_core 27.2
+# Amount by which the placement's estimate at the clock tree stage exceeds the arrival on the routed wires
+# Release 2.0's placement and tree gave 315.8 and 162.4 ps against 288.6 and 150.2 ps after routing. Release 2.2's
+# core clock, whose registers mostly sit behind gates, gave 313.6 ps against 282.7 ps in its first layout with
+# buffered scan ports, so its allowance is that one's; the fabric clock's held release 2.0's within 1 ps.
+set port_arrival_allowance_core 30.9
 set port_arrival_allowance_fabric 12.2
 set root_delay_buffer BUFx4_ASAP7_75t_L
 set root_delay_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-# A root buffer adds at least this much at SS, so a shortfall under half of it is left to the root's size
-set root_delay_least_step 12
+# A shortfall under this is left to the root's size, and a larger one gets a buffer in front of the root
+set port_arrival_tolerance 2.5
