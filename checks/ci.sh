@@ -86,8 +86,16 @@ bench_lane=(
 lane "${bench_lane[@]}" &
 bench_job=$!
 
+# Release 2.2's testbench and the short port trace comparison with its planted fault, in a third lane
+v22_lane=(
+    "v22-bench:make V22_BUILD=build/ci-v22 v22-bench && make V22_BUILD=build/ci-v22 v22-bench-logs-bad"
+    "v22-trace:make v22-trace-short"
+)
+lane "${v22_lane[@]}" &
+v22_job=$!
+
 step flow make ci-flow FLOW_THREADS=8
-step sources make v2-source v21-source v201-source
+step sources make v2-source v21-source v201-source v22-source
 step patch make patch-bench
 step patch-function signoff run signoff/dba_eco.toml --only design,bench -j 4 --out build/signoff/patch-function
 step gates make gate-checks
@@ -98,11 +106,15 @@ step v21-flow make v21-ci-flow FLOW_THREADS=8
 step v201-function signoff run signoff/dba2_eco.toml --only design,bench -j 4 --out build/signoff/v201-function
 step v201-bridge make v201-bridge-short
 step v201-first-edge make v201-first-edge-short
+step v22-function signoff run signoff/dba2_low_power.toml --only lock,design,bench -j 4 --out build/signoff/v22-function
+step v22-flow make v22-ci-flow FLOW_THREADS=8
 step early signoff run signoff/dba.toml --early build/flow/5_place.def -j 8 --out build/signoff/early
 grep -h "^SIGNOFF" build/ci/early.log
 
 wait $bench_job
 collect "${bench_lane[@]}"
+wait $v22_job
+collect "${v22_lane[@]}"
 wait $function_job
 collect "${function_lane[@]}"
 grep -h "^PASS\|^FAIL\|^OPEN\|^SIGNOFF\|^figures" build/ci/function.log
