@@ -1137,3 +1137,212 @@ The ECO stage used the twelve spare cells of the mapping, changed 33 pins and ro
 The sign-off's frozen check found ports, pins, pin order, outline, base layers and the clock tree unchanged but for the two moved flip-flops, and the GDS differs from release 2.0's in M1 to M7 and V1 to V6 only.
 Timing is release 2.0's: setup +51.7 ps at SS, hold +28.1, +16.7 and +8.1 ps at SS, TT and FF, against +28.8, +17.0 and +8.1 ps, since the new paths have hundreds of picoseconds to spare and the moved clock pins shift their leaves' other sinks by at most 1.9 ps.
 Power, drop and the abstract are release 2.0's, and equivalence proves the changed netlist equal to the synthesized patched RTL at every compare point.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's RTL, its bridge included, laid out again at the locked 800 MHz limits in release 2.0's footprint, with the standard cells' power cut by design.
+The top keeps everything: outline, ports, pins, pin order, M7 supply straps and the port registers' clock arrival of release 2.0.
+Its RTL is ``rtl/v22/files.f``, which names the units that change in ``rtl/v22/`` beside the unchanged units of releases 2.1 and 2.0. Its flow is ``flow/v22.mk`` with ``flow/v22/``, and its sign-off configuration ``signoff/dba2_low_power.toml``.
+
+Power baseline of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The baseline is the sign-off's power check on release 2.0's final layout (run 17, signed off again unchanged in runs 22 and 27): the locked workload run on the final netlist, every pin's activity from that run, Liberty at SS and the extracted wires.
+The sign-off's figures split as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (mW)
+     - What it holds
+   * - ``power_mw``
+     - 43.343
+     - every instance's Liberty power, plus the limits' stated figure added to each macro instance
+   * - ``macro_power_mw``
+     - 36.335
+     - the 12 macros: their Liberty power (4.335, of which leakage 1.547) and the stated 32.0 (4 x 3.0 and 8 x 2.5)
+   * - ``clock_power_mw``
+     - 3.562
+     - clock buffers (3.404) and clock gates (0.157)
+   * - ``sequential_power_mw``
+     - 3.148
+     - flip-flops
+   * - ``combinational_power_mw``
+     - 0.298
+     - every other standard cell
+   * - ``leakage_power_mw``
+     - 1.805
+     - standard cells (0.258) and macros (1.547)
+
+The per-instance file of the same check sums to the same figures to 0.1 uW, and ``power_mw - macro_power_mw`` equals the sum of the clock, sequential and combinational figures, so the standard cells draw 7.007 mW at SS on the locked workload.
+That is release 2.2's baseline, and its bound is 15% below it: at most 5.956 mW for ``power_mw - macro_power_mw``, a goal of the sign-off configuration.
+The macros' part of ``macro_power_mw`` (the figure less the stated 32.0 mW) is held at most at release 2.0's 4.335 mW by a goal of its own, so that a macro saving cannot stand in for the cells.
+The macros' Liberty leakage belongs to the macros, not to the standard cells; an earlier split that gave the standard cells 1.81 mW of leakage counted it twice.
+``make v21-leakage`` sums Liberty leakage without the workload's states and gives 0.233 mW for the same cells.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``checks/v22/power_breakdown.py`` splits a sign-off run's per-instance file by kind, unit and threshold voltage, and fails unless its sums match the run's own figures. Named cells belong to the unit in their name; a cell that synthesis or repair named belongs to the unit that most of the flip-flops in its output cone belong to, and a clock buffer to the unit that holds most of its sinks (the trunk where none holds half).
+
+On release 2.0's whole workload (mW, dynamic power unless the column says leakage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock buffers
+     - Clock gates
+     - Registers
+     - Combinational
+     - Leakage
+     - Total
+   * - Merge
+     - 1.146
+     - 0.116
+     - 0.789
+     - 0.068
+     - 0.095
+     - 2.213
+   * - Descriptor store and read-ahead queues
+     - 0.458
+     - 0.002
+     - 0.675
+     - 0.016
+     - 0.012
+     - 1.164
+   * - Map output
+     - 0.259
+     - 0.007
+     - 0.498
+     - 0.043
+     - 0.031
+     - 0.838
+   * - Placement
+     - 0.328
+     - 0
+     - 0.476
+     - 0.003
+     - 0.007
+     - 0.813
+   * - Clock tree trunk
+     - 0.575
+     - 0
+     - 0
+     - 0
+     - 0.003
+     - 0.577
+   * - Ingress
+     - 0.165
+     - 0
+     - 0.275
+     - 0.012
+     - 0.005
+     - 0.456
+   * - Registers and reciprocal
+     - 0.181
+     - 0.009
+     - 0.181
+     - 0.002
+     - 0.013
+     - 0.386
+   * - Recost
+     - 0.121
+     - 0.016
+     - 0.106
+     - 0.043
+     - 0.085
+     - 0.371
+   * - Spare cells, bridge, AHB, frame timer, reset synchronizers, scan enable, memory wrappers
+     - 0.082
+     - 0.005
+     - 0.090
+     - 0.003
+     - 0.008
+     - 0.188
+   * - Standard cells
+     - 3.315
+     - 0.155
+     - 3.090
+     - 0.190
+     - 0.258
+     - 7.007
+
+By threshold voltage, every clock buffer is LVT (3.315 mW), every clock gate RVT, and the registers are 3.054 mW RVT and 0.036 mW LVT; leakage is 0.109 mW RVT and 0.149 mW LVT.
+
+The clock network is where the power goes. 792 clock buffers run at the full rate in five to nine levels, and they reach 4,556 full-rate sinks: 3,881 flip-flops that no gate covers and 675 clock gates, 512 of which are the merge unit's open-list gates, one an entry.
+The other 10,076 flip-flops and the 20 macro clock pins stand behind gates, which open about 0.5% of the cycles, so their 1,026 buffers draw 0.15 mW in all.
+A flip-flop on the full-rate clock draws about 0.72 uW in its clock pin, and about 0.7 uW more of the tree's power; one behind a closed gate draws about 0.01 uW.
+Most of the 3,881 free-running flip-flops load on few cycles: 964 in merge (the open vector, the active configuration and counters), 916 in the descriptor store (816 of them the read-ahead queue entries), 624 in placement (the deferred and start vectors), 580 in the map output (returned records and scan state), 368 in ingress (the queue's head and tail entries) and 229 in the registers' reciprocal units.
+
+The traffic window (``signoff/dba2_traffic.toml``, generated by ``checks/v22/traffic_window.py``) starts the same power check at the end of the workload's set-up over AHB, 8,413.7 ns into its 25,753.7 ns (release 2.0), so the window holds the traffic and the run's end.
+The set-up is a third of the workload, whose frames are 1,024 core cycles long against the product's 100,000, so a saving in idle or close phases weighs more on the workload than in service; the traffic window shows what is left of each saving under traffic.
+
+Plan of release 2.2
+~~~~~~~~~~~~~~~~~~~
+
+Each change is estimated from the tables above, before the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Estimated saving on the workload
+   * - Gate the register groups that no gate covers and that load on few cycles, behind the clock gate wrapper with ``scan_en`` as test enable: read-ahead queue entries, placement's deferred and start vectors, merge's open vector, active configuration and counters, the map output's returned records and scan state, the ingress queue's entries, the reciprocal. Each gate's enable is the OR of every load of the registers behind it, reset and clear included, and the registers keep their own load logic behind it
+     - about 2.0 mW of registers for about 3,000 flip-flops, less about 0.03 mW for the new gates
+   * - Put the 128 open-list gates of each merge unit behind a few group gates, so that only the group gates see the full-rate clock
+     - about 0.1 mW of gate clock pins
+   * - The full-rate tree then reaches about 1,000 to 1,500 sinks instead of 4,556, and needs fewer buffers and levels
+     - about 1.5 mW of clock buffers
+   * - Aim the tree's leaves at 80 ps of slew at the registers instead of the libraries' 37.5 ps, so that a leaf drives more sinks (on release 2.0's placement, 743 clock buffers instead of 1,841 for 15 ps more skew)
+     - about 0.2 mW beyond the line above
+   * - Registers that load unchanged data every cycle
+     - covered by the first line where they are large; the rest are under 30 flip-flops a channel and are left
+   * - Lanes and comparators whose operands toggle while their result is unused
+     - not taken: all combinational logic draws 0.19 mW
+   * - Macro reads that the merge forwarding makes unneeded
+     - not taken: the bound is on the standard cells, and the macros' own goal keeps them at release 2.0's
+   * - Threshold voltage and drive strength recovered where the slack allows
+     - at most 0.1 mW of LVT leakage; SLVT is not used
+   * - Hold buffers
+     - not taken: the 4,135 hold cells draw 0.026 mW
+   * - Scan chains stitched by location after detailed placement, so that their order no longer moves the placement
+     - none; it keeps the setup margin that release 2.1 lost to the chain order
+
+Together the estimate is about 3.5 mW for the standard cells, half of the baseline, against the bound of 5.956 mW.
+
+Clock tree and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top times its paths against the port registers' clock arrival in release 2.0's views, so release 2.2 keeps the mean arrival of the core and fabric port registers within 5 ps of release 2.0's at SS and FF (core 288.6 and 174.7 ps, fabric 150.2 and 82.6 ps, by the project's port register report on release 2.0's final layout), and takes the tree's savings below them.
+The tree builder balances every branch, so a tree whose registers mostly stand behind gates reaches them all through a gate's delay. On release 2.2's placement the flow's tree, built as release 2.0's with a skew limit of 60 ps, reaches the port registers at 297.3 ps at SS by the placement's estimate, and the fabric port registers at 157.0 ps.
+Both are earlier than release 2.0's tree reached its own by the same estimate (315.8 and 162.4 ps, which routing turned into 288.6 and 150.2 ps), so the flow delays each clock at its root: it sizes the root buffer and, where the port registers are still more than 2.5 ps early, adds a buffer in front of it and sizes that buffer and the root again, until their mean is nearest the target.
+The target is release 2.0's routed arrival plus the amount by which the estimate exceeds the routed arrival: 27.2 ps for release 2.0's core clock, 30.9 ps for release 2.2's, whose registers mostly sit behind gates (its first layout with buffered scan ports), and 12.2 ps for the fabric clock, which release 2.2's layouts repeated within 1 ps.
+Every register of the clock moves with its port registers, so the tree's skew and the port registers' place in it stay as built, and the power that the root's cells add is a few microwatts.
+``make v22-port-clock`` measures the port registers' mean arrival on the routed layout of both releases by the same script, one corner a session, and fails where release 2.2's lies more than 5 ps from release 2.0's at SS or FF.
+
+Scan chains
+~~~~~~~~~~~
+
+The scan flip-flops are stitched after detailed placement, by their final places, with release 2.1's rules for chain ends. Global placement and repair no longer see the chains, so the chain order cannot move the placement, which cost release 2.1 16.6 ps of setup in the flow.
+Every new clock gate takes ``scan_en`` as its test enable, so every register is clocked in shift whatever its gate's enable.
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports must behave as release 2.1's at 1.25 ns, cycle for cycle.
+``tests/v22/trace`` binds a monitor to the ports of both releases' RTL, runs every run of the locked testbench and of the bridge testbench on each, and compares their transfers line by line: map beats with their data, request ready in every core cycle, the AHB port's ready and response in every fabric cycle and its read data at the end of each read. It fails on a copy in which the ingress gate's enable misses the frame start (``make v22-trace``, short set in CI).
+Each gate's enable is the OR of every load of the registers behind it, the core reset included, and the registers keep their own load logic behind the gate, so a gate that opens more often changes no register.
+Simulation-only assertions check, for each new gate, that the registers behind it hold the value that a copy on the free clock would hold, or that the gate is open in every cycle in which one of them would load. The locked testbench runs them in both simulators, and ``checks/v22/bench_logs.py`` fails a run whose log holds an error line, since the four-state simulator carries on after an assertion fails.
+
+Changes to the plan
+~~~~~~~~~~~~~~~~~~~
+
+The first RTL put the open-list gates, recost's gates, the register unit's write gates and the map output's format and FIFO gates behind new group gates, so that only about 170 sinks saw the free clock.
+The tree builder then balanced every register against the branches through two gates, and on the first placement it reached the port registers at 372 ps at SS by the placement's estimate, against release 2.0's 315.8 ps by the same estimate, which no root delay can take back. Every gate of release 2.2 therefore stands directly on the free clock, with the inner enable ANDed with the outer one, and the open list keeps release 2.0's 128 entry gates.
+The relaxed leaf slew was withdrawn before the first layout: the sign-off allows 60 ps of clock-pin slew at TT for ASAP7, and the tree builder capped the flow's request at 42.3 ps.
+With release 2.0's skew limit of 30 ps the tree builder padded the free-running flip-flops' short branches until every register was reached at 345 to 363 ps. With 60 ps, the limit that its own report asks for, it reached them at 273 to 296 ps with 22.5 ps of skew.
+The clock gates are the kit's ICGx1 in LVT rather than RVT, at the same footprint. Almost every register now stands behind a gate, and the RVT gate's delay grows more from FF to SS than the LVT tree buffers' do, so with RVT gates the port registers reached 293.2 ps at SS and 167.2 ps at FF after routing, against release 2.0's 288.6 and 174.7 ps, and no single delay at the root could bring both within 5 ps.
+The threshold voltage recovery was not taken, since the standard cells came out at less than half of the bound without it.

@@ -46,15 +46,21 @@ foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
     set net [$bterm getNet]
     set inst [odb::dbInst_create $block $port_buffer scan_port_buffer_$added]
-    set outside [odb::dbNet_create $block scan_port_net_$added]
-    $bterm disconnect
-    $bterm connect $outside
-    if {[$bterm getIoType] eq "INPUT"} {
-        [$inst findITerm A] connect $outside
-        [$inst findITerm Y] connect $net
-    } else {
+    set inner [odb::dbNet_create $block scan_port_net_$added]
+    if {[string match scan_in* [$bterm getName]]} {
+        # The port keeps its net, which bears the port's name, and its loads move behind the buffer
+        set loads [$net getITerms]
         [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $outside
+        [$inst findITerm Y] connect $inner
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $inner
     }
     lassign [$bterm getFirstPinLocation] found x y
     if {!$found} { error "place: scan port [$bterm getName] has no pin" }

@@ -6,7 +6,7 @@
 # by the clock arrival at the block's reference register, at SS for -max and at FF for -min.
 # Setup read at TT or FF, and hold read at SS or TT, is therefore moved by the difference in arrival
 # between the corners, which makes input checks harder and output checks easier.
-#   core_clk: SS late 279.5 ps, early 234.5 ps; FF late 169.7 ps, early 144.5 ps
+#   core_clk: SS late 280.2 ps, early 233.9 ps; FF late 169.7 ps, early 144.5 ps
 #   fabric_clk: SS late 127.6 ps, early 106.3 ps; FF late 76.4 ps, early 64.5 ps
 
 # Core clock
@@ -40,9 +40,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # Core ports
-set_input_delay -clock core_clk -max 5279.5 [get_ports {req*_valid req*_data[*] map*_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock core_clk -max 5280.2 [get_ports {req*_valid req*_data[*] map*_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_input_delay -clock core_clk -min 144.5 [get_ports {req*_valid req*_data[*] map*_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock core_clk -max 4765.5 [get_ports {req*_ready map*_valid map*_first map*_last map*_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock core_clk -max 4766.1 [get_ports {req*_ready map*_valid map*_first map*_last map*_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_output_delay -clock core_clk -min -169.7 [get_ports {req*_ready map*_valid map*_first map*_last map*_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # Fabric ports
