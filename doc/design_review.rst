@@ -9,6 +9,7 @@ Rows V1 to V14 are the cases that reviewers who had no part in release 2.0's pla
 Rows W1 to W10 are the cases that reviewers who had no part in release 2.1's plan found in it; they saw the requirements, the plan (specification, Release 2.1), its constraints and the reports of its first layout.
 Rows X1 to X10 are the cases that a reviewer who had no part in release 2.1's bridge found in it; the reviewer saw the requirements, the interface and the change, and ran scratch benches of the bridge with the real bus port, register unit and reset synchronizers at core periods from 0.5 to 40 ns, a lock-step comparison of release 2.0's and 2.1's bridges, four-state power-up runs and the sign-off's crossing check on a trial layout.
 Rows Y1 to Y10 are the cases that a reviewer who had no part in release 2.0.1's change found in it; the reviewer saw the requirements, the interface, the change and the logs of its first layout, and ran a scratch bench of the patched bridge with the real bus port and reset synchronizers at 14 clock pairs from 1.25 ns against 0.7 ns to 1.0 ns against 5.3 ns, with four-state power-up runs and mutants of the bridge.
+Rows Z1 to Z6 are cases that the review of release 2.2's work order raised, and rows Z7 to Z22 the cases that a reviewer who had no part in release 2.2's plan found in it; the reviewer saw the requirements, the interface, the plan (specification, Release 2.2) and its first RTL, and ran the locked testbench with a counter on every clock gate and 22 planted enable faults in scratch copies.
 Test names are the testbench's runs (see the testbench guide), the directed cases in tests/cases, and the runs of the descriptor store's unit testbench (tb/v2).
 
 .. list-table::
@@ -330,3 +331,113 @@ Test names are the testbench's runs (see the testbench guide), the directed case
      - minor
      - Reworded, and the integration notes have their Release 2.0.1 section.
      - None
+   * - Z1
+     - The old split counted the twelve macros' 1.55 mW of Liberty leakage as the standard cells', so a bound fixed before the baseline was settled could pass with no change.
+     - blocker
+     - The baseline is the sign-off's ``power_mw - macro_power_mw`` on release 2.0's final layout, 7.007 mW, whose leakage part is 0.258 mW; the bound of 5.956 mW is set from it, and the runs record's table is corrected.
+     - ``checks/v22/power_breakdown.py`` on release 2.0's sign-off run, whose sums match the run's figures; goal ``standard_cell_power_mw``
+   * - Z2
+     - A goal on ``power_mw`` alone passes when a macro saving stands in for missed cell savings.
+     - major
+     - The cell goal is on ``power_mw - macro_power_mw``, and the macros' Liberty power (``macro_power_mw`` less the stated 32.0 mW) has a goal of its own at release 2.0's 4.3353 mW.
+     - Goals ``standard_cell_power_mw`` and ``macro_liberty_power_mw`` of ``signoff/dba2_low_power.toml``
+   * - Z3
+     - Own scripts must not measure what the sign-off measures (drop, clock latency and skew, pins and outline, the locked testbench), and the locked power corner is SS alone.
+     - major
+     - The project's scripts only split the sign-off's own per-instance file and compare the port registers' mean arrival with release 2.0's, which no sign-off figure gives. Drop, skew, pins, outline and the testbench are the sign-off's, and every power figure is at SS.
+     - Sign-off checks ``ir``, ``clocks``, ``frozen``, ``bench``; ``make v22-port-clock``
+   * - Z4
+     - The workload is a third AHB set-up with 1,024-cycle frames, so idle and close-phase savings weigh more than in service.
+     - major
+     - The traffic window starts the same power check at the end of the set-up, and both tables stand side by side. The product's 100,000-cycle frames hold at most 128 requests a channel, so its gates stay closed longer than the workload's.
+     - ``make v22-power-windows``, ``make v22-power-tables``
+   * - Z5
+     - Six configurations fit 300 minutes only with the non-sign-off regressions out of ``make signoff`` and never three sign-off runs at once.
+     - major
+     - ``make signoff`` keeps the sign-off runs and the checks that the specification names for them; the bridge, clock-ratio and trace runs and the drop at other feed spacings are targets of their own, and release 2.2 runs after release 2.1 in the second lane.
+     - A release run of ``make signoff SIGNOFF_ARGS=--release``, not yet made
+   * - Z6
+     - A tree rebuilt for power moves the port registers' clock arrival, which the top has timed against.
+     - blocker
+     - The flow sizes or delays each clock's root until the port registers' estimated arrival matches release 2.0's, with the estimate's offset from the routed arrival measured on release 2.0's and release 2.2's layouts.
+     - ``make v22-port-clock``, at SS and FF against release 2.0's final layout
+   * - Z7
+     - The enable terms ``credit`` and ``reopen_index != 0`` of merge's close gate, ``credit`` of recost's control gate and ``walk_returned`` of the walk gate can never decide a load, so planted faults that drop them pass every run.
+     - minor
+     - Kept, since each enable is the OR of the loads as the RTL writes them and does not rest on invariants across units. A mutant on these terms changes no register.
+     - Sign-off ``mutants``; listed as redundant here
+   * - Z8
+     - The four-state simulator carries on after an RTL assertion fails, so a run that prints an assertion error still ends with BENCH PASS.
+     - blocker
+     - ``checks/v22/bench_logs.py`` fails any run whose log holds an error line, in both simulators.
+     - ``make v22-bench``, ``make v22-bench-four-state``, ``make v22-bench-logs-bad``
+   * - Z9
+     - A gate that lost its reset term passes the locked testbench where nothing loads during the reset: the divider gate keeps the old reciprocal after a core reset with no division running, the ingress gate keeps the accepted count, merge's close gate keeps the active limits.
+     - major
+     - Every gate whose registers have a reset takes the reset in its enable, and the assertions compare the gated registers with copies on the free clock. No run resets the core with the reciprocal idle and then reads ``PROFILE_RECIP``, and the sign-off's mutants leave assertions out.
+     - RTL assertions in both simulators; open: no directed run
+   * - Z10
+     - The ingress and placement assertions restated the gate's enable, so they could never fire on a load that the enable lacks.
+     - major
+     - Both now compare the gated registers with copies on the free clock.
+     - ``make v22-bench`` in both simulators
+   * - Z11
+     - The root delay stopped silently, moved in steps wider than the 5 ps band, looked at SS alone, and the arrival check passed with one corner's report.
+     - major
+     - The root buffer is sized first and the added buffers only where the shortfall exceeds half a buffer's delay; the check needs the SS and FF reports and fails outside the band.
+     - ``make v22-port-clock``; ``make v22-check-faults`` (planted shift)
+   * - Z12
+     - The macro goal allows 0.1 uW above release 2.0's figure, so a change in the idle inputs of the macros could fail it.
+     - minor
+     - Kept as the requirement sets it; release 2.2 keeps every macro access of release 2.1.
+     - Goal ``macro_liberty_power_mw``
+   * - Z13
+     - The flow times and repairs hold at SS and FF only, not at TT.
+     - minor
+     - As in releases 2.0 and 2.1; the sign-off times hold at SS, TT and FF.
+     - Sign-off ``slack``
+   * - Z14
+     - The ingress gate's enable takes ``req_valid`` from the port (562 ps budget), and the map port gate ``map_ready`` (812 ps).
+     - major
+     - Gate enables are timed as clock gating checks against the gate's early clock.
+     - Sign-off ``slack`` at SS in both modes
+   * - Z15
+     - A core reset asserts ``rst_n`` asynchronously into about 60 more gate enables, and ``scan_en`` reaches every gate's test enable.
+     - minor
+     - The gate latches its enable while the clock is low, so a change of enable gives no glitch; one near the falling edge can at worst give the registers behind it one more edge while the reset holds them, and the reset synchronizer keeps the reset for more cycles than that. ``scan_en`` changes with the clocks stopped, as the integration notes say.
+     - Locked testbench ``core_reset``; sign-off ``crossings``
+   * - Z16
+     - Scan shift and capture through the new gates: capture with ``scan_en`` low uses the functional enables, and a gate stuck open is not seen where the registers keep their own load logic.
+     - major
+     - Every gate's test enable is ``scan_en``, so shift clocks every register. Test patterns are not generated, and the coverage lost to stuck-open gates is not counted.
+     - Scan shift simulation through every chain on the final netlist (``make v22-checks``); open: patterns
+   * - Z17
+     - Hold and skew across gates at FF and TT, with most registers behind a gate.
+     - major
+     - Hold is repaired with the tree built and checked at every corner.
+     - Sign-off ``slack`` at SS, TT and FF in both modes
+   * - Z18
+     - The port register sets differ between the releases, since release 2.2's request and map registers stand behind gates.
+     - minor
+     - The same script finds them on both layouts from the same constraints, 649 core and 85 fabric registers in each.
+     - ``make v22-port-clock``
+   * - Z19
+     - Mutants that widen an enable change no register, so the bench cannot see them.
+     - minor
+     - The sign-off's mutant check judges them; survivors are listed in the runs record.
+     - Sign-off ``mutants``
+   * - Z20
+     - The trace comparison sees map beats only on transfers, read data only at the end of a read, runs in the two-state simulator and compares nothing inside the block.
+     - minor
+     - As required, data are compared on transfers only; the locked testbench's own checks and the RTL assertions cover the rest.
+     - ``make v22-trace``; listed in the README
+   * - Z21
+     - Synthesis or layout could clone or merge clock gates, so the enables proven would differ from the RTL's.
+     - minor
+     - The tree builder is not allowed to copy clock gates, and equivalence proves the final netlist.
+     - Sign-off ``equiv`` and ``rtl``
+   * - Z22
+     - The 78 spare flip-flops stay on the free clock and keep the full-rate trunk reaching the whole die.
+     - minor
+     - Kept, so that release 2.2 can take metal-only changes as release 2.0 does; they draw about 0.06 mW of register power.
+     - Power tables (spare cells row)
