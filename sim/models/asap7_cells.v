@@ -21,6 +21,23 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
+// The LVT twin, to which release 2.2's layout takes every clock gate
+module ICGx1_ASAP7_75t_L (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (
+      .CLK (CLK),
+      .ENA (ENA),
+      .SE  (SE),
+      .GCLK(GCLK)
+  );
+
+endmodule
+
 module DFFASRHQNx1_ASAP7_75t_R (
     input  wire CLK,
     input  wire D,
