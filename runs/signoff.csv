@@ -63,6 +63,24 @@ dba2_eco,setup_slack_ns,0.051661
 dba2_eco,synth_cells,52603
 dba2_eco,timed_endpoints,60190
 dba2_eco,wire_length_um,396561
+dba2_low_power,bench_accepted_requests_per_kcycle,1000
+dba2_low_power,bench_close_latency_cycles,11
+dba2_low_power,bench_placed_bursts_per_kcycle,1000
+dba2_low_power,cell_area_um2,10186.6
+dba2_low_power,core_area_um2,31357.5
+dba2_low_power,die_area_um2,32148.9
+dba2_low_power,excepted_endpoints,358
+dba2_low_power,exceptions,18
+dba2_low_power,hold_slack_ns,0.007338
+dba2_low_power,macro_liberty_power_mw,4.3347
+dba2_low_power,max_delays_ns,16.25
+dba2_low_power,period_ns,1.25
+dba2_low_power,power_mw,38.9046
+dba2_low_power,setup_slack_ns,0.068182
+dba2_low_power,standard_cell_power_mw,2.56991
+dba2_low_power,synth_cells,52306
+dba2_low_power,timed_endpoints,60252
+dba2_low_power,wire_length_um,405177
 dba_eco,bench_accepted_requests_per_kcycle,1000
 dba_eco,bench_close_latency_cycles,11
 dba_eco,bench_placed_bursts_per_kcycle,1000
