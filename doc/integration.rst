@@ -467,6 +467,44 @@ The Liberty models agree with the routed block within 3.9 ps on the map and requ
 The tables above this section (clocks, port budgets, insertion delays and the top's clock frequency) are release 1.x's; for release 2.1 this section replaces them.
 The spare cells, scan chains and their order are release 2.0's.
 
+Release 2.2
+-----------
+
+Release 2.2 drops into release 2.0's place: the outline, every pin, the pin order and the M7 supply straps are release 2.0's, which the sign-off's frozen check holds against release 2.0's final layout and ``make v22-footprint`` checks against ``views/2.0/dba_top.lef``.
+Its views are in ``views/2.2`` and are built by ``make v22-views``. Its RTL has release 2.1's bridge, so the erratum of releases 1.0, 1.1 and 2.0 is gone, as in release 2.1, and the interface's text for release 2.1 around a core reset applies (interface, Core reset and the AHB port).
+The clock periods, port budgets, registers and ``FRAME_CYCLES`` reset value are release 2.0's, so software and the top's constraints stay release 2.0's.
+
+The port registers are clocked where release 2.0's were (``make v22-port-clock``, one session a corner, run 30's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` port registers (649): mean, spread (ps)
+     - ``fabric_clk`` port registers (85): mean, spread (ps)
+     - Release 2.0: core, fabric means (ps)
+   * - SS
+     - 291.4, 23.2
+     - 152.3, 2.2
+     - 288.6, 150.2
+   * - TT
+     - 217.2, 19.8
+     - 110.3, 1.8
+     - 215.9, 106.9
+   * - FF
+     - 175.7, 19.1
+     - 86.6, 2.5
+     - 174.7, 82.6
+
+A top balanced to release 2.0's views therefore keeps its balance within 4 ps at SS and FF, and release 2.2's own models give the exact figures.
+
+Power for the grid falls: counted once by Liberty at the workload, the block draws 6.9 mW (cells 2.6, macros 4.3) against release 2.0's 11.3 mW, and with each macro at the larger of Liberty and its stated figure about 34.6 mW against 39.0 mW. These are workload figures on frames of 1,024 core cycles, a third of them AHB set-up; the product's frames of 100,000 cycles leave the gates closed for longer.
+The sign-off's drop with the straps held along their length is 1.00%, as in release 2.0.
+
+Almost every register now stands behind one of the block's 713 clock gates, the kit's ICGx1 in its LVT flavour, each with ``scan_en`` as test enable, so the scan chains shift through every flip-flop. The chains are stitched again by the final places, so their order differs from release 2.0's and release 2.0's test patterns must not be used: generate them from release 2.2's final netlist.
+Change ``scan_en`` and ``test_mode`` only with the clocks stopped, since every gate takes ``scan_en`` at once. The gates latch their enables while the clock is low, so an enable that changes with the core reset gives no glitch.
+The spare cells are release 2.0's in count, mix and spread, placed again with the new layout.
+
 Release 2.0.1
 -------------
 

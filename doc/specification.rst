@@ -1346,3 +1346,11 @@ The relaxed leaf slew was withdrawn before the first layout: the sign-off allows
 With release 2.0's skew limit of 30 ps the tree builder padded the free-running flip-flops' short branches until every register was reached at 345 to 363 ps. With 60 ps, the limit that its own report asks for, it reached them at 273 to 296 ps with 22.5 ps of skew.
 The clock gates are the kit's ICGx1 in LVT rather than RVT, at the same footprint. Almost every register now stands behind a gate, and the RVT gate's delay grows more from FF to SS than the LVT tree buffers' do, so with RVT gates the port registers reached 293.2 ps at SS and 167.2 ps at FF after routing, against release 2.0's 288.6 and 174.7 ps, and no single delay at the root could bring both within 5 ps.
 The threshold voltage recovery was not taken, since the standard cells came out at less than half of the bound without it.
+
+Results at release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Whole sign-off run 30 gave SIGNOFF PASS: 2.570 mW for the standard cells at SS on the locked workload, 63.3% below the baseline and within the bound of 5.956 mW, with the macros' Liberty power at 4.3347 mW against release 2.0's 4.3353 mW (runs record, Release 2.2).
+Setup is +68.2 ps at SS, hold +31.1, +17.2 and +7.3 ps at SS, TT and FF, with 52,306 cells after synthesis in release 2.0's outline and 1.00% of static drop with the straps held along their length.
+The registers fell from 3.090 to 0.431 mW and the clock buffers from 3.315 to 1.447 mW, more than the plan's estimates, since the gates open on 1% to 12% of the cycles and only 856 sinks stay on the full-rate tree; the LVT gates and the open list's 512 full-rate gates make the gates' own power rise from 0.155 to 0.233 mW.
+The port registers lie within 2.8 and 2.1 ps of release 2.0's mean arrival at SS and within 1.0 and 4.0 ps at FF, for the core and fabric clocks.

@@ -5,7 +5,8 @@ Reads a sign-off output folder (report.json, power/instances.tsv, power/macro*.l
 layout/final.v and layout/final.def) and the limits file that states the macros' own power, and splits the
 power by category, by unit and by threshold voltage.
 
-Categories: clock buffers and inverters (instances named clkbuf_*, clkinv*, clkload*), clock gates (ICG
+Categories: clock buffers and inverters (instances named clkbuf_*, clkinv*, clkload*, and every buffer or
+inverter reached from a clock port or a clock gate's output through buffers and inverters), clock gates (ICG
 cells), registers (flip-flops and latches) and combinational cells (fill, tap and decap cells among them,
 at zero power, as the sign-off counts them), each as dynamic power (internal plus switching). Leakage of
 all standard cells is a row of its own. Macros are given with their Liberty power and, apart, with the
@@ -83,6 +84,8 @@ KIT_INPUTS = {"A", "B", "C", "D", "E", "A1", "A2", "A3", "B1", "B2", "B3", "C1",
 PHYSICAL = {"FILLER", "DECAP", "TAPCELL"}
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkinv|clkload)")
+CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|HB)")
+CLOCK_PORTS = ("core_clk", "fabric_clk")
 UNNAMED = re.compile(r"^(_\d+_|(rebuffer|hold|input|output|remap|load_slew)\d+)$")
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw"]
@@ -435,6 +438,23 @@ class Design:
                 kind = "clock_buffers"
             self.kind[name], self.vt[name] = kind, vt
         self.connect()
+        self.mark_clock_buffers()
+
+    def mark_clock_buffers(self):
+        """Buffers and inverters on a clock net count as clock buffers, whatever their names, as the timer counts them."""
+        nets = [self.netlist.aliases.get(clock, clock) for clock in CLOCK_PORTS]
+        nets += [net for name, kind in self.kind.items() if kind == "clock_gates" for net in self.outputs[name]]
+        seen = set()
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in self.loads.get(net, []):
+                if name == "<port>" or not CLOCK_CELL.match(self.netlist.cells[name]):
+                    continue
+                self.kind[name] = "clock_buffers"
+                nets += self.outputs[name]
 
     def is_output(self, name, pin):
         cell = self.netlist.cells[name]

@@ -8,6 +8,7 @@ It is one flat block, `dba_top`, on ASAP7 with the metal stack cut to M1-M7, at 
 
 | Release | Commit | Sign-off | Run |
 | --- | --- | --- | --- |
+| 2.2, the 800 MHz part with release 2.1's bridge and 63% less standard-cell power in release 2.0's footprint | 1bf0eff | SIGNOFF PASS (run 30, whole sign-off of the working checkout); not yet signed off by a release run | run 30 (runs 28 and 29 before it) |
 | 2.0.1, a metal-only ECO of 2.0 on its spare cells that gives its bridge release 2.1's rule around a core reset | a4a894a | SIGNOFF PASS with the release bars, lock included | run 27 (runs 24 to 26 before it) |
 | 2.1, the 900 MHz speed grade of 2.0 in its footprint, with a bridge that answers every access once around a core reset | d081daa | SIGNOFF PASS with the release bars, lock included; again from a4a894a in run 27 | run 22 |
 | 2.0, a cost-down derivative: descriptors in a register file a channel, gated macro clocks, its own outline and spare cells | 1950e2a | SIGNOFF PASS with the release bars, lock included; again from d081daa in run 22 and from a4a894a in run 27 | run 17 |
@@ -16,6 +17,61 @@ It is one flat block, `dba_top`, on ASAP7 with the metal stack cut to M1-M7, at 
 
 A release is named by its commit; the repository holds no tags.
 Each release run is `make signoff SIGNOFF_ARGS=--release` from a clean checkout (runs/runs.rst). Run 22, on d081daa, signed off all four releases in 207 minutes, releases 1.0 and 1.1 side by side and then releases 2.0 and 2.1 side by side, lock included; the machine used at most 39.4 GB. Run 27, on a4a894a, signed off all five configurations (releases 1.0, 1.1, 2.0, 2.0.1 and 2.1) in 239 minutes, releases 1.0 and 1.1 side by side, then release 2.0 followed by release 2.0.1 beside release 2.1, never three sign-off runs at once, lock included; memory in use, sampled every 30 seconds, peaked at 40,734 MiB of the machine's 48,330 MiB. Releases 1.0, 1.1 and 2.0 keep the RTL, stages, settings, constraints and sign-off configurations with which run 17 signed them off, and their records held every figure to theirs. Releases 1.0, 1.1 and 2.0 keep release 2.0's bridge, whose behaviour around a core reset is an erratum with a software workaround (interface, Erratum of releases 1.0, 1.1 and 2.0).
+
+## Release 2.2
+
+Release 2.2 is release 2.1's RTL, its bridge included, laid out again at the locked 800 MHz limits in release 2.0's place in the top: the same outline, pins, pin order and M7 supply straps, and the port registers clocked within 5 ps of release 2.0's at SS and FF (specification, Release 2.2).
+Its RTL (`rtl/v22/files.f`) puts 3,732 flip-flops that loaded on few cycles behind 54 new clock gates, each enabled by the OR of every load behind it with the core reset, with `scan_en` as test enable; the ports behave as release 2.1's, transfer by transfer, in every run of the locked and bridge testbenches.
+The layout stitches the scan chains after detailed placement, builds the tree with LVT clock gates and a 60 ps skew limit, and sizes or delays each clock's root until its port registers reach release 2.0's arrival.
+Its flow is `flow/v22.mk` and `flow/v22/`, its sign-off configuration `signoff/dba2_low_power.toml` with the locked `signoff/dba.limits.toml`, and its views `views/2.2/`.
+<img src="doc/images/routed_2.2.png" width="200" alt="Routed release 2.2 block: release 2.0's floorplan">
+
+| Target | Limit or goal | Release 2.2 (run 30) | Release 2.0 (run 17, signed off again in run 27) | Source |
+| --- | --- | --- | --- | --- |
+| Standard-cell power at SS, locked workload (`power_mw - macro_power_mw`) | at most 5.956 mW, 15% below 7.007 | 2.570 mW (63.3% below) | 7.007 mW | sign-off goals |
+| Macros' Liberty power (`macro_power_mw` less the stated 32.0) | at most 4.3354 mW | 4.3347 mW | 4.3353 mW | sign-off goals |
+| Power as the sign-off counts it | none set | 38.9 mW | 43.3 mW | sign-off power |
+| Setup, core clock, SS (TT, FF) | 1.25 ns | +68.2 ps (+188.3, +236.1) | +51.7 ps (+181.1, +235.0) | sign-off slack |
+| Hold, SS / TT / FF | 10 ps uncertainty | +31.1 / +17.2 / +7.3 ps | +28.8 / +17.0 / +8.1 ps | sign-off slack |
+| Shift mode setup, SS | 10 ns | +4.395 ns | +4.395 ns | sign-off slack |
+| Clock latency, skew, port skew, slew at SS | none set | 273.8 ps, 26.2 ps, 13.6 ps, 31.0 ps | 262.9 ps, 40.8 ps, 32.3 ps, 31.2 ps | sign-off clocks |
+| Port registers' mean arrival, core / fabric, SS and FF | within 5 ps of release 2.0's | SS 291.4 / 152.3 ps, FF 175.7 / 86.6 ps | SS 288.6 / 150.2 ps, FF 174.7 / 82.6 ps | own check `make v22-port-clock`, seen to fail on a planted shift |
+| Footprint: outline, pins, pin order | release 2.0's | kept | | sign-off `frozen` |
+| M7 supply shapes of the abstract | release 2.0's | equal: 600 signal pins, 20 supply shapes | | own check `make v22-footprint` |
+| Cells after synthesis, die area | at most 55,200, 32,149 um2 | 52,306, 32,149 um2 | 52,145 | sign-off size and goals |
+| Static IR drop, straps held along their length | 3% | 1.00% | 1.00% | sign-off ir |
+| Block's drop with feed points 18 um apart | 1.5% | see the runs record (Release 2.2) | 1.25% | `signoff/dba2_low_power_feed_18.toml` |
+| SLVT share, threshold voltage mix | none set | 0%, LVT 12.7%, RVT 87.3% | 0% | own check `make v22-vt-share` |
+| Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on the worst (+68.2 ps); 2 paths carry one each, with at least +94.0 ps | 1 path | `make v22-hold-report` |
+| Coverage, mutants | 90%; as limited | 100% lines, 99.8% branches; 30 of 30, 18 of 20 | 100%; 30 of 30, 19 of 20 | sign-off |
+| DRC, LVS, routing | clean | 0 in the sampled windows, LVS 7 of 7, 0 router violations | the same | sign-off |
+| Ports against release 2.1's RTL | transfer for transfer | 92 of 92 runs equal; a copy whose ingress gate misses one load differs | | `make v22-trace` |
+| Bridge testbench on release 2.2's RTL | 80 of 80 | 80 of 80 in Verilator | | `make v22-bridge` |
+
+The power figures are the sign-off's on the locked workload, whose frames are 1,024 core cycles long where the product's are 100,000, and whose first third is the AHB set-up.
+By kind, in mW at SS on that workload (sign-off run 30 against release 2.0's run 27 sign-off, split by `checks/v22/power_breakdown.py`):
+
+| Standard cells | Release 2.2 | Release 2.0 | Change |
+| --- | --- | --- | --- |
+| Clock buffers and inverters | 1.447 | 3.315 | -1.868 |
+| Clock gates | 0.233 | 0.155 | +0.078 |
+| Registers | 0.431 | 3.090 | -2.659 |
+| Combinational logic | 0.185 | 0.190 | -0.005 |
+| Leakage | 0.273 | 0.258 | +0.016 |
+| Total | 2.570 | 7.007 | -4.438 |
+
+The clock tree runs 190 buffers at the full rate, against 792 in release 2.0, to 147 flip-flops and 709 clock gates, against 3,881 and 675; the other 13,808 registers and every macro clock pin stand behind gates.
+The traffic window, from the end of the set-up (8,413.7 ns into the 25,753.7 ns run), gives the tables of the runs record (Release 2.2); release 2.0 draws 7.201 mW of standard cells there.
+
+`make signoff-v22` runs release 2.2 alone: its testbench in both simulators with the log check, its own checks, its sign-off run, the hold-buffer report and the drop with feed points 18 um apart. `make v22-regressions` runs the trace comparison, the bridge testbench on its RTL and the power tables.
+
+Open for release 2.2:
+
+* No release run of `make signoff SIGNOFF_ARGS=--release` from a clean checkout has yet run release 2.2 beside the other configurations, so release 2.2 is not yet signed off as a release (tb/pending).
+* Scan patterns are not generated; the chains and their order differ from release 2.0's, and a clock gate stuck open is not seen by capture where the registers keep their own load logic.
+* No directed run resets the core while the reciprocal or the ingress counts sit behind closed gates and then reads them back; the RTL assertions cover these loads, but the sign-off's mutants leave assertions out (design review, row Z9).
+* The trace comparison sees map beats only on transfers and read data only at the end of a read, and runs in the two-state simulator.
+* As for release 2.0, the macros' power and paths rest on typical-only views, and power leaves glitches out.
 
 ## Release 2.0.1
 
