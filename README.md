@@ -293,9 +293,11 @@ CI (`make ci`, about 20 minutes) runs the checks that need no routed layout; `ma
 | Check | CI | `make signoff` |
 | --- | --- | --- |
 | Model, cases, every release's testbench, unit, frame and hold-length runs | yes | yes, and the four-state simulator |
-| Release 2.1's bridge testbench and clock-ratio run | short forms, with release 2.0's bridge as the planted fault | whole, with their planted faults |
-| Release 2.0.1's bridge testbench and clock-ratio run | short forms | whole, with release 2.0's bridge as the planted fault and release 2.1's testbench unchanged on it |
-| Sign-off lock, design and bench checks | release 1.0 (with coverage), 1.1, 2.0, 2.0.1; release 2.1 lock, design and bench | whole sign-off of every release |
+| Release 2.1's bridge testbench and clock-ratio run | short forms, with release 2.0's bridge as the planted fault | no: whole in `make v21-regressions`, with their planted faults |
+| Release 2.0.1's bridge testbench and clock-ratio run | short forms | no: whole in `make v201-regressions`, with release 2.0's bridge as the planted fault and release 2.1's testbench unchanged on it |
+| Release 2.2's port trace comparison against release 2.1's RTL | short form with its planted fault | no: whole in `make v22-regressions`, with the bridge testbench on its RTL and the power tables |
+| Drop with feed points 18 um apart (releases 2.1 and 2.2) | no | yes; the other spacings are in `make v21-regressions` |
+| Sign-off lock, design and bench checks | release 1.0 (with coverage), 1.1, 2.0, 2.0.1; releases 2.1 and 2.2 lock, design and bench | whole sign-off of every release |
 | Sign-off mutant check | no: release 1.0's took 25 minutes of CI and moved to `make signoff` | every release |
 | Flow through placement, its checks and equivalence | every release | flow to GDS and views, own checks and planted faults |
 | Early sign-off | release 1.0's placed layout | |
@@ -322,7 +324,7 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command (below, Where each check runs): model tests, reciprocal proof, case regeneration check, release 1.0's lock, design, bench and coverage checks, its flow through detailed placement with its checks and equivalence, release 1.1's model, cases and testbench on the patched RTL with its design and bench checks, scan shift and reset checks of the placed netlist, release 2.0's testbench, unit testbench with its faults, hold-length runs, design and bench checks and flow through placement with equivalence, release 2.1's lock, design and bench checks, testbench, short bridge testbench and clock-ratio run, frame bench and flow through placement with equivalence, release 2.0.1's design and bench checks, short bridge testbench and short clock-ratio run, and early sign-off on the placed layout |
+| `make ci` | The test command (below, Where each check runs): model tests, reciprocal proof, case regeneration check, release 1.0's lock, design, bench and coverage checks, its flow through detailed placement with its checks and equivalence, release 1.1's model, cases and testbench on the patched RTL with its design and bench checks, scan shift and reset checks of the placed netlist, release 2.0's testbench, unit testbench with its faults, hold-length runs, design and bench checks and flow through placement with equivalence, release 2.1's lock, design and bench checks, testbench, short bridge testbench and clock-ratio run, frame bench and flow through placement with equivalence, release 2.0.1's design and bench checks, short bridge testbench and short clock-ratio run, release 2.2's lock, design and bench checks, testbench with its log check, short port trace comparison with its planted fault and flow through placement with equivalence, and early sign-off on the placed layout |
 | `make bench` | Every testbench run of release 1.0 in Verilator |
 | `make route eco` | Clock trees, routing, and the post-route ECO on the extracted wires, whose database is release 1.0's final one |
 | `make views`, `make views-commit` | Release 1.0's hand-off views with their checks, and the copy of the committed ones into views/ |
@@ -330,12 +332,14 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 | `make patch-layout` | Release 1.1's functional ECO: synthesis of the patched RTL, the search for the rewiring, and the patched database `build/patch/10_patch` timed in both modes |
 | `make patch-views`, `make patch-views-commit` | Release 1.1's views with their checks, and the copy into views/1.1 |
 | `make release-checks`, `make patch-checks` | The project's own checks of each release's final layout |
-| `make signoff` | Releases 1.0 and 1.1 from a clean checkout to GDS and views, their own checks and their two whole sign-off runs side by side at three jobs each, then release 2.0 followed by release 2.0.1 beside release 2.1 (`make signoff-v2`, `make signoff-v201`, `make signoff-v21`), never three sign-off runs at once. Run 27 took 239 minutes for releases 1.0 to 2.1 with release 2.0.1, and the machine's memory in use peaked at 40,734 MiB of its 48,330 MiB (run 22, without release 2.0.1: 207 minutes, 39.4 GB). `SIGNOFF_ARGS=--release` adds the release bars to every run, and `PATCH_SIGNOFF_ARGS` passes more to release 1.1's run alone |
+| `make signoff` | Releases 1.0 and 1.1 from a clean checkout to GDS and views, their own checks and their two whole sign-off runs side by side at three jobs each, then release 2.0 followed by release 2.0.1 beside release 2.1 followed by release 2.2 (`make signoff-v2`, `make signoff-v201`, `make signoff-v21`, `make signoff-v22`), never three sign-off runs at once. The regressions that judge no sign-off figure are `make v21-regressions`, `make v201-regressions` and `make v22-regressions`, run for the release that they judge. No release run has yet been made with release 2.2 and without those regressions. Run 27 took 239 minutes for releases 1.0 to 2.1 with release 2.0.1, and the machine's memory in use peaked at 40,734 MiB of its 48,330 MiB (run 22, without release 2.0.1: 207 minutes, 39.4 GB). `SIGNOFF_ARGS=--release` adds the release bars to every run, and `PATCH_SIGNOFF_ARGS` passes more to release 1.1's run alone |
 | `make v21-bench`, `make v21-frame`, `make v21-hold` | Release 2.0's testbench at 1.111 ns on release 2.1's RTL, the frame timer bench at 900 MHz, and the hold-length runs at 1.111 ns |
 | `make v21-bridge`, `make v21-ratio` | Release 2.1's directed bridge testbench in both simulators with release 2.0's bridge as its planted fault, and the clock-ratio run of the locked testbench on releases 2.1, 2.0 and 1.1 with its planted faults |
 | `make v21-eco`, `make v21-checks`, `make signoff-v21` | Release 2.1's layout through its post-route ECO, the project's own checks of it, and release 2.1 alone with its sign-off run |
 | `make v2-bench`, `make v2-unit`, `make v2-hold` | Release 1.1's testbench on release 2.0's RTL in a build copy, the descriptor store's unit testbench with its fault patches, and the close hold's length in both releases |
 | `make v201-bench`, `make v201-bridge`, `make v201-ratio` | Release 2.0's testbench on release 2.0.1's patched RTL, release 2.0.1's bridge testbench in both simulators, and the clock-ratio run on release 2.0.1 |
+| `make v22-bench`, `make v22-eco`, `make v22-checks`, `make signoff-v22` | Release 2.2's locked testbench in a build copy with its log check, its layout through the post-route ECO, the project's own checks of it (views, footprint, port registers' arrival against release 2.0's, threshold voltages, scan shift and planted faults), and release 2.2 alone with its sign-off run |
+| `make v22-trace`, `make v22-bridge`, `make v22-power-windows`, `make v22-power-tables` | The port trace comparison against release 2.1's RTL with its planted fault, release 2.1's bridge testbench on release 2.2's RTL, the sign-off's power check over the traffic windows of releases 2.0 and 2.2, and the power tables by kind, unit and threshold voltage |
 | `make v201-eco`, `make v201-checks`, `make signoff-v201` | Release 2.0.1's ECO on release 2.0's final database, the project's own checks of it (GDS layers, footprint and release 2.0's layout checks), and release 2.0.1 alone with its sign-off run |
 | `make v2-eco`, `make v2-checks` | Release 2.0's layout through its post-route ECO, and the project's own checks of it |
 | `make signoff-v2` | Release 2.0 alone: testbenches, layout, views, own checks, its whole sign-off run and the hold-buffer report |
