@@ -499,7 +499,7 @@ The port registers are clocked where release 2.0's were (``make v22-port-clock``
 A top balanced to release 2.0's views therefore keeps its balance within 4 ps at SS and FF, and release 2.2's own models give the exact figures.
 
 Power for the grid falls: counted once by Liberty at the workload, the block draws 6.9 mW (cells 2.6, macros 4.3) against release 2.0's 11.3 mW, and with each macro at the larger of Liberty and its stated figure about 34.6 mW against 39.0 mW. These are workload figures on frames of 1,024 core cycles, a third of them AHB set-up; the product's frames of 100,000 cycles leave the gates closed for longer.
-The sign-off's drop with the straps held along their length is 1.00%, as in release 2.0.
+The sign-off's drop with the straps held along their length is 1.00%, as in release 2.0, and with feed points 18 um apart the block's own drop is 1.22% on VDD and 1.24% on VSS at the sign-off's 38.9 mW (``signoff/dba2_low_power_feed_18.toml``), against release 2.0's 1.25%, so the top's grid and feed points stay as they are.
 
 Almost every register now stands behind one of the block's 713 clock gates, the kit's ICGx1 in its LVT flavour, each with ``scan_en`` as test enable, so the scan chains shift through every flip-flop. The chains are stitched again by the final places, so their order differs from release 2.0's and release 2.0's test patterns must not be used: generate them from release 2.2's final netlist.
 Change ``scan_en`` and ``test_mode`` only with the clocks stopped, since every gate takes ``scan_en`` at once. The gates latch their enables while the clock is low, so an enable that changes with the core reset gives no glitch.

@@ -40,7 +40,7 @@ Its flow is `flow/v22.mk` and `flow/v22/`, its sign-off configuration `signoff/d
 | M7 supply shapes of the abstract | release 2.0's | equal: 600 signal pins, 20 supply shapes | | own check `make v22-footprint` |
 | Cells after synthesis, die area | at most 55,200, 32,149 um2 | 52,306, 32,149 um2 | 52,145 | sign-off size and goals |
 | Static IR drop, straps held along their length | 3% | 1.00% | 1.00% | sign-off ir |
-| Block's drop with feed points 18 um apart | 1.5% | see the runs record (Release 2.2) | 1.25% | `signoff/dba2_low_power_feed_18.toml` |
+| Block's drop with feed points 18 um apart | 1.5% | 1.22% on VDD, 1.24% on VSS, at the sign-off's 38.9 mW | 1.25% | `signoff/dba2_low_power_feed_18.toml` with `--only ir` |
 | SLVT share, threshold voltage mix | none set | 0%, LVT 12.7%, RVT 87.3% | 0% | own check `make v22-vt-share` |
 | Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on the worst (+68.2 ps); 2 paths carry one each, with at least +94.0 ps | 1 path | `make v22-hold-report` |
 | Coverage, mutants | 90%; as limited | 100% lines, 99.8% branches; 30 of 30, 18 of 20 | 100%; 30 of 30, 19 of 20 | sign-off |
