@@ -1354,3 +1354,5 @@ Whole sign-off run 30 gave SIGNOFF PASS: 2.570 mW for the standard cells at SS o
 Setup is +68.2 ps at SS, hold +31.1, +17.2 and +7.3 ps at SS, TT and FF, with 52,306 cells after synthesis in release 2.0's outline and 1.00% of static drop with the straps held along their length.
 The registers fell from 3.090 to 0.431 mW and the clock buffers from 3.315 to 1.447 mW, more than the plan's estimates, since the gates open on 1% to 12% of the cycles and only 856 sinks stay on the full-rate tree; the LVT gates and the open list's 512 full-rate gates make the gates' own power rise from 0.155 to 0.233 mW.
 The port registers lie within 2.8 and 2.1 ps of release 2.0's mean arrival at SS and within 1.0 and 4.0 ps at FF, for the core and fabric clocks.
+Over the traffic window the standard cells draw 2.845 mW against release 2.0's 7.201 mW, 60.5% less, so the saving does not rest on the workload's idle set-up.
+With feed points 18 um apart the block's own drop is 1.24% at the sign-off's 38.9 mW, within its share of 1.5%.

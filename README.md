@@ -61,7 +61,18 @@ By kind, in mW at SS on that workload (sign-off run 30 against release 2.0's run
 | Total | 2.570 | 7.007 | -4.438 |
 
 The clock tree runs 190 buffers at the full rate, against 792 in release 2.0, to 147 flip-flops and 709 clock gates, against 3,881 and 675; the other 13,808 registers and every macro clock pin stand behind gates.
-The traffic window, from the end of the set-up (8,413.7 ns into the 25,753.7 ns run), gives the tables of the runs record (Release 2.2); release 2.0 draws 7.201 mW of standard cells there.
+Over the traffic window, from the end of the AHB set-up at 8,413.7 ns to the end of the 25,753.7 ns run (`signoff/dba2_traffic.toml` and `signoff/dba2_low_power_traffic.toml`, the sign-off's power check alone on the same layouts):
+
+| Standard cells, traffic window | Release 2.2 | Release 2.0 | Change |
+| --- | --- | --- | --- |
+| Clock buffers and inverters | 1.500 | 3.343 | -1.843 |
+| Clock gates | 0.236 | 0.157 | +0.079 |
+| Registers | 0.567 | 3.167 | -2.600 |
+| Combinational logic | 0.270 | 0.277 | -0.007 |
+| Leakage | 0.272 | 0.257 | +0.015 |
+| Total | 2.845 | 7.201 | -4.356 (60.5%) |
+
+The saving holds under traffic because the gates open on 1% to 17% of its cycles; it is larger still in service, whose frames hold at most 128 requests a channel in 100,000 cycles.
 
 `make signoff-v22` runs release 2.2 alone: its testbench in both simulators with the log check, its own checks, its sign-off run, the hold-buffer report and the drop with feed points 18 um apart. `make v22-regressions` runs the trace comparison, the bridge testbench on its RTL and the power tables.
 
