@@ -74,7 +74,7 @@ Over the traffic window, from the end of the AHB set-up at 8,413.7 ns to the end
 
 The saving holds under traffic because the gates open on 1% to 17% of its cycles; it is larger still in service, whose frames hold at most 128 requests a channel in 100,000 cycles.
 
-`make signoff-v22` runs release 2.2 alone: its testbench in both simulators with the log check, its own checks, its sign-off run, the hold-buffer report and the drop with feed points 18 um apart. `make v22-regressions` runs the trace comparison, the bridge testbench on its RTL and the power tables.
+`make signoff-v22` runs release 2.2 alone: its testbench in both simulators with the log check, its own checks, its sign-off run, the hold-buffer report and the drop with feed points 18 um apart. In a clean clone beside release 2.0's final build it took 57 minutes, with memory in use peaking at 15,133 MiB of 48,330 (run 31), and rebuilt run 30's final layout byte for byte. `make v22-regressions` runs the trace comparison, the bridge testbench on its RTL and the power tables.
 
 Open for release 2.2:
 
@@ -343,7 +343,7 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 | `make patch-layout` | Release 1.1's functional ECO: synthesis of the patched RTL, the search for the rewiring, and the patched database `build/patch/10_patch` timed in both modes |
 | `make patch-views`, `make patch-views-commit` | Release 1.1's views with their checks, and the copy into views/1.1 |
 | `make release-checks`, `make patch-checks` | The project's own checks of each release's final layout |
-| `make signoff` | Releases 1.0 and 1.1 from a clean checkout to GDS and views, their own checks and their two whole sign-off runs side by side at three jobs each, then release 2.0 followed by release 2.0.1 beside release 2.1 followed by release 2.2 (`make signoff-v2`, `make signoff-v201`, `make signoff-v21`, `make signoff-v22`), never three sign-off runs at once. The regressions that judge no sign-off figure are `make v21-regressions`, `make v201-regressions` and `make v22-regressions`, run for the release that they judge. No release run has yet been made with release 2.2 and without those regressions. Run 27 took 239 minutes for releases 1.0 to 2.1 with release 2.0.1, and the machine's memory in use peaked at 40,734 MiB of its 48,330 MiB (run 22, without release 2.0.1: 207 minutes, 39.4 GB). `SIGNOFF_ARGS=--release` adds the release bars to every run, and `PATCH_SIGNOFF_ARGS` passes more to release 1.1's run alone |
+| `make signoff` | Releases 1.0 and 1.1 from a clean checkout to GDS and views, their own checks and their two whole sign-off runs side by side at three jobs each, then release 2.0 followed by release 2.0.1 beside release 2.1 followed by release 2.2 (`make signoff-v2`, `make signoff-v201`, `make signoff-v21`, `make signoff-v22`), never three sign-off runs at once. The regressions that judge no sign-off figure are `make v21-regressions`, `make v201-regressions` and `make v22-regressions`, run for the release that they judge. No release run has yet been made with release 2.2 and without those regressions; release 2.2's chain alone took 57 minutes and 15,133 MiB (run 31). Run 27 took 239 minutes for releases 1.0 to 2.1 with release 2.0.1, and the machine's memory in use peaked at 40,734 MiB of its 48,330 MiB (run 22, without release 2.0.1: 207 minutes, 39.4 GB). `SIGNOFF_ARGS=--release` adds the release bars to every run, and `PATCH_SIGNOFF_ARGS` passes more to release 1.1's run alone |
 | `make v21-bench`, `make v21-frame`, `make v21-hold` | Release 2.0's testbench at 1.111 ns on release 2.1's RTL, the frame timer bench at 900 MHz, and the hold-length runs at 1.111 ns |
 | `make v21-bridge`, `make v21-ratio` | Release 2.1's directed bridge testbench in both simulators with release 2.0's bridge as its planted fault, and the clock-ratio run of the locked testbench on releases 2.1, 2.0 and 1.1 with its planted faults |
 | `make v21-eco`, `make v21-checks`, `make signoff-v21` | Release 2.1's layout through its post-route ECO, the project's own checks of it, and release 2.1 alone with its sign-off run |
