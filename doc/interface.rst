@@ -242,7 +242,7 @@ Each dropped burst is counted once in the channel's ``DROPPED`` register.
 
 Release 1.0 drops only a burst of one record for its cost.
 There, a burst of several records that costs more than ``frame_end`` is deferred in every frame, so its records return each frame and the channel accepts only ``128 - R`` requests for as long as the setting stands.
-With release 1.0 you must therefore set ``burst_words_max`` low enough that a burst of that size fits a frame under the costliest profile of every ONU of the channel.
+With release 1.0 you must therefore set ``frame_end`` and the profiles so that a burst of 65,535 words, or of ``burst_words_max`` where that is larger, fits a frame under the costliest profile of every ONU of the channel, since a burst whose words are zero counts its next request whatever its grant.
 
 Merging
 -------
@@ -266,6 +266,8 @@ The reset value of 100,000 gives 125 us frames at 800 MHz. Release 2.1 runs at 9
 The frame timer counts core cycles from 0 after a core reset and after each write of ``FRAME_CYCLES`` or ``CTRL``.
 When it reaches ``FRAME_CYCLES - 1`` it raises a close request and counts from 0 again.
 A close request is held in each channel until the channel is free, which is when the previous frame's map has been handed to the output stage completely (end beat included) and all of that frame's returned records have been merged.
+The output stage holds five beats, a four-entry FIFO and the port register, so with the framer stalled the channel is free once no more than five beats are left untaken, that map's end beat among them.
+Untaken beats of an earlier map count too.
 A close request that finds the channel not free, or that arrives while one is held, is counted in ``HELD_CLOSES``.
 Several held requests make one close.
 
@@ -463,6 +465,8 @@ Reads of bits not listed return zero, and writes to them are ignored.
      - 15:0 requests accepted
 
 Profile ``p`` is 0 to 3, channel ``c`` is 0 to 3.
+``STATUS`` bit ``c`` is set while a close request is held in channel ``c``, from a request that finds the channel not free until its close.
+Bit ``4 + c`` is set from a close of channel ``c`` until the framer has taken that map's end beat.
 Counters wrap at 65,536 and are cleared only by a core reset.
 ``ACCEPTED`` counts requests taken at the port, not returned records.
 ``CARRIED`` counts every record written as carried, including a returned record carried again.
@@ -477,6 +481,7 @@ Writing ``CMD.PROFILE_COMMIT`` sets ``STATUS`` bit 8. Any write to ``PROFILE_GUA
 It is set after reset, with the reset values as the active set of every channel.
 
 A read of ``ONU_CONFIG`` or ``ONU_STATE`` and a write of ``ONU_CONFIG`` are done by the selected channel's merge pipeline.
+Each takes one merge cycle from that channel's requests, so ``req{c}_ready`` can fall for one cycle.
 They wait while that channel's close hold lasts, so the AHB access can take several hundred core cycles.
 
 ``CTRL`` channel enables are loaded at each close. A disabled channel accepts no requests in the following frame, but still merges its returned records and still sends a map, which may be empty.
@@ -486,6 +491,7 @@ AHB-Lite behaviour
 
 Only 32-bit accesses (``ahb_hsize`` = 2) to the addresses above are served with OKAY.
 Any other size or address gets a two-cycle ERROR response and has no effect.
+A size other than a word or an unaligned address gets it at once, and an aligned word address that the register table does not list gets it after the wait states of a register access.
 ``ahb_htrans`` IDLE and BUSY get a zero-wait OKAY.
 Every other access takes several fabric cycles, during which ``ahb_hreadyout`` is low.
 ``ahb_hwdata`` is taken in the first cycle of the data phase.
@@ -500,9 +506,9 @@ Hold each reset low for at least one cycle of its own clock. A shorter pulse act
 
 A core reset alone:
 
-* drops ``req{c}_ready`` and ``map{c}_valid`` in the same cycle in which ``core_rst_n`` falls, and keeps them low until two core cycles after it rises;
+* drops ``req{c}_ready`` and ``map{c}_valid`` in the same cycle in which ``core_rst_n`` falls, and keeps them low until two core cycles after it rises. ``req{c}_ready`` rises again on the third core edge after the rise, or on the fourth where the rise comes so close to the first edge that the reset synchronizer of the core's registers takes it only at the second. The second synchronizer, which gates the ports, does not delay it;
 * empties every channel (requests in flight, open bursts, maps not yet sent and returned records are lost), clears the open vectors, and returns every core register and counter to its reset value;
-* keeps the ONU tables' contents, which are ignored until rewritten;
+* keeps the ONU tables. The configuration words stay in use, and each state word is ignored until that ONU's burst opens again;
 * makes an AHB access that needs the core end with ERROR while the core is in reset (see `Core reset and the AHB port`_).
 
 After the release, the first map of each channel is that of the first frame after the release.
