@@ -522,8 +522,10 @@ A fabric reset alone:
 An address phase that is accepted on the bus while the fabric side is in reset (``ahb_hsel``, ``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` high) is remembered, and answered with ERROR after the release.
 After a fabric reset, the bus side starts no new access until the core side has finished the access it had, so an abandoned access never completes a new one.
 This needs ``core_clk`` to be at least as fast as ``fabric_clk``, so that the core side's busy level reaches the bus side before the next access does.
-An access that was in its data phase when the fabric reset fell is also answered with ERROR after the release, since the manager still waits for it.
-If the bus manager is reset together with the block, it has no such access, and the ERROR then arrives in a cycle in which the manager has no data phase; hold the manager's first transfer until ``ahb_hreadyout`` has been high for two cycles after the release.
+A NONSEQ or SEQ transfer to the block that was in its data phase when the fabric reset fell is also answered with ERROR after the release, since the manager still waits for it.
+Nothing else is owed: an IDLE or BUSY transfer to the block whose data phase the reset holds open ends with OKAY as soon as ``ahb_hreadyout`` rises, and wait states that another subordinate inserts during the reset do not count.
+The bus side takes an address phase again from the second fabric edge after ``fabric_rst_n`` rises.
+If the bus manager is reset together with the block while a transfer to the block is in its data phase, the manager has abandoned that transfer, and the ERROR then arrives in a cycle in which the manager has no data phase; hold the manager's first transfer until ``ahb_hreadyout`` has been high for two cycles after the release.
 
 Core reset and the AHB port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,6 +535,13 @@ The view falls with the pin and rises on the second fabric edge after the pin ri
 The bridge reads it through one more fabric flip-flop, so it decides on the view as it was one fabric edge earlier.
 An access reaches the bridge two fabric edges after its address phase is accepted.
 
+The core side issues a reset token in every core reset and counts as running only once the bus side has taken that token.
+The token changes on the second core edge of the reset, one core edge after the running level that the bus side samples has fallen, or on the first if the core was not running.
+The bus side sees the token through two fabric flip-flops and takes it on every fabric edge at which its decision shows the core out of reset.
+The core side sees the taken token through four core flip-flops, and counts as running from then on while its reset synchronizer is released.
+The bus side sees the running level through one core flip-flop and two fabric flip-flops, and passes an access to the core only while it sees the core running and has taken the last token that it sees.
+A request that the bus side raised before it knew of a core reset therefore reaches a core that does not count as running, and is declined.
+
 .. list-table::
    :header-rows: 1
 
@@ -540,13 +549,13 @@ An access reaches the bridge two fabric edges after its address phase is accepte
      - Outcome in release 2.1
    * - The view shows the core in reset
      - ERROR at once, and the core never sees the access
-   * - The view shows the release, and the core's own reset synchronizer is not yet seen released
-     - Wait states until it is seen released through two fabric flip-flops, then passed to the core
+   * - The view shows the release, and the core is not yet seen running
+     - Wait states until it is seen running, then passed to the core
    * - The view falls again while the access waits
      - ERROR, and the core never sees the access
-   * - Passed to the core, and the core takes it out of reset
+   * - Passed to the core, and the core takes it while running
      - Served, with OKAY or with the register's ERROR
-   * - Passed to the core, and the core sees it while in reset
+   * - Passed to the core, and the core sees it while not running (in a core reset, or before the bus side has taken that reset's token)
      - ERROR, not applied
    * - Taken by the core, and a core reset comes before the registers respond
      - ERROR, not applied (but see ``ONU_CONFIG`` below)
@@ -556,6 +565,7 @@ An access reaches the bridge two fabric edges after its address phase is accepte
 So an access whose address phase is accepted on the second fabric edge after ``core_rst_n`` rises, or later, is served, at any ratio of the two clocks.
 Only fabric edges that come at least the synchronizer's recovery time after the rise count.
 An address phase accepted on the first such edge ends with ERROR.
+An access whose address phase is accepted before a core reset falls is never served after that reset. It ends with ERROR, or with the answer that the core gave before the reset, so an ``ONU_CONFIG`` access never reaches the ONU that a cleared ``ONU_SELECT`` names.
 
 Every access ends exactly once, and the core sees it at most once.
 A write that ends with OKAY has taken effect exactly once, and a write that ends with ERROR has not, with one exception.
@@ -564,7 +574,7 @@ An ``ONU_CONFIG`` write that ends with ERROR because of a core reset may therefo
 Every other register that a write ending with OKAY has changed just before a core reset is cleared by that reset.
 
 The core side answers an access that it sees in reset by its own clock, so ``core_clk`` must run while ``core_rst_n`` is low.
-An access that waits for the core's release waits as long as the core is held in reset.
+An access that waits for the core to run waits as long as the core is held in reset, and after the release until the token is taken and the running level is seen, about five fabric cycles and five core cycles in all.
 
 With the core running, and across fabric resets, release 2.1's bus port behaves cycle for cycle as release 2.0's.
 An access that meets a core reset can end in another cycle than in release 2.0, since it ends with the core side's answer, and one that the core answered before the reset ends with that answer where release 2.0 gave ERROR.
@@ -577,7 +587,9 @@ Its outcomes differ from release 2.1's where this view differs, and the rule bel
 Fabric edges are counted as in release 2.1: an access reaches the bridge two fabric edges after the edge that accepts its address phase, and the bridge decides on each fabric edge from then on until it passes the access to the core or ends it.
 
 * The bus side's view of the core reset at a decision is ``core_rst_n`` as it was at the fabric edge two edges earlier. At the access's first decision that is the edge that accepted its address phase.
-* The core counts as running from the sixth core edge after ``core_rst_n`` rises, that is four core cycles after its reset synchronizer releases, until the first core edge at which the bridge sees a core reset again. The bus side samples this on fabric edges, also through two flip-flops, so after a core reset that a fabric edge met it sees the core running from the second fabric edge after the first fabric edge that follows the sixth core edge.
+* The core side issues a reset token in every core reset as in release 2.1, on the second core edge of the reset or on the first if the core was not running. The bus side sees it through two fabric flip-flops and takes it on every fabric edge at which the view shows the core out of reset, so it also sees and takes the token of a core reset that no fabric edge meets.
+* The core counts as running from the sixth core edge after ``core_rst_n`` rises, that is four core cycles after its reset synchronizer releases, and not before it has seen the taken token through four core flip-flops, until the first core edge at which the bridge sees a core reset again. The bus side sees the running level through one core flip-flop and two fabric flip-flops.
+* The bus side passes an access to the core only while it sees the core running and has taken the last token that it sees.
 * A fabric edge that comes close to a change of ``core_rst_n`` may see either value.
 
 .. list-table::
@@ -587,31 +599,29 @@ Fabric edges are counted as in release 2.1: an access reaches the bridge two fab
      - Outcome in release 2.0.1
    * - ``core_rst_n`` is low at the edge that accepts the address phase
      - ERROR at once, and the core never sees the access
-   * - Otherwise, at each decision while the access waits for the core to be seen running (and for the last access's handshake to end): ``core_rst_n`` was low at the fabric edge two edges earlier
+   * - Otherwise, at each later decision while the access waits for the core to be seen running (and for the last access's handshake to end): ``core_rst_n`` was low at the fabric edge two edges earlier, or the bus side sees another token than at the access's first decision
      - ERROR, and the core never sees the access
    * - Passed to the core, and the core takes it while running
      - Served, with OKAY or with the register's ERROR
-   * - Passed to the core, and the core sees it while not running (in a core reset or the four core cycles after it)
+   * - Passed to the core, and the core sees it while not running (in a core reset, the four core cycles after it, or before the bus side has taken the reset's token)
      - ERROR, not applied
    * - Taken by the core, and a core reset comes before the registers respond
      - ERROR, not applied (but see ``ONU_CONFIG`` above)
    * - Answered by the core, and a core reset comes before the answer reaches the bus
      - The answer given, OKAY or ERROR
 
-A core reset that no fabric edge meets is not seen by the bus side at all, and the core running that the bus side last sampled still stands, so an access that arrives after it is passed to the core at once.
-The core sees the request on the fourth core edge after the bus side raises it. If the core does not run yet, the access ends with ERROR and is not applied.
-When ``fabric_clk``'s period is at least twice ``core_clk``'s, as at the block's rated clocks, that cannot happen, so an access whose address phase is accepted on the first fabric edge after ``core_rst_n`` rises, or later, is served if ``core_rst_n`` stays high until its response.
-With a faster fabric clock, an access accepted less than four core cycles less two fabric cycles after the rise of a core reset that no fabric edge met can end so with ERROR. At equal clocks that window covers the first two fabric edges after the rise.
+A core reset that no fabric edge meets is not seen by the view, but its token is. An access that has reached the bridge when the new token is seen ends with ERROR, and one that reaches it later waits until the token is taken and the core is seen running, and is then served.
+So an access whose address phase is accepted on the first fabric edge after ``core_rst_n`` rises, or later, is served if ``core_rst_n`` stays high until its response, at any ratio of the two clocks.
+An access whose address phase is accepted before a core reset falls is never served after that reset, as in release 2.1.
 Every access ends exactly once, and the core sees it at most once, as in release 2.1, and the ``ONU_CONFIG`` exception above holds for release 2.0.1 too.
 With the core running, and across fabric resets, release 2.0.1's bus port behaves cycle for cycle as release 2.0's and release 2.1's.
 
 Release 2.0.1 differs from release 2.1 as follows:
 
-* Release 2.1 ends with ERROR at once an access whose accepting edge comes less than two fabric edges after ``core_rst_n`` rises, or during a core reset of any length that falls between the edge before and the edge after. Release 2.0.1 does so only if ``core_rst_n`` is low at the accepting edge or at a fabric edge while the access waits, and otherwise passes the access to the core once it sees the core running.
-* After a core reset that no fabric edge met, release 2.0.1 can pass an access to the core before the core runs again, with a fabric clock faster than half the core clock, and the core then declines it with ERROR. Release 2.1's view sees every such reset, so it refuses the access at once or holds it until the core's release is seen.
-* An access waits in release 2.1 until the core's reset synchronizer is seen released, and in release 2.0.1 until the core is seen running, up to four core cycles and one fabric cycle longer.
+* Release 2.1 ends with ERROR at once an access whose accepting edge comes less than two fabric edges after ``core_rst_n`` rises, or during a core reset of any length that falls between the edge before and the edge after. Release 2.0.1 does so only if ``core_rst_n`` is low at the accepting edge, and refuses a waiting access when its view or the token shows a core reset.
+* An access waits in release 2.1 until the token is taken and the core is seen running, and in release 2.0.1 also until four core cycles after the core's reset synchronizer releases.
 * A core reset falls on release 2.1's view at once, and on release 2.0.1's view two fabric edges after the first fabric edge that meets it, so an access that waits is refused later, and one that arrives during a short core reset can reach the core, which declines it.
-* In test mode release 2.1's view follows the pin through its synchronizer's bypass; release 2.0.1's view has no bypass and keeps sampling the pin on ``fabric_clk``. Its two flip-flops and the one that keeps the answer's error bit are outside the scan chains (integration notes, Release 2.0.1).
+* In test mode release 2.1's view follows the pin through its synchronizer's bypass; release 2.0.1's view has no bypass and keeps sampling the pin on ``fabric_clk``. Its two view flip-flops, the flip-flops of the token and the one that keeps the answer's error bit are outside the scan chains (integration notes, Release 2.0.1).
 
 The power-up order of `Resets`_ holds for release 2.0.1 as for release 2.1, since its core side also clears its handshake only while the core is not running and no request is seen.
 

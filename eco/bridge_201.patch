@@ -1,6 +1,6 @@
 --- a/rtl/dba_bridge.sv
 +++ b/rtl/dba_bridge.sv
-@@ -1,10 +1,24 @@
+@@ -1,10 +1,26 @@
 -// Register bridge from the fabric to the core domain
 +// Register bridge from the fabric to the core domain, release 2.0.1
 +//
@@ -9,9 +9,11 @@
 +// the core reset pin through two plain flip-flops on fabric_clk, so the view shows the pin as it
 +// was at a fabric edge two edges earlier. An access that arrives while the view shows the core in
 +// reset ends with ERROR at once. Otherwise it waits until the core is seen running and is then
-+// passed to the core. The core side answers every request that it sees exactly once: it serves it
-+// while the core runs, declines it while the core is in reset or in the four cycles after, and
-+// ends with ERROR an access that a core reset cuts. Its handshake state is kept through a core
++// passed to the core. The core counts as running only once the bus side has taken the token of its
++// last reset, so a request that the bus side raised before it knew of that reset is seen by the
++// core while not running. The core side answers every request that it sees exactly once: it serves
++// it while the core runs, declines it otherwise, and ends with ERROR an access that a core reset
++// cuts. Its handshake state is kept through a core
 +// reset while a request is seen, so a request is never served twice and an answer given before a
 +// core reset still reaches the bus. The comments name the release 2.0 cells that each term
 +// rewires and the spare cells that carry it (specification, Release 2.0.1).
@@ -26,7 +28,7 @@
      input  logic        scan_en,
  
      // Bus side, fabric domain
-@@ -26,15 +40,21 @@
+@@ -26,15 +42,25 @@
      input  logic [31:0] reg_read_data
  );
  
@@ -41,6 +43,10 @@
 +  logic        core_view_first;
 +  logic        core_view_second_n;
 +  logic        core_out_of_reset;
++  logic        token_seen;
++  logic        token_taken;
++  logic        waiting;
++  logic        arrival_token;
 +  logic        arrival;
    logic        start;
    logic        refuse;
@@ -49,9 +55,14 @@
    logic        held_clk;
    logic        held_write;
    logic [13:0] held_address;
-@@ -47,8 +67,23 @@
+@@ -45,30 +71,82 @@
+   logic        busy;
+   logic        acknowledge;
    logic [2:0]  release_count;
++  logic        core_token;
++  logic        token_taken_seen;
    logic        core_running;
++  logic        core_running_q;
    logic        capture;
 +  logic        decline;
 +  logic        answer_ok;
@@ -73,9 +84,36 @@
    // Bring the core side status into the fabric domain
    dba_sync #(
        .WIDTH (3),
-@@ -60,15 +95,16 @@
+       .STAGES(2)
+   ) u_status_sync (
+       .clk(fabric_clk),
+-      .d  ({acknowledge, busy, core_running}),
++      .d  ({acknowledge, busy, core_running_q}),
+       .q  ({acknowledge_seen, core_busy_seen, core_running_seen})
    );
  
++  // Bring the core's reset token into the fabric domain
++  dba_sync #(
++      .WIDTH (1),
++      .STAGES(2)
++  ) u_token_seen_sync (
++      .clk(fabric_clk),
++      .d  (core_token),
++      .q  (token_seen)
++  );
++
++  // Take the core's reset token while the view shows the core out of reset
++  // The token changes in every core reset that a core edge meets. Taking it ties every later
++  // request to the core's state after that reset. The token is cleared only while both sides are
++  // in reset, so a fabric reset alone leaves the core running.
++  always_ff @(posedge fabric_clk) begin
++    if (!fabric_rst_n && !core_out_of_reset) begin
++      token_taken <= 1'b0;
++    end else if (core_out_of_reset) begin
++      token_taken <= token_seen;
++    end
++  end
++
    // Decide the bus side step
 -  // A new request waits for the acknowledge and core busy both low, so an abandoned access
 -  // never completes a new one. After a dropped request the bus port takes at least four fabric
@@ -84,21 +122,32 @@
 -  // the cycle of bus_done, which is therefore no new access.
 -  assign start = bus_valid && !request && !bus_done && core_running_seen && !acknowledge_seen && !core_busy_seen;
 -  assign refuse = bus_valid && !request && !bus_done && !core_running_seen;
-+  // An access that arrives with the view showing the core in reset is refused at once. Otherwise it
-+  // waits until the core is seen running and the last access's acknowledge and core busy are both
-+  // low, and is then requested. Every request is answered by the core side, so a request ends only
-+  // with its acknowledge, and release 2.0's abandon term is gone: its core running input is tied
-+  // off in the AND2 that now gives !acknowledge_seen alone, and its refuse input reads the view.
-+  // The port still shows bus_valid in the cycle of bus_done, which is therefore no new access.
++  // An access that arrives with the view showing the core in reset, or that sees a new reset token
++  // while it waits, is refused at once. Otherwise it waits until the core is seen running with no
++  // new token left to take, and the last access's acknowledge and core busy are both low, and is
++  // then requested. Every request is answered by the core side, so a request ends only with its
++  // acknowledge, and release 2.0's abandon term is gone. The port still shows bus_valid in the
++  // cycle of bus_done, which is therefore no new access.
 +  assign arrival = bus_valid && !request && !bus_done;
-+  assign refuse = arrival && !core_out_of_reset;
-+  assign start = arrival && core_out_of_reset && core_running_seen && !acknowledge_seen && !core_busy_seen;
++  assign refuse = arrival && (!core_out_of_reset || (waiting && token_seen != arrival_token));
++  assign start = arrival && core_out_of_reset && core_running_seen && token_seen == token_taken && !acknowledge_seen
++      && !core_busy_seen;
    assign complete = request && acknowledge_seen;
 -  assign abandon = request && !acknowledge_seen && !core_running_seen;
++
++  // Keep the token that the access found at its first decision
++  // The view misses a core reset that no fabric edge meets, but the token shows it, so an access
++  // that sees a new token while it waits is refused rather than served after that reset.
++  always_ff @(posedge fabric_clk) begin
++    waiting <= arrival && !start && !refuse;
++    if (arrival && !waiting) begin
++      arrival_token <= token_seen;
++    end
++  end
  
    // Drive the request
    always_ff @(posedge fabric_clk) begin
-@@ -78,17 +114,17 @@
+@@ -78,17 +156,17 @@
      end else begin
        if (start) begin
          request <= 1'b1;
@@ -121,7 +170,7 @@
      end
    end
  
-@@ -97,6 +133,11 @@
+@@ -97,6 +175,11 @@
    assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n)
        $past(fabric_rst_n) && !$isunknown($past(bus_error)) && bus_error != $past(bus_error) |-> bus_done)
      else $error("dba_bridge: bus_error changed without bus_done");
@@ -133,7 +182,7 @@
  `endif
  
    // Pass the read data, which the registers hold from their response until the next request
-@@ -127,8 +168,6 @@
+@@ -127,8 +210,6 @@
    );
  
    // Report the core running four cycles after its reset
@@ -142,14 +191,45 @@
    always_ff @(posedge core_clk) begin
      if (!core_rst_n) begin
        release_count <= '0;
-@@ -139,22 +178,35 @@
+@@ -137,24 +218,65 @@
+     end
+   end
  
-   assign core_running = release_count[2];
+-  assign core_running = release_count[2];
++  // Issue a new reset token in every core reset
++  // The token is set against the one that the bus side last took, so it is known after power-up.
++  // It changes a core edge after the running level falls, so the bus side never sees the new token
++  // before it sees the core stop.
++  always_ff @(posedge core_clk) begin
++    if (!core_rst_n && !core_running_q) begin
++      core_token <= !token_taken_seen;
++    end
++  end
  
 -  // Serve one request with a four-phase handshake
++  // Bring the taken token into the core domain through four flip-flops
++  // One stage more than the request, so that a request raised on an earlier fabric edge than the
++  // token was taken is seen here no later than the taken token.
++  dba_sync #(
++      .WIDTH (1),
++      .STAGES(4)
++  ) u_token_sync (
++      .clk(core_clk),
++      .d  (token_taken),
++      .q  (token_taken_seen)
++  );
++
++  assign core_running = release_count[2] && core_token == token_taken_seen;
++
++  // Register the running level for the bus side, so that its synchronizer samples one flip-flop
++  always_ff @(posedge core_clk) begin
++    core_running_q <= core_running;
++  end
++
 +  // Answer each request once, with a four-phase handshake that a core reset does not clear
 +  // The core side counts as in reset from the first core edge of a core reset until core_running
-+  // rises four cycles after the release. A request seen with the core running is served, as in
++  // rises four cycles after the release, or later if the bus side has not yet taken the reset's
++  // token. A request seen with the core running is served, as in
 +  // release 2.0; one seen with the core in reset is declined. A served request whose response has
 +  // not come when core_running falls is ended with ERROR, since the registers drop it. The response
 +  // wins when both come at one edge. The state clears with the request and, while no request is
@@ -183,7 +263,7 @@
          acknowledge <= 1'b1;
        end else if (acknowledge && !request_seen) begin
          acknowledge <= 1'b0;
-@@ -162,6 +214,19 @@
+@@ -162,6 +284,19 @@
      end
    end
  

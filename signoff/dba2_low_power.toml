@@ -39,8 +39,9 @@ reason = "the scan chains are stitched by the flow after detailed placement"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.request", "u_bridge.acknowledge", "u_bridge.busy", "u_core_reset_sync.u_second"]
-reason = "the bridge's four-phase handshake: the request enters the core through three flip-flops, acknowledge and core busy enter the fabric through two, and each level holds until the other side answers; the core reset synchronizer's output enters the fabric through two, so that the bus side sees the core's release"
+from = ["u_bridge.request", "u_bridge.acknowledge", "u_bridge.busy", "u_bridge.core_running_q", "u_bridge.core_token",
+        "u_bridge.token_taken"]
+reason = "the bridge's four-phase handshake and reset token: the request enters the core through three flip-flops and the taken token through four, acknowledge, core busy, the core running level and the core's reset token enter the fabric through two, and each level holds until the other side answers or the next core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -3,12 +3,13 @@
 // The fabric side decides on its own view of the core reset: the core reset pin through a reset
 // synchronizer on fabric_clk, which asserts with the pin and so sees a pulse of any length. An
 // access that arrives while that view shows the core in reset ends with ERROR at once. An access
-// that arrives after the view shows the release waits until the core's reset is seen released on
-// the fabric side, and is then passed to the core. The core side answers every request that it
-// sees exactly once: it serves it while the core is out of reset, refuses it while the core is in
-// reset, and ends an access that a core reset cuts with ERROR. Its handshake state is kept through
-// a core reset, so a request is never served twice and an answer given before a core reset still
-// reaches the bus.
+// that arrives after the view shows the release waits until the core is seen running, and is then
+// passed to the core. The core counts as running only once the bus side has taken the token of its
+// last reset, so a request that the bus side raised before it knew of that reset is seen by the
+// core while not running. The core side answers every request that it sees exactly once: it serves
+// it while the core runs, declines it otherwise, and ends an access that a core reset cuts with
+// ERROR. Its handshake state is kept through a core reset, so a request is never served twice and
+// an answer given before a core reset still reaches the bus.
 
 module dba_bridge (
     input  logic        fabric_clk,
@@ -42,7 +43,9 @@ module dba_bridge (
   logic        request;
   logic        acknowledge_seen;
   logic        core_busy_seen;
-  logic        core_released_seen;
+  logic        core_running_seen;
+  logic        token_seen;
+  logic        token_taken;
   logic        core_view_n;
   logic        core_out_of_reset;
   logic        arrival;
@@ -59,6 +62,10 @@ module dba_bridge (
   logic        busy;
   logic        acknowledge;
   logic        answer_error;
+  logic        core_token;
+  logic        token_taken_seen;
+  logic        core_running;
+  logic        core_running_q;
   logic        serve;
   logic        decline;
   logic        capture_clk;
@@ -78,27 +85,38 @@ module dba_bridge (
     core_out_of_reset <= core_view_n;
   end
 
-  // Bring the core side status into the fabric domain
-  // core_rst_n falls with the pin and rises only on a core edge after its release, so a high value
-  // sampled after the fabric side saw the release belongs to that release.
+  // Bring the core side status and the reset token into the fabric domain
   dba_sync #(
-      .WIDTH (3),
+      .WIDTH (4),
       .STAGES(2)
   ) u_status_sync (
       .clk(fabric_clk),
-      .d  ({acknowledge, busy, core_rst_n}),
-      .q  ({acknowledge_seen, core_busy_seen, core_released_seen})
+      .d  ({acknowledge, busy, core_running_q, core_token}),
+      .q  ({acknowledge_seen, core_busy_seen, core_running_seen, token_seen})
   );
+
+  // Take the core's reset token once the view shows the core out of reset
+  // The token changes in every core reset. Taking it ties every later request to the core's state
+  // after that reset. The token is cleared only while both sides are in reset, so a fabric reset
+  // alone leaves the core running.
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_rst_n && !core_out_of_reset) begin
+      token_taken <= 1'b0;
+    end else if (core_out_of_reset) begin
+      token_taken <= token_seen;
+    end
+  end
 
   // Decide the bus side step
   // An access that arrives with the core seen in reset is refused at once. Otherwise it waits
-  // until the core's release is seen here and the last access's acknowledge and core busy are both
-  // low, and is then requested. Every request is answered by the core side, so a request ends
-  // only with its acknowledge. The port still shows bus_valid in the cycle of bus_done, which is
-  // therefore no new access.
+  // until the core is seen running with no new token left to take, and the last access's
+  // acknowledge and core busy are both low, and is then requested. Every request is answered by the
+  // core side, so a request ends only with its acknowledge. The port still shows bus_valid in the
+  // cycle of bus_done, which is therefore no new access.
   assign arrival = bus_valid && !request && !bus_done;
   assign refuse = arrival && !core_out_of_reset;
-  assign start = arrival && core_out_of_reset && core_released_seen && !acknowledge_seen && !core_busy_seen;
+  assign start = arrival && core_out_of_reset && core_running_seen && token_seen == token_taken && !acknowledge_seen
+      && !core_busy_seen;
   assign complete = request && acknowledge_seen;
 
   // Drive the request
@@ -162,14 +180,44 @@ module dba_bridge (
       .q  (request_seen)
   );
 
+  // Issue a new reset token in every core reset
+  // The token is set against the one that the bus side last took, so it is known after power-up.
+  // It changes a core edge after the running level falls, so the bus side never sees the new token
+  // before it sees the core stop. The bus side takes it only after the view shows the release, so
+  // it does not change again within one reset.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n && !core_running_q) begin
+      core_token <= !token_taken_seen;
+    end
+  end
+
+  // Bring the taken token into the core domain through four flip-flops
+  // One stage more than the request, so that a request raised on an earlier fabric edge than the
+  // token was taken is seen here no later than the taken token.
+  dba_sync #(
+      .WIDTH (1),
+      .STAGES(4)
+  ) u_token_sync (
+      .clk(core_clk),
+      .d  (token_taken),
+      .q  (token_taken_seen)
+  );
+
+  assign core_running = core_rst_n && core_token == token_taken_seen;
+
+  // Register the running level for the bus side, so that its synchronizer samples one flip-flop
+  always_ff @(posedge core_clk) begin
+    core_running_q <= core_running;
+  end
+
   // Answer each request once, with a four-phase handshake that a core reset does not clear
-  // A request seen with the core out of reset is served; one seen with the core in reset is
-  // declined. A served request whose response has not come when a core reset arrives is ended
+  // A request seen with the core running is served; one seen with the core in reset, or before the
+  // bus side has taken the last reset's token, is declined. A served request whose response has not come when a core reset arrives is ended
   // with ERROR, since the registers drop it. The response wins when both come at one edge. The
   // state clears with the request and, while no request is seen, with the core reset, which sets
   // it after power-up.
-  assign serve = core_rst_n && !busy && request_seen;
-  assign decline = !core_rst_n && !busy && request_seen;
+  assign serve = core_running && !busy && request_seen;
+  assign decline = !core_running && !busy && request_seen;
 
   always_ff @(posedge core_clk) begin
     reg_request <= serve;
