@@ -21,6 +21,7 @@ help:
 	@echo "make place picture    the flow through detailed placement and its picture"
 	@echo "make doc-picture      the README's small picture of the placed block"
 	@echo "make cases            regenerate the directed cases from the reference model"
+	@echo "make close-bound      close to first structure with bursts drained ahead, every release; close-bound-bad its planted value"
 	@echo "make gate-checks      scan shift through every chain and the reset check on the placed netlist"
 	@echo "make patch-bench      release 1.1's model, cases and testbench on the patched RTL"
 	@echo "make patch-layout     release 1.1's functional ECO on the release 1.0 database"
@@ -66,6 +67,15 @@ cases-check:
 # Testbench
 bench:
 	tb/run.sh
+
+# Close to first structure with bursts drained ahead of the first placed one, on every release in both simulators,
+# and the run with a planted expected value that must fail alone
+.PHONY: close-bound close-bound-bad
+close-bound:
+	tests/close_bound/run.sh
+	FOUR_STATE=1 tests/close_bound/run.sh
+close-bound-bad:
+	tests/close_bound/run.sh --bad
 
 # Sign-off function checks: lock, design, bench, coverage and mutants
 signoff-function:

@@ -284,8 +284,11 @@ The hold lasts at most about 910 core cycles in release 1.x and about 1,040 in r
 In time that is about 1.14 us in release 1.x, 1.30 us in release 2.0 and 1.16 us in release 2.1 at 900 MHz, and the 16-cycle bound on the first beat below is 20.0 ns at 800 MHz and 17.8 ns at 900 MHz.
 The longest hold measured is 840 cycles in release 1.1 and 965 in release 2.0 (hold-length runs), in a frame of 128 one-record bursts of which the first is placed and the other 127 are deferred, with the framer stalled until the drain ends in release 2.0.
 In release 2.0 the reopen passes share the descriptor store's read port with the walker, which goes first, so a hold in which the walker skips many descriptors back to back can last up to one cycle longer for each descriptor.
-The first beat of the map of ``F`` appears on ``map{c}_valid`` at most 16 core cycles after the close if the framer is ready and at most four bursts are drained ahead of the first placed one.
-Each burst drained ahead of it (dropped, or deferred because it does not fit even at StartTime 0) delays it by one cycle, and by two if that burst needs a second recost pass.
+If the framer is ready, the first beat of the map of ``F`` appears on ``map{c}_valid`` 10 + S + (Q - 1) + P core cycles after the close.
+S is the number of requests still in the skid buffer at the close (0 to 2), Q is the number of recost passes of the first placed burst, and P is the sum of the recost passes of the bursts drained ahead of it, each dropped or deferred because it does not fit even at StartTime 0.
+A burst with E eligible profiles takes ceil(E / CANDIDATES) passes, and one pass if it has none.
+The requirement of 16 cycles is therefore met only while S + (Q - 1) + P is at most 6, for example with three two-pass bursts drained ahead of a one-pass burst.
+With 127 two-pass bursts drained ahead the first beat comes up to 267 cycles after the close (334 ns at 800 MHz, 297 ns at 900 MHz).
 The close cycle is the last cycle before ``req{c}_ready`` goes low for the hold.
 
 The map of ``F`` streams out during ``F + 1``.

@@ -185,13 +185,13 @@ Close to first beat, with the framer ready and no record write in the way:
    * - Step
      - Cycles
    * - Skid requests enter merge
-     - 2
+     - 0 to 2
    * - First drain token, table read (S1)
      - 1
-   * - Forward and drain (S2)
+   * - Forward and drain (S2), with recost's profile select
      - 1
-   * - Recost, one pass
-     - 5
+   * - Recost, the four later stages of one pass
+     - 4
    * - Placement
      - 1
    * - Descriptor read and map store read
@@ -201,10 +201,14 @@ Close to first beat, with the framer ready and no record write in the way:
    * - Output register
      - 1
    * - Total
-     - 13
+     - 10 to 12
 
-A second recost pass adds one cycle.
-The bound of 16 leaves one more cycle for a first burst that is dropped.
+Recost takes a burst straight from its port when its input FIFO is empty, so its profile select shares the drain's cycle.
+A second recost pass of the first placed burst adds one cycle.
+Every burst drained ahead of it goes through the same recost pipeline first, one pass a cycle, so each of its passes adds one cycle too, whether the burst is then dropped or deferred (interface, Frame close).
+The requirement of 16 cycles holds only while these add up to at most 6 with the skid requests, and with 127 two-pass bursts ahead the first beat comes 264 cycles after the close (267 with two skid requests).
+A burst's cost depends on the profile set and ``frame_end`` that the close loads, so no burst can be costed before the close, and costing 127 bursts within the bound would take a recost pipeline many times as wide as the ``CANDIDATES`` lanes.
+This is a listed miss of the target, and the close-bound testbench measures it on every release.
 
 Returned records
 ~~~~~~~~~~~~~~~~
@@ -664,7 +668,7 @@ Each reader therefore reads ahead into a queue of four entries in flip-flops (``
 
 * The walker's queue holds descriptor ``walk_index`` at its head, and the walker takes its fields from the head's flip-flops, so the map store address still comes from a register in the walker's first cycle.
   Its fetch pointer (8 bits) fetches the next index whenever the queue has room. An index below the registered ``descriptor_count`` is read from the register file; the index that ``dba_place`` writes in this very cycle is taken straight from the write data (a forward), so a descriptor written in cycle t is at the walker's head in cycle t + 1, as in release 1.x.
-  The steps of frame close to first beat are therefore unchanged and the 16-cycle bound stays met.
+  The steps of frame close to first beat are therefore unchanged.
   A read's data and a forward can reach the queue in the same cycle, so the queue takes two entries a cycle. The walker pops the head when it moves to the next descriptor (``walk_advance``); the last descriptor stays at the head until the next close.
 * The reopen queue makes exactly 2n fetches (a 9-bit count), indices 0 to n - 1 and then 0 to n - 1 again, once ``placement_done`` (a register, set in the cycle after the last write) is high, where n is ``descriptor_count``. Its head gives the ONU, outcome, record count and carried flag that the passes read.
   A pass takes the head when it is valid and waits otherwise. The pass index, its end, the reopen operation and the sum into ``R`` all require a valid head. The pass decisions, their order and ``R`` are those of release 1.x; only the cycles that a pass takes can grow.

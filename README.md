@@ -156,7 +156,7 @@ Release 2.0's bridge, which releases 1.0 to 2.0 keep, could serve the first acce
 | Static IR drop, straps held along their length | 3% | 1.12% | 1.00% | sign-off ir |
 | Block's drop with feed points 18 um apart | 1.5% | 1.39% at the sign-off's 47.9 mW | 1.25% | `signoff/dba2_900_feed_18.toml`; 36 um gives 1.91%, 9 um 1.24% |
 | Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on the worst (+19.7 ps); 3 paths carry 3, each with at least +41.4 ps | 1 path | `make v21-hold-report` |
-| Close latency, throughput, acceptance | 16 cycles, 1000, 1000 | 15 worst, 1000, 1000 (at 1.112 ns, the bench's rounding) | 16, 1000, 1000 | sign-off goals |
+| Close latency, throughput, acceptance | 16 cycles, 1000, 1000 | missed: 15 worst in the locked testbench's frames, but 264 with 127 two-pass bursts drained ahead of the first placed one; 1000, 1000 (at 1.112 ns, the bench's rounding) | 16 and 264, 1000, 1000 | sign-off goals, `make close-bound` |
 | Frame timer at 112,500 cycles | 125 us | 124.9875 us on all four channels, 111.1 us after a core reset until the rewrite and 125 us after it; the reset value fails the check | | `make v21-frame` |
 | Close hold | about 1,040 cycles | 965 cycles (1.07 us) in `hold_worst` | 965 cycles (1.21 us) | `make v21-hold` |
 | First access after a core reset, every access exactly once | the locked testbench's `core_reset` run | served at every clock pair and release phase; 80 of 80 directed runs | fails at some clock ratios | sign-off bench, `make v21-bridge`, `make v21-ratio` |
@@ -201,7 +201,7 @@ Release 1.1's testbench runs on it unchanged from a build copy (`make v2-bench`)
 | Power as the sign-off counts it | none set | 43.3 mW | 55.9 mW | sign-off power |
 | Static IR drop, straps held along their length | 3% | 1.00% | 1.32% | sign-off ir |
 | Block's drop with feed points 18 um apart | 1.5% | 1.25% at the sign-off's 43.3 mW, above each macro's larger figure (39.0 mW) | 36 um, 1.37% | `signoff/dba2_feed_18.toml`; 36 um gives 1.72%, 9 um 1.11% |
-| Frame close to first beat, throughput, acceptance | 16 cycles, 1000, 1000 | 16 worst (run `closes`), 1000, 1000 | the same | release 1.1's testbench |
+| Frame close to first beat, throughput, acceptance | 16 cycles, 1000, 1000 | missed: 16 worst in run `closes`, but 264 with 127 two-pass bursts drained ahead of the first placed one; 1000, 1000 | the same | release 1.1's testbench, `make close-bound` |
 | SLVT share | at most 32% | 0% | 0% | own check |
 | Spare cells | none set | 702 in 78 clusters | none | spare-cell step |
 | Coverage, mutants | 90%; as limited | 100% lines and branches; 30 of 30, 19 of 20 in control | 100%; 30 of 30, 18 of 20 | sign-off |
@@ -245,7 +245,7 @@ The layout figures equal release 1.0's (run 11) except where the row says otherw
 | Port budgets: map 812 ps, request 562 ps, AHB 2.5 ns | as limited | met | sign-off slack |
 | Port registers near their clock's mean arrival | 5% of the period or 30 ps | core 23.4 ps apart, fabric 3.8 ps, at SS | own check (`make patch-checks`) |
 | Clock skew and insertion, core clock, SS | none set | 33.1 ps, 334.7 ps over 35,519 registers | own check (`make patch-checks`) |
-| Frame close to first map beat | 16 cycles | 16 worst (run `closes`), 10 to 11 elsewhere | testbench |
+| Frame close to first map beat | 16 cycles | missed: 16 worst in run `closes` and 10 to 11 elsewhere, but 10 + S + (Q - 1) + P cycles in general (interface, Frame close), 264 measured with 127 two-pass bursts drained ahead of the first placed one and 267 at most | testbench, `make close-bound` |
 | Placed bursts per channel | 1000 per 1000 cycles | 1000 (run `workload`) | testbench |
 | Accepted requests per channel | 1000 per 1000 cycles | 1000 (run `workload`) | testbench |
 | Size | about 48,000 cells (estimate); 96,000 planned in the limits | 89,887 cells after synthesis of the patched RTL (release 1.0: 89,089); the layout holds release 1.0's cells | sign-off size |
