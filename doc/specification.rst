@@ -284,7 +284,9 @@ It answers an access with ERROR while the core is seen in reset.
 Release 2.1 replaces this unit with the bridge described under `Bridge around a core reset`_.
 
 ``dba_ahb`` is the AHB-Lite subordinate.
-An address phase accepted while the fabric side is in reset is captured by a flip-flop that the fabric reset does not clear, and is answered with ERROR after the release.
+The last cycle of a fabric reset decides what is owed an ERROR after the release: an address phase accepted in it, or a NONSEQ or SEQ transfer to the block whose data phase the reset holds open.
+A flip-flop that the fabric reset does not clear (``data_phase_ours``) keeps, at every edge with ``ahb_hready`` high, whether the data phase that starts is such a transfer, so an IDLE or BUSY to the block that the block's own low ``ahb_hreadyout`` holds open, or another subordinate's wait states, owe nothing.
+After power-up it is loaded at the first fabric edge with ``ahb_hready`` high, which an idle bus gives during the fabric reset.
 
 ``dba_frame_timer`` counts core cycles and raises a close request every ``FRAME_CYCLES``.
 
@@ -772,11 +774,25 @@ Release 2.1's bridge (``rtl/v21/dba_bridge.sv``) removes both faults, and its be
 The bus side decides on its own view of the core reset: ``core_rst_n`` through a ``dba_reset_sync`` on ``fabric_clk``, which asserts with the pin and releases on the second fabric edge.
 One plain flip-flop samples the view, and every decision reads that flip-flop, so the view's asynchronous assertion meets one flip-flop only, which has a fabric cycle to settle.
 An access that arrives with the view low ends at once with ERROR.
-Otherwise it waits until the core's own reset synchronizer output, sampled through two fabric flip-flops, is seen high, and until the last access's acknowledge and ``core busy`` are low, and is then requested.
-The synchronizer output falls with the pin and rises only on a core edge after the release, and the bus side samples it only after its own view has released, so a high value it sees always belongs to the latest release, at any ratio of the clocks.
+Otherwise it waits until the core is seen running with no reset token left to take, and until the last access's acknowledge and ``core busy`` are low, and is then requested.
+
+The view is read one fabric edge late, so a core reset that falls after the edge whose view a decision reads can meet a request raised on that decision, and a short reset can end before the core sees that request.
+The core would then serve, after the reset, an access whose address phase came before it, with registers such as ``ONU_SELECT`` cleared.
+Every request is therefore tied to the core reset before it by a reset token:
+
+* The core side sets ``core_token`` to the inverse of the token last taken, in every core edge of a core reset once the running level has fallen. Since it is set against the taken token, it is known after power-up with no reset of its own.
+* The bus side sees ``core_token`` through two fabric flip-flops and copies it into ``token_taken`` on every fabric edge at which its decision shows the core out of reset, so it takes a reset's token only after the view has released, and the token does not change again within one reset.
+* The core side sees ``token_taken`` through four core flip-flops, one more than the request, and counts as running (``core_running``) while its reset synchronizer is released and its token equals the one taken. That level, registered once, reaches the bus side through two fabric flip-flops.
+* The bus side requests only while it sees the core running and its copy of the token equals the token it sees, so it never raises a request on the same edge on which it takes a new token.
+
+A request raised before the bus side took the new token reaches the core no later than the taken token does, since the request crosses three flip-flops and the token four and the token is taken at least one fabric edge later.
+The core therefore sees every such request while it does not count as running, and declines it.
+A request raised after the token was taken waits for the running level, which rises only once the core has seen the token, so it is served.
+The token falls a core edge after the running level, so the bus side sees the core stop before it sees a new token.
+After a release the access waits for the view, the take and the running level, about five fabric cycles and five core cycles, where the old bridge waited about two fabric cycles.
 
 The core side answers every request that it sees exactly once, and its handshake state is not cleared by a core reset while a request is seen.
-A request seen with the core out of reset is served. One seen with the core in reset is declined with ERROR, and a served request whose response has not come when the core reset reaches the bridge ends with ERROR, since the register unit drops it.
+A request seen with the core running is served. One seen with the core in reset, or before the bus side has taken the reset's token, is declined with ERROR, and a served request whose response has not come when the core reset reaches the bridge ends with ERROR, since the register unit drops it.
 The response wins when both come at one edge, and an acknowledge raised before a core reset stays up until the request falls, so its answer reaches the bus.
 The answer's error bit is kept in the bridge beside the acknowledge, because the bridge itself answers ERROR for a declined or cut request.
 The state clears when the request falls and, while no request is seen, with the core reset, which also sets it after power-up.
