@@ -21,6 +21,7 @@ help:
 	@echo "make place picture    the flow through detailed placement and its picture"
 	@echo "make doc-picture      the README's small picture of the placed block"
 	@echo "make cases            regenerate the directed cases from the reference model"
+	@echo "make fabric-reset     the AHB port around a fabric reset, every release; fabric-reset-bad on RTL without the mend"
 	@echo "make close-bound      close to first structure with bursts drained ahead, every release; close-bound-bad its planted value"
 	@echo "make gate-checks      scan shift through every chain and the reset check on the placed netlist"
 	@echo "make patch-bench      release 1.1's model, cases and testbench on the patched RTL"
@@ -76,6 +77,24 @@ close-bound:
 	FOUR_STATE=1 tests/close_bound/run.sh
 close-bound-bad:
 	tests/close_bound/run.sh --bad
+
+# The AHB port around a fabric reset on every release in both simulators, and the short set on release 2.2's RTL
+# with the owed-ERROR mend taken out, which must fail
+.PHONY: fabric-reset fabric-reset-short fabric-reset-bad
+fabric-reset:
+	RELEASE=all tests/fabric_reset/run.sh
+	RELEASE=all FOUR_STATE=1 tests/fabric_reset/run.sh
+fabric-reset-short:
+	RELEASE=all SHORT=1 tests/fabric_reset/run.sh
+fabric-reset-bad:
+	rm -rf build/fabric-reset-bad
+	mkdir -p build/fabric-reset-bad/tree
+	cp -r rtl tb sim eco build/fabric-reset-bad/tree/
+	patch -R -p1 -s --no-backup-if-mismatch -d build/fabric-reset-bad/tree < eco/owed_error.patch
+	RELEASE=2.2 SHORT=1 RTL_ROOT=$(CURDIR)/build/fabric-reset-bad/tree tests/fabric_reset/run.sh > build/fabric-reset-bad/run.log 2>&1; \
+		test $$? -ne 0
+	grep -h "idle_okay" build/fabric-reset-bad/run.log | head -3
+	@echo "fabric-reset-bad: PASS, the testbench fails on release 2.2's RTL without the mend"
 
 # Sign-off function checks: lock, design, bench, coverage and mutants
 signoff-function:

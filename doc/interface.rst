@@ -527,7 +527,7 @@ After a fabric reset, the bus side starts no new access until the core side has 
 This needs ``core_clk`` to be at least as fast as ``fabric_clk``, so that the core side's busy level reaches the bus side before the next access does.
 A NONSEQ or SEQ transfer to the block that was in its data phase when the fabric reset fell is also answered with ERROR after the release, since the manager still waits for it.
 Nothing else is owed: an IDLE or BUSY transfer to the block whose data phase the reset holds open ends with OKAY as soon as ``ahb_hreadyout`` rises, and wait states that another subordinate inserts during the reset do not count.
-The bus side takes an address phase again from the second fabric edge after ``fabric_rst_n`` rises.
+The fabric side leaves reset on the second fabric edge after ``fabric_rst_n`` rises, so an address phase accepted on that edge or before is still answered with ERROR, and one accepted from the third edge on is served.
 If the bus manager is reset together with the block while a transfer to the block is in its data phase, the manager has abandoned that transfer, and the ERROR then arrives in a cycle in which the manager has no data phase; hold the manager's first transfer until ``ahb_hreadyout`` has been high for two cycles after the release.
 
 Core reset and the AHB port
