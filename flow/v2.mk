@@ -13,7 +13,15 @@ V2_FILE_LIST := rtl/v2/files.f
 V2_COPIED := $(shell find design.json rtl tb model tests sim -type f -not -path '*/__pycache__/*' | sort)
 V2_RTL := $(addprefix $(V2_SOURCE)/,$(shell cat $(V2_FILE_LIST) 2>/dev/null))
 V2_NETLIST := $(V2_BUILD)/synth/dba_top.v
-V2_FINAL := $(V2_BUILD)/10_eco
+V2_ROUTED := $(V2_BUILD)/10_eco
+V2_FINAL := $(V2_BUILD)/11_mend
+# Release 2.0 is laid out from its RTL without the bus port's owed-ERROR mend, which its final layout then takes as a
+# metal-only change on its spare cells, so that its place in the top keeps its timing
+V2_BASE := $(V2_BUILD)/base
+V2_BASE_RTL := $(addprefix $(V2_BASE)/,$(shell cat $(V2_FILE_LIST) 2>/dev/null))
+V2_MEND := eco/owed_error.patch
+V2_MEND_MAPPING := flow/v2/mend_mapping.tsv
+V2_MENDED_NETLIST := $(V2_BUILD)/synth_mended/dba_top.v
 V2_SETTINGS := flow/v2/settings.tcl
 V2_COMMON := $(V2_SETTINGS) flow/settings.tcl flow/libraries.tcl sdc/dba_func.sdc sdc/dba_ports.sdc tools/tools.mk
 V2_LEFS := $(V2_PLATFORM)/asap7_tech_m7.lef $(wordlist 2,5,$(LAYOUT_LEFS))
@@ -29,7 +37,7 @@ V2_MAKE := $(MAKE) --no-print-directory V2_REUSE=1 FLOW_BUILD=$(V2_BUILD) FLOW_F
 v2_stage = FLOW_BUILD=$(V2_BUILD) FLOW_PLATFORM=$(V2_PLATFORM) $(call lay_out,$(1))
 
 .PHONY: v2-source v2-bench v2-bench-four-state v2-synth v2-lanes v2-floorplan v2-place v2-cts v2-groute v2-route v2-eco \
-	v2-gds v2-views v2-views-commit v2-checks signoff-v2
+	v2-mend v2-gds v2-views v2-views-commit v2-checks signoff-v2
 
 # Copy the sources, apply the bench patch, and describe the copy with the release 2.0 RTL
 $(V2_BUILD)/source.sum: FORCE
@@ -63,16 +71,36 @@ $(V2_BUILD)/platform.sum: FORCE
 $(V2_PLATFORM)/asap7_tech_m7.lef: $(V2_BUILD)/platform.sum
 	python3 flow/tech/reduce_stack.py --out $(V2_PLATFORM)
 
-# Synthesize the release 2.0 RTL with the release settings
-$(V2_BUILD)/synth.sum: FORCE $(V2_BUILD)/design.json $(V2_PLATFORM)/asap7_tech_m7.lef
-	$(call checksum,synth $(V2_RTL),$(V2_RTL) tools/synth.tcl sdc/dba_func.sdc sdc/dba_ports.sdc)
+# Copy the RTL and take the mend back out, for the layout
+$(V2_BUILD)/base.sum: FORCE
+	$(call checksum,base,$(V2_MEND) $(shell find rtl -type f | sort))
+$(V2_BASE)/copied: $(V2_BUILD)/base.sum
+	rm -rf $(V2_BASE)
+	mkdir -p $(V2_BASE)
+	cp -r rtl $(V2_BASE)/
+	patch -R -p1 -s --no-backup-if-mismatch -d $(V2_BASE) < $(V2_MEND)
+	touch $@
+
+# Synthesize the RTL as laid out with the release settings
+$(V2_BUILD)/synth.sum: FORCE $(V2_BASE)/copied $(V2_PLATFORM)/asap7_tech_m7.lef
+	$(call checksum,synth $(V2_BASE_RTL),$(V2_BASE_RTL) tools/synth.tcl sdc/dba_func.sdc sdc/dba_ports.sdc)
 $(V2_NETLIST): $(V2_BUILD)/synth.sum
-	@test -n "$(V2_RTL)" || { echo "v2: $(V2_FILE_LIST) lists no RTL"; exit 1; }
+	@test -n "$(V2_BASE_RTL)" || { echo "v2: $(V2_FILE_LIST) lists no RTL"; exit 1; }
 	rm -rf $(V2_BUILD)/synth
-	FLOW_TECH_LEF=$(V2_PLATFORM)/asap7_tech_m7.lef $(call synthesize,$(V2_BUILD)/synth,sdc/dba_func.sdc,$(V2_RTL)) \
+	FLOW_TECH_LEF=$(V2_PLATFORM)/asap7_tech_m7.lef $(call synthesize,$(V2_BUILD)/synth,sdc/dba_func.sdc,$(V2_BASE_RTL)) \
 		> $(V2_BUILD)/synth.log 2>&1 || { tail -20 $(V2_BUILD)/synth.log; exit 1; }
 	@$(call synthesis_summary,$(V2_BUILD)/synth.log)
-v2-synth: $(V2_NETLIST)
+
+# Synthesize the release 2.0 RTL, mend included, for its sign-off
+$(V2_BUILD)/synth_mended.sum: FORCE $(V2_BUILD)/design.json $(V2_PLATFORM)/asap7_tech_m7.lef
+	$(call checksum,synth_mended $(V2_RTL),$(V2_RTL) tools/synth.tcl sdc/dba_func.sdc sdc/dba_ports.sdc)
+$(V2_MENDED_NETLIST): $(V2_BUILD)/synth_mended.sum
+	@test -n "$(V2_RTL)" || { echo "v2: $(V2_FILE_LIST) lists no RTL"; exit 1; }
+	rm -rf $(V2_BUILD)/synth_mended
+	FLOW_TECH_LEF=$(V2_PLATFORM)/asap7_tech_m7.lef $(call synthesize,$(V2_BUILD)/synth_mended,sdc/dba_func.sdc,$(V2_RTL)) \
+		> $(V2_BUILD)/synth_mended.log 2>&1 || { tail -20 $(V2_BUILD)/synth_mended.log; exit 1; }
+	@$(call synthesis_summary,$(V2_BUILD)/synth_mended.log)
+v2-synth: $(V2_NETLIST) $(V2_MENDED_NETLIST)
 
 # Synthesize a copy of the RTL for each count of candidate lanes, with the default of dba_top changed
 $(foreach lanes,$(V2_LANES),$(V2_BUILD)-lanes/$(lanes)/synth.sum): $(V2_BUILD)-lanes/%/synth.sum: FORCE $(V2_BUILD)/design.json \
@@ -166,10 +194,25 @@ $(V2_BUILD)/9_route.odb: $(V2_BUILD)/route.sum
 $(V2_BUILD)/eco.sum: FORCE $(V2_BUILD)/9_route.odb
 	$(call checksum,eco $(hold_repair_options),$(V2_BUILD)/9_route.def $(V2_COMMON) sdc/dba_shift.sdc flow/corners.tcl flow/v2/eco.tcl \
 		flow/v2/closure.tcl flow/final_timing.tcl)
-$(V2_FINAL).odb: $(V2_BUILD)/eco.sum
-	FLOW_HOLD_REPAIR_OPTIONS='$(hold_repair_options)' $(call v2_stage,flow/v2/eco.tcl) > $(V2_FINAL).log 2>&1 \
-		|| { tail -20 $(V2_FINAL).log; exit 1; }
-	@grep -h "^eco:\|^closure:\|RSZ-00\(46\|32\)\|check_drc" $(V2_FINAL).log
+$(V2_ROUTED).odb: $(V2_BUILD)/eco.sum
+	FLOW_HOLD_REPAIR_OPTIONS='$(hold_repair_options)' $(call v2_stage,flow/v2/eco.tcl) > $(V2_ROUTED).log 2>&1 \
+		|| { tail -20 $(V2_ROUTED).log; exit 1; }
+	@grep -h "^eco:\|^closure:\|RSZ-00\(46\|32\)\|check_drc" $(V2_ROUTED).log
+	for mode in func shift; do \
+		FLOW_FINAL=$(V2_ROUTED) FLOW_MODE=$$mode $(call v2_stage,flow/final_timing.tcl) > $(V2_ROUTED)_$$mode.log 2>&1 \
+			|| { tail -20 $(V2_ROUTED)_$$mode.log; exit 1; }; \
+		grep -h "^final_timing:" $(V2_ROUTED)_$$mode.log; \
+	done
+
+# The mend on the spare cells of the routed database, the changed nets routed again, and the timing of the result in
+# both modes
+$(V2_BUILD)/mend.sum: FORCE $(V2_ROUTED).odb
+	$(call checksum,mend,$(V2_ROUTED).def $(V2_MEND_MAPPING) flow/v201/spare_eco.tcl flow/final_timing.tcl $(V2_COMMON) \
+		flow/corners.tcl)
+$(V2_FINAL).odb: $(V2_BUILD)/mend.sum
+	ECO_START=$(V2_ROUTED) ECO_MAPPING=$(V2_MEND_MAPPING) ECO_OUT=$(V2_FINAL) ECO_NET_PREFIX=mend_ $(call v2_stage,flow/v201/spare_eco.tcl) \
+		> $(V2_FINAL).log 2>&1 || { tail -20 $(V2_FINAL).log; exit 1; }
+	@grep -h "^spare_eco: \(cells\|changed\|setup\|[0-9]\+ \)\|check_drc" $(V2_FINAL).log
 	for mode in func shift; do \
 		FLOW_FINAL=$(V2_FINAL) FLOW_MODE=$$mode $(call v2_stage,flow/final_timing.tcl) > $(V2_FINAL)_$$mode.log 2>&1 \
 			|| { tail -20 $(V2_FINAL)_$$mode.log; exit 1; }; \
@@ -181,7 +224,8 @@ v2-place: $(V2_BUILD)/6_place.odb
 v2-cts: $(V2_BUILD)/7_cts.odb
 v2-groute: $(V2_BUILD)/8_groute.odb
 v2-route: $(V2_BUILD)/9_route.odb
-v2-eco: $(V2_FINAL).odb
+v2-eco: $(V2_ROUTED).odb
+v2-mend: $(V2_FINAL).odb
 
 # GDS and hand-off views, by the release 1.x rules on the release 2.0 database
 v2-gds: $(V2_FINAL).odb
@@ -280,7 +324,7 @@ v2-ci-flow: $(V2_BUILD)/6_place.odb
 		--placed $(V2_BUILD)/6_place.def --tech-lef $(V2_PLATFORM)/asap7_tech_m7.lef --lef $(wordlist 2,5,$(V2_LEFS)) \
 		> $(V2_BUILD)/faults/floorplan_check.log 2>&1; test $$? -eq 1
 	grep -h "FAIL settings" $(V2_BUILD)/faults/floorplan_check.log
-	$(call prove_equal,$(V2_BUILD)/equivalence,$(V2_BUILD)/6_place.v,$(V2_BUILD)/synth/stages,$(V2_RTL))
+	$(call prove_equal,$(V2_BUILD)/equivalence,$(V2_BUILD)/6_place.v,$(V2_BUILD)/synth/stages,$(V2_BASE_RTL))
 
 # The descriptor store's unit testbench, and its deliberate faults, each of which must fail a run
 v2-unit:

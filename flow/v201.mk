@@ -66,7 +66,7 @@ $(V201_BUILD)/eco.sum: FORCE $(V2_FINAL).odb
 	$(call checksum,eco,$(V2_FINAL).def flow/v201/mapping.tsv flow/v201/spare_eco.tcl flow/final_timing.tcl $(V2_COMMON) \
 		flow/corners.tcl)
 $(V201_FINAL).odb: $(V201_BUILD)/eco.sum
-	ECO_START=$(V2_FINAL) ECO_MAPPING=flow/v201/mapping.tsv $(call v201_stage,flow/v201/spare_eco.tcl) > $(V201_FINAL).log 2>&1 \
+	ECO_START=$(V2_FINAL) ECO_MAPPING=flow/v201/mapping.tsv ECO_OUT=$(V201_FINAL) ECO_NET_PREFIX=eco201_ $(call v201_stage,flow/v201/spare_eco.tcl) > $(V201_FINAL).log 2>&1 \
 		|| { tail -20 $(V201_FINAL).log; exit 1; }
 	@grep -h "^spare_eco: \(cells\|changed\|setup\|[0-9]\+ \)\|check_drc" $(V201_FINAL).log
 	for mode in func shift; do \

@@ -4,10 +4,10 @@ include = "signoff/dba.limits.toml"
 name = "dba2"
 design = "build/v2/design.json"
 
-# The netlist synthesized from the release 2.0 RTL, and its layout
+# The netlist synthesized from the release 2.0 RTL, and its layout with the bus port's mend on spare cells
 [files]
-synth = "build/v2/synth/dba_top.v"
-def = "build/v2/10_eco.def"
+synth = "build/v2/synth_mended/dba_top.v"
+def = "build/v2/11_mend.def"
 gds = "build/v2/dba_top.gds"
 
 # The technology LEF with every layer and via above M7 removed, which the layout was made with
@@ -79,6 +79,37 @@ max = 32149
 [[goal]]
 figure = "synth_cells"
 max = 55200
+
+# Metal-only change of the routed database: the bus port's mend on spare cluster 5
+# spare_5_flop has its clock pin moved from clknet_leaf_229_core_clk to clknet_leaf_6_fabric_clk, so the clock tree's
+# sinks differ there. Every other clock tree cell, place and sink is held.
+[frozen]
+start = "build/v2/10_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+except = ["spare_5_flop"]
+reason = "the bus port's mend rewires 9 pins of the routed database onto 4 spare cells of cluster 5 and existing nets, and routes only the nets whose pins change"
+
+# Bounds that the specification derives for the change: no cell added, removed, resized or moved, and the 5 nets of
+# the routed database whose pins change with the 4 new nets of the spare cells' outputs routed again
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 9
 
 # Hand-off views of release 2.0, which make v2-views-commit copies from the build folder
 

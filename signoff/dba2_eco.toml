@@ -99,7 +99,7 @@ max = 55200
 # differ there: spare_9_flop, the view's first stage, joins clknet_leaf_2_fabric_clk, and spare_3_flop, its second stage,
 # joins clknet_leaf_4_fabric_clk (specification, Release 2.0.1). Every other clock tree cell, place and sink is held.
 [frozen]
-start = "build/v2/10_eco.def"
+start = "build/v2/11_mend.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 except = ["spare_9_flop", "spare_3_flop"]
 reason = "release 2.0.1 rewires 33 pins of release 2.0's final layout onto 12 of its spare cells and existing nets, and routes only the nets whose pins change"

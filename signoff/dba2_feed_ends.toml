@@ -5,8 +5,8 @@ design = "build/v2/design.json"
 
 # The final layout, as the whole sign-off reads it
 [files]
-synth = "build/v2/synth/dba_top.v"
-def = "build/v2/10_eco.def"
+synth = "build/v2/synth_mended/dba_top.v"
+def = "build/v2/11_mend.def"
 gds = "build/v2/dba_top.gds"
 
 [platform]

@@ -90,7 +90,7 @@ max = 55200
 # Release 2.0's footprint: outline, pins and pin order against its final layout
 # The M7 supply straps are not kept by this table; the footprint check of the abstract holds them to views/2.0.
 [frozen]
-start = "build/v2/10_eco.def"
+start = "build/v2/11_mend.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.2 is a new layout for release 2.0's place in the top, so only its footprint is held"
 

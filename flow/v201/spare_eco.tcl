@@ -9,6 +9,8 @@ set start $::env(ECO_START)
 set build $::env(FLOW_BUILD)
 set tech $::env(FLOW_PLATFORM)
 set mapping_file $::env(ECO_MAPPING)
+set out $::env(ECO_OUT)
+set net_prefix $::env(ECO_NET_PREFIX)
 read_db $start.odb
 set block [ord::get_db_block]
 
@@ -99,7 +101,7 @@ foreach row $rows {
             error "spare_eco: $source is not a spare cell's output"
         }
         lappend spares_used [[$driver getInst] getName]
-        set name eco201_$signal
+        set name $net_prefix$signal
         if {[$block findNet $name] ne "NULL"} {
             error "spare_eco: the database already has a net $name"
         }
@@ -146,12 +148,12 @@ puts "spare_eco: [llength $nets] nets to route again ([expr {[llength $nets] - [
     [llength $made] new): [join [lmap net $nets {$net getName}] { }]"
 global_route -end_incremental
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-file mkdir $build/route
-detailed_route -output_drc $build/route/route_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+file mkdir ${out}_route
+detailed_route -output_drc ${out}_route/route_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -verbose 1
 global_connect
 check_placement -verbose
-drt::check_drc -output_file $build/route/check_drc.rpt
+drt::check_drc -output_file ${out}_route/check_drc.rpt
 
 # Compare the cells with the start database: none may be added, removed, resized or moved
 set added 0
@@ -178,9 +180,9 @@ if {$added + $removed + $resized + $moved > 0} {
 }
 
 # Save the changed database
-write_db $build/10_eco.odb
-write_def $build/10_eco.def
-write_verilog -remove_cells $fill_cells $build/10_eco.v
+write_db $out.odb
+write_def $out.def
+write_verilog -remove_cells $fill_cells $out.v
 
 # Time it on the extracted wires at both corners, with scan_en free so that shift paths count too
 source flow/corners.tcl
@@ -193,9 +195,9 @@ set_timing_derate -late -cell_delay 1.1 $macro_cells
 source $tech/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $tech/rcx_patterns.rules
-write_spef $build/10_eco.spef
+write_spef $out.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/10_eco.spef
+    read_spef -corner $corner $out.spef
 }
 
 proc worst {delay corner} {
