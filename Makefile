@@ -22,6 +22,7 @@ help:
 	@echo "make doc-picture      the README's small picture of the placed block"
 	@echo "make cases            regenerate the directed cases from the reference model"
 	@echo "make fabric-reset     the AHB port around a fabric reset, every release; fabric-reset-bad on RTL without the mend"
+	@echo "make v22-mutants      release 2.2's surviving mutants: the S2 gate check and the equivalence runs"
 	@echo "make close-bound      close to first structure with bursts drained ahead, every release; close-bound-bad its planted value"
 	@echo "make gate-checks      scan shift through every chain and the reset check on the placed netlist"
 	@echo "make patch-bench      release 1.1's model, cases and testbench on the patched RTL"
@@ -95,6 +96,12 @@ fabric-reset-bad:
 		test $$? -ne 0
 	grep -h "idle_okay" build/fabric-reset-bad/run.log | head -3
 	@echo "fabric-reset-bad: PASS, the testbench fails on release 2.2's RTL without the mend"
+
+# Release 2.2's two surviving control mutants of the sign-off's check: the S2 gate check that kills the one, and the
+# port and drain comparison that finds the other equivalent, on the locked testbench's runs
+.PHONY: v22-mutants
+v22-mutants:
+	tests/v22/mutants/run.sh
 
 # Sign-off function checks: lock, design, bench, coverage and mutants
 signoff-function:
