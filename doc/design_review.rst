@@ -9,7 +9,7 @@ Rows V1 to V14 are the cases that reviewers who had no part in release 2.0's pla
 Rows W1 to W10 are the cases that reviewers who had no part in release 2.1's plan found in it; they saw the requirements, the plan (specification, Release 2.1), its constraints and the reports of its first layout.
 Rows X1 to X10 are the cases that a reviewer who had no part in release 2.1's bridge found in it; the reviewer saw the requirements, the interface and the change, and ran scratch benches of the bridge with the real bus port, register unit and reset synchronizers at core periods from 0.5 to 40 ns, a lock-step comparison of release 2.0's and 2.1's bridges, four-state power-up runs and the sign-off's crossing check on a trial layout.
 Rows Y1 to Y10 are the cases that a reviewer who had no part in release 2.0.1's change found in it; the reviewer saw the requirements, the interface, the change and the logs of its first layout, and ran a scratch bench of the patched bridge with the real bus port and reset synchronizers at 14 clock pairs from 1.25 ns against 0.7 ns to 1.0 ns against 5.3 ns, with four-state power-up runs and mutants of the bridge.
-Rows Z1 to Z6 are cases that the review of release 2.2's work order raised, and rows Z7 to Z22 the cases that a reviewer who had no part in release 2.2's plan found in it; the reviewer saw the requirements, the interface, the plan (specification, Release 2.2) and its first RTL, and ran the locked testbench with a counter on every clock gate and 22 planted enable faults in scratch copies.
+Rows Z1 to Z6 are cases that the review of release 2.2's work order raised, and rows Z7 to Z22 the cases that a reviewer who had no part in release 2.2's plan found in it; the reviewer saw the requirements, the interface, the plan (specification, Release 2.2) and its first RTL, and ran the locked testbench with a counter on every clock gate and 22 planted enable faults in scratch copies. Rows Z23 and Z24 are the two control mutants that survive release 2.2's sign-off.
 Test names are the testbench's runs (see the testbench guide), the directed cases in tests/cases, and the runs of the descriptor store's unit testbench (tb/v2).
 
 .. list-table::
@@ -424,7 +424,7 @@ Test names are the testbench's runs (see the testbench guide), the directed case
    * - Z19
      - Mutants that widen an enable change no register, so the bench cannot see them.
      - minor
-     - The sign-off's mutant check judges them; survivors are listed in the runs record.
+     - The sign-off's mutant check judges them. Its two survivors are rows Z23 and Z24.
      - Sign-off ``mutants``
    * - Z20
      - The trace comparison sees map beats only on transfers, read data only at the end of a read, runs in the two-state simulator and compares nothing inside the block.
@@ -441,3 +441,13 @@ Test names are the testbench's runs (see the testbench guide), the directed case
      - minor
      - Kept, so that release 2.2 can take metal-only changes as release 2.0 does; they draw about 0.06 mW of register power.
      - Power tables (spare cells row)
+   * - Z23
+     - The sign-off's mutant 102 holds the enable of channel 1's merge S2 clock gate (``u_s2_gate``, ``s1_valid || !rst_n`` in ``rtl/v22/dba_merge.sv``) open, so the S2 registers load in every cycle; no port changes, so the locked testbench passes it.
+     - minor
+     - The mutant costs clock power only. A check bound into every ``dba_merge`` requires the S2 registers to change, and the S2 clock to pulse, only on edges with an S1 operation, a core reset or scan; it passes on the RTL and fails the mutant in 12 of 12 runs of the locked testbench. The sign-off still counts the mutant as a survivor, since its testbench sees the ports alone.
+     - ``make v22-mutants``
+   * - Z24
+     - The sign-off's mutant 108 sets the ``!s2_record`` term of channel 1's ``drain_done`` to 1.
+     - minor
+     - Equivalent: the drain is entered only with the skid empty, S1 takes only drains during it and a reset clears the state and ``s2_valid``, so S2 never holds a record in ``CLOSE_DRAIN`` and the term never decides. The RTL assertion for it never fires, and the mutant's ports and ``drain_done`` equal the RTL's cycle by cycle in 12 of 12 runs. No formal proof was run.
+     - ``make v22-mutants``
