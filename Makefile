@@ -22,6 +22,7 @@ help:
 	@echo "make doc-picture      the README's small picture of the placed block"
 	@echo "make cases            regenerate the directed cases from the reference model"
 	@echo "make fabric-reset     the AHB port around a fabric reset, every release; fabric-reset-bad on RTL without the mend"
+	@echo "make core-reset-access ONU_CONFIG accesses across a short core reset, releases 2.1, 2.2, 2.0.1; -bad without the token"
 	@echo "make v22-mutants      release 2.2's surviving mutants: the S2 gate check and the equivalence runs"
 	@echo "make close-bound      close to first structure with bursts drained ahead, every release; close-bound-bad its planted value"
 	@echo "make gate-checks      scan shift through every chain and the reset check on the placed netlist"
@@ -102,6 +103,26 @@ fabric-reset-bad:
 .PHONY: v22-mutants
 v22-mutants:
 	tests/v22/mutants/run.sh
+
+# ONU_CONFIG accesses across a short core reset on releases 2.1, 2.2 and 2.0.1 in both simulators, the short set for
+# CI, and the short set on release 2.1's bridge without its reset token, which must fail
+.PHONY: core-reset-access core-reset-access-short core-reset-access-bad
+core-reset-access:
+	for release in 2.1 2.2 2.0.1; do \
+		RELEASE=$$release tests/core_reset_access/run.sh || exit 1; \
+		RELEASE=$$release FOUR_STATE=1 tests/core_reset_access/run.sh || exit 1; \
+	done
+core-reset-access-short:
+	for release in 2.1 2.2 2.0.1; do RELEASE=$$release SHORT=1 tests/core_reset_access/run.sh || exit 1; done
+core-reset-access-bad:
+	rm -rf build/core-reset-access-bad
+	mkdir -p build/core-reset-access-bad/tree
+	cp -r rtl tb sim eco build/core-reset-access-bad/tree/
+	patch -p1 -s --no-backup-if-mismatch -d build/core-reset-access-bad/tree < tests/core_reset_access/no_reset_token.patch
+	RELEASE=2.1 SHORT=1 RTL_ROOT=$(CURDIR)/build/core-reset-access-bad/tree tests/core_reset_access/run.sh \
+		> build/core-reset-access-bad/run.log 2>&1; test $$? -ne 0
+	grep "CORE RESET ACCESS FAIL" build/core-reset-access-bad/run.log | head -2
+	@echo "core-reset-access-bad: PASS, the testbench fails on release 2.1's bridge without its reset token"
 
 # Sign-off function checks: lock, design, bench, coverage and mutants
 signoff-function:
