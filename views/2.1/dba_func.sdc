@@ -6,8 +6,8 @@
 # by the clock arrival at the block's reference register, at SS for -max and at FF for -min.
 # Setup read at TT or FF, and hold read at SS or TT, is therefore moved by the difference in arrival
 # between the corners, which makes input checks harder and output checks easier.
-#   core_clk: SS late 283.1 ps, early 238.9 ps; FF late 172.8 ps, early 148.7 ps
-#   fabric_clk: SS late 134.1 ps, early 112.6 ps; FF late 76.8 ps, early 65.9 ps
+#   core_clk: SS late 269.8 ps, early 230.8 ps; FF late 159.8 ps, early 138.8 ps
+#   fabric_clk: SS late 141.9 ps, early 119.0 ps; FF late 80.5 ps, early 69.2 ps
 
 # Core clock
 create_clock -name core_clk -period 1111 [get_ports core_clk]
@@ -35,32 +35,32 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # Request streams
-set_input_delay -clock core_clk -max 783.1 [get_ports {req*_valid req*_data[*]}]
-set_input_delay -clock core_clk -min 148.7 [get_ports {req*_valid req*_data[*]}]
-set_output_delay -clock core_clk -max 261.1 [get_ports {req*_ready}]
-set_output_delay -clock core_clk -min -172.8 [get_ports {req*_ready}]
+set_input_delay -clock core_clk -max 769.8 [get_ports {req*_valid req*_data[*]}]
+set_input_delay -clock core_clk -min 138.8 [get_ports {req*_valid req*_data[*]}]
+set_output_delay -clock core_clk -max 269.2 [get_ports {req*_ready}]
+set_output_delay -clock core_clk -min -159.8 [get_ports {req*_ready}]
 
 # Framer map ports
-set_input_delay -clock core_clk -max 1005.1 [get_ports {map*_ready}]
-set_input_delay -clock core_clk -min 148.7 [get_ports {map*_ready}]
-set_output_delay -clock core_clk -max 483.1 [get_ports {map*_valid map*_first map*_last map*_data[*]}]
-set_output_delay -clock core_clk -min -172.8 [get_ports {map*_valid map*_first map*_last map*_data[*]}]
+set_input_delay -clock core_clk -max 991.8 [get_ports {map*_ready}]
+set_input_delay -clock core_clk -min 138.8 [get_ports {map*_ready}]
+set_output_delay -clock core_clk -max 491.2 [get_ports {map*_valid map*_first map*_last map*_data[*]}]
+set_output_delay -clock core_clk -min -159.8 [get_ports {map*_valid map*_first map*_last map*_data[*]}]
 
 # AHB-Lite
-set_input_delay -clock fabric_clk -max 2634.1 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock fabric_clk -min 65.9 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock fabric_clk -max 2387.4 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_output_delay -clock fabric_clk -min -76.8 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay -clock fabric_clk -max 2641.9 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock fabric_clk -min 69.2 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock fabric_clk -max 2381.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_output_delay -clock fabric_clk -min -80.5 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
 # Scan ports
-set_input_delay -clock core_clk -max 908.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock core_clk -min 148.7 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock core_clk -max 386.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock core_clk -min -172.8 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock fabric_clk -max 759.1 [get_ports {scan_in[15]}]
-set_input_delay -clock fabric_clk -min 65.9 [get_ports {scan_in[15]}]
-set_output_delay -clock fabric_clk -max 512.4 [get_ports {scan_out[15]}]
-set_output_delay -clock fabric_clk -min -76.8 [get_ports {scan_out[15]}]
+set_input_delay -clock core_clk -max 894.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock core_clk -min 138.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock core_clk -max 394.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock core_clk -min -159.8 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock fabric_clk -max 767.0 [get_ports {scan_in[15]}]
+set_input_delay -clock fabric_clk -min 69.2 [get_ports {scan_in[15]}]
+set_output_delay -clock fabric_clk -max 506.0 [get_ports {scan_out[15]}]
+set_output_delay -clock fabric_clk -min -80.5 [get_ports {scan_out[15]}]
 
 # Asynchronous resets
 # A reset asserts at once, through the synchronizer's set pin to every register and to the port

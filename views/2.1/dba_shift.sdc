@@ -6,8 +6,8 @@
 # by the clock arrival at the block's reference register, at SS for -max and at FF for -min.
 # Setup read at TT or FF, and hold read at SS or TT, is therefore moved by the difference in arrival
 # between the corners, which makes input checks harder and output checks easier.
-#   core_clk: SS late 283.1 ps, early 238.9 ps; FF late 172.8 ps, early 148.7 ps
-#   fabric_clk: SS late 134.1 ps, early 112.6 ps; FF late 76.8 ps, early 65.9 ps
+#   core_clk: SS late 269.8 ps, early 230.8 ps; FF late 159.8 ps, early 138.8 ps
+#   fabric_clk: SS late 141.9 ps, early 119.0 ps; FF late 80.5 ps, early 69.2 ps
 
 # Core clock
 create_clock -name core_clk -period 10000 [get_ports core_clk]
@@ -40,16 +40,16 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # Core ports
-set_input_delay -clock core_clk -max 5283.1 [get_ports {req*_valid req*_data[*] map*_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock core_clk -min 148.7 [get_ports {req*_valid req*_data[*] map*_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock core_clk -max 4761.1 [get_ports {req*_ready map*_valid map*_first map*_last map*_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock core_clk -min -172.8 [get_ports {req*_ready map*_valid map*_first map*_last map*_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock core_clk -max 5269.8 [get_ports {req*_valid req*_data[*] map*_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock core_clk -min 138.8 [get_ports {req*_valid req*_data[*] map*_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock core_clk -max 4769.2 [get_ports {req*_ready map*_valid map*_first map*_last map*_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock core_clk -min -159.8 [get_ports {req*_ready map*_valid map*_first map*_last map*_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # Fabric ports
-set_input_delay -clock fabric_clk -max 5134.1 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[15]}]
-set_input_delay -clock fabric_clk -min 65.9 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[15]}]
-set_output_delay -clock fabric_clk -max 4887.4 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[15]}]
-set_output_delay -clock fabric_clk -min -76.8 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[15]}]
+set_input_delay -clock fabric_clk -max 5141.9 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[15]}]
+set_input_delay -clock fabric_clk -min 69.2 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[15]}]
+set_output_delay -clock fabric_clk -max 4881.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[15]}]
+set_output_delay -clock fabric_clk -min -80.5 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[15]}]
 
 # Clock crossings
 # No chain crosses between the clocks, so the only paths between them are the functional
