@@ -943,7 +943,7 @@ Release 2.0.1
 -------------
 
 Release 2.0.1 brings release 2.1's rule around a core reset (interface, Release 2.0.1 and the AHB port) to release 2.0's layout as a metal-only change, so that later wafers of release 2.0 change only metal and via masks.
-It starts from release 2.0's final database as release 2.0's flow rebuilds it, and every cell keeps its master, place and orientation.
+It starts from release 2.0's final database as release 2.0's flow rebuilds it, with the bus port's mend already on spare cluster 5, and every cell keeps its master, place and orientation.
 The new logic uses release 2.0's spare cells (see `Spare cells`_), and only the nets whose pins change are routed again.
 Releases 1.0 and 1.1 have no spare flip-flops, so they keep the erratum.
 
@@ -954,26 +954,33 @@ Bridge from spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The spares hold no flip-flop with an asynchronous reset and none on ``fabric_clk``, so release 2.0.1 cannot build release 2.1's reset synchronizer for the bus side's view of the core reset.
-Its view is ``core_rst_n`` through two plain spare flip-flops whose clock pins move to leaves of the fabric clock tree. It asserts and releases only on fabric edges, and a core reset that no fabric edge meets is not seen on the bus side.
+Its view is ``core_rst_n`` through two plain spare flip-flops whose clock pins move to leaves of the fabric clock tree. It asserts and releases only on fabric edges, and a core reset that no fabric edge meets is not seen by the view.
 The spare flip-flop has only an inverting output, so the second stage keeps the inverse of the first and its output is the view itself, high with the core out of reset.
 
-The rest follows release 2.1's bridge, with release 2.0's ``core running`` in place of the core reset synchronizer's output:
+The rest follows release 2.1's bridge (see `Bridge around a core reset`_), reset token included, with release 2.0's ``release_count[2]`` in the core's running level:
 
-* The bus side refuses an arriving access at once while the view shows the core in reset, and otherwise starts it only when the view, ``core running`` seen through the existing status synchronizer, and the low acknowledge and core busy allow. The abandon term is gone, and a request ends only with its acknowledge.
-* The core side serves a request seen with the core running, as release 2.0 does, and declines one seen with the core not running, by raising busy and acknowledge together. A served request that is still unanswered when ``core running`` falls is acknowledged with ERROR.
+* The core side keeps ``core_token`` and sets it to the inverse of the taken token that it sees on every core edge of a core reset once the registered running level has fallen. The bus side sees it through two fabric flip-flops and copies it into ``token_taken`` on every fabric edge at which the view shows the core out of reset. ``token_taken`` is cleared only while both the fabric reset and the view show reset. The core side sees ``token_taken`` through four core flip-flops.
+* ``core_running`` is ``release_count[2]`` while ``core_token`` equals the taken token that the core sees. One core flip-flop registers it as ``core_running_q``, which the existing status synchronizer takes in place of ``release_count[2]``.
+* The bus side refuses an arriving access at once while the view shows the core in reset. It keeps whether the access waits (``waiting``) and the token seen at its first decision (``arrival_token``) in two more fabric flip-flops, and refuses a waiting access that sees another token. It starts an access only when the view, ``core_running`` seen through the status synchronizer, equal tokens, and the low acknowledge and core busy allow. The abandon term is gone, and a request ends only with its acknowledge.
+* The core side serves a request seen with the core running, as release 2.0 does, and declines one seen with the core not running, by raising busy and acknowledge together. A served request that is still unanswered when ``core_running`` falls is acknowledged with ERROR.
 * Busy and acknowledge are cleared only while the core is not running and no request is seen, so the handshake state survives a core reset while the bus side holds its request.
 * The answer's error bit is kept in a spare flip-flop on ``core_clk``, which keeps ``answer_ok`` and gives the error bit at its inverting output. Before the acknowledge it follows ``busy && reg_done && !reg_error``; from the acknowledge until the request falls it holds. The bus side takes it in place of ``reg_error``.
 
-``core running`` rises on the sixth core edge after the pin rises and falls on the first core edge of a core reset, so the core side counts the four core cycles after the release as reset too.
-This differs from release 2.1 only for a request that the bus side passed on while it did not see a core reset, and such a request is declined with ERROR.
 Every access still ends exactly once, and the core sees it at most once.
+
+Where one spare flip-flop's output feeds the next stage directly, the next stage keeps the inverse of its RTL register.
+Six of the fourteen flip-flops do so: the second stage of ``token_seen``, ``token_taken``, ``core_token``, the second and fourth stages of the taken token in the core, and ``core_running_q``.
+A reset sets each of them, so the equivalence check pairs it with its RTL register by its behaviour from reset.
+``arrival_token``, which no reset sets, is kept in its own polarity.
 
 Spare-cell mapping
 ~~~~~~~~~~~~~~~~~~
 
 The terms below name release 2.0's final netlist as its flow rebuilds it.
 Release 2.0's flow lays the spare cells in clusters of one each of NAND2, NOR2, AOI21, OAI21, INV, BUF and a plain flip-flop on ``core_clk``, with a high and a low tie, and numbers the clusters from the south-west corner.
-The bridge stands at about x = 56 to 62 um, y = 4 to 10 um. Clusters 3 (inside it), 9 (12 um north), 2 (20 um west) and 4 (19 um east) lie within 25 um of its cells, and the next ones lie 30 um or more away.
+The bridge stands at about x = 56 to 62 um, y = 4 to 10 um, with the fabric clock leaves ``clknet_leaf_2`` to ``clknet_leaf_5`` beside it.
+Release 2.0.1 needs fourteen flip-flops, one from each of fourteen clusters, and cluster 5 carries release 2.0's own mend. The seven flip-flops on ``fabric_clk`` take the seven clusters nearest the bridge, 3 (inside it), 9, 2, 4, 15, 8 and 10 (up to about 40 um away), so that their clock wires stay short. The seven on ``core_clk`` keep their own ``core_clk`` leaves in clusters 1, 21, 14, 16, 7, 11 and 20 (about 45 to 72 um away).
+The fabric flip-flops join the four leaves beside the bridge, two at most on each. ``clknet_leaf_1_fabric_clk`` is left alone: it clocks the bus port's write-data gate, and a long branch on it cuts the hold of those flip-flops from the AHB inputs, the closest near the bridge.
 
 Release 2.0 cells keep their function, and these inputs are rewired:
 
@@ -994,17 +1001,27 @@ Release 2.0 cells keep their function, and these inputs are rewired:
      - ``start``, with core busy and the arrival
      - A
      - ``!acknowledge_seen && core_running_seen``
-     - ``may_start`` from ``spare_3_gate2``
+     - ``may_start`` from ``spare_15_gate2``
    * - ``_070435_`` AO32
      - The done term, ``complete || abandon || refuse``
      - B1
      - ``!core_running_seen``
-     - The view inverted, from ``spare_3_gate5``
+     - ``refuse_term`` from ``spare_10_gate4``
    * - ``_070438_`` OR3
      - The error bit of a done pulse
      - A
      - ``reg_error``
-     - ``answer_error`` from ``spare_4_flop``
+     - ``answer_error`` from ``spare_11_flop``
+   * - ``_059977_`` AND2
+     - ``!busy && core_running``, the core side of ``capture``
+     - B
+     - ``release_count[2]``
+     - ``core_running`` from ``spare_3_gate2``
+   * - ``u_bridge.u_status_sync.stage[0][0]``
+     - First stage of ``core_running_seen``
+     - D
+     - ``release_count[2]``
+     - ``core_running_q`` from ``spare_1_flop``
    * - ``_079136_`` OA21
      - Next busy
      - A2
@@ -1014,23 +1031,24 @@ Release 2.0 cells keep their function, and these inputs are rewired:
      - Next busy
      - B
      - ``core_rst_n`` (core)
-     - ``seen_or_running`` from ``spare_9_gate1``
+     - ``seen_or_running`` from ``spare_3_gate4``
    * - ``_080004_`` OA211
      - Next acknowledge
      - B
      - ``core_rst_n`` (core)
-     - ``seen_or_running`` from ``spare_9_gate1``
-   * - ``_080004_`` OA211
-     - Next acknowledge
-     - C
-     - ``busy && reg_done || acknowledge`` from ``_070828_``
-     - ``acknowledge_term`` from ``spare_3_gate4``
+     - ``seen_or_running`` from ``spare_3_gate4``
+   * - ``_070828_`` AO21
+     - ``busy && reg_done || acknowledge``, the set term of acknowledge
+     - B
+     - ``acknowledge``
+     - ``acknowledge_term`` from ``spare_3_gate1``
 
 The constant comes from an existing tie-high cell rather than a spare one, because a spare tie cell has no connection at all, so the sign-off's netlist comparison would count it as a cell added.
 With the tie, ``_059980_`` gives ``!acknowledge_seen``, so the request holds until its acknowledge and the done term's first product is ``complete`` alone.
-``_070828_`` (AO21) then drives nothing and stays in place, since removing it would change the base layers.
+Since ``_059977_`` now takes ``core_running``, the existing ``capture`` feeds ``reg_request`` and the capture clock gate with the new running level.
+The next state of busy becomes ``request_seen || busy && !acknowledge && core_running``, and of acknowledge ``(!acknowledge || request_seen) && seen_or_running && (busy && reg_done || acknowledge || !core_running)``, which is the RTL's rule term by term.
 
-The spare cells carry the new terms:
+The spare cells carry the new terms, in the order of the mapping. A flip-flop marked inverted keeps the inverse of its RTL register, and each gate is written as its cell's function of its inputs:
 
 .. list-table::
    :header-rows: 1
@@ -1038,114 +1056,181 @@ The spare cells carry the new terms:
    * - Spare cell
      - Kind
      - Term
-     - Inputs
-     - Farthest release 2.0 cell it joins
-   * - ``spare_9_flop``
-     - Flip-flop, clock moved to ``clknet_leaf_2_fabric_clk``
-     - View, first stage
-     - ``core_rst_n`` after its input buffer
-     - 24.1 um (the pin's buffer)
    * - ``spare_3_flop``
      - Flip-flop, clock moved to ``clknet_leaf_4_fabric_clk``
-     - View, second stage; its output is the view
-     - ``spare_9_flop``
-     - 1.3 um (the leaf's buffer)
-   * - ``spare_3_gate1``
+     - ``core_view_first`` (D: ``core_rst_n`` after its input buffer)
+   * - ``spare_9_flop``
+     - Flip-flop, clock moved to ``clknet_leaf_2_fabric_clk``
+     - ``core_view_second_n`` (D: ``spare_3_flop``); output is the view, ``core_out_of_reset``
+   * - ``spare_2_flop``
+     - Flip-flop, clock moved to ``clknet_leaf_4_fabric_clk``
+     - ``u_token_seen_sync`` first stage (D: ``core_token``)
+   * - ``spare_8_flop``
+     - Flip-flop, clock moved to ``clknet_leaf_3_fabric_clk``
+     - ``u_token_seen_sync`` second stage, inverted (D: ``spare_2_flop``); output is ``token_seen``
+   * - ``spare_21_gate1``
      - NAND2
-     - ``not_ready_n = !(core_running_seen && view)``
-     - ``core_running_seen``, view
-     - 2.3 um
-   * - ``spare_3_gate2``
+     - ``token_kept_n = !(fabric_rst_n && token_taken)``
+   * - ``spare_21_gate2``
      - NOR2
-     - ``may_start = !(acknowledge_seen || not_ready_n)``
-     - ``acknowledge_seen``, ``not_ready_n``
-     - 3.1 um
-   * - ``spare_3_gate5``
-     - INV
-     - View inverted, the refusal
-     - View
-     - 1.7 um
-   * - ``spare_3_gate3``
+     - ``token_kept = !(core_out_of_reset || token_kept_n)``
+   * - ``spare_15_gate3``
      - AOI21
-     - ``no_answer_yet = !(busy && reg_done || acknowledge)``
-     - ``busy``, ``reg_done``, ``acknowledge``
-     - 13.5 um
-   * - ``spare_3_gate4``
-     - OAI21, one input left on its tie-low as a NAND2
-     - ``acknowledge_term = !(core_running && no_answer_yet)``
-     - ``core_running``, ``no_answer_yet``
-     - 2.6 um
+     - ``token_taken_next_n = !(core_out_of_reset && token_seen || token_kept)``
+   * - ``spare_15_flop``
+     - Flip-flop, clock moved to ``clknet_leaf_2_fabric_clk``
+     - ``token_taken``, inverted (D: ``token_taken_next_n``); output is ``token_taken``
+   * - ``spare_16_gate1``
+     - NAND2
+     - ``tokens_differ_n = !(token_seen && token_taken)``
+   * - ``spare_15_gate4``
+     - OAI21
+     - ``tokens_equal = !((token_seen || token_taken) && tokens_differ_n)``, which is ``token_seen == token_taken``
    * - ``spare_9_gate1``
      - NAND2
-     - ``seen_or_running = request_seen || core_running``
-     - The inverting outputs of both flip-flops
-     - 15.4 um
+     - ``not_running_n = !(core_out_of_reset && core_running_seen)``
+   * - ``spare_15_gate1``
+     - NAND2
+     - ``not_clear_n = !(!acknowledge_seen && tokens_equal)``
+   * - ``spare_15_gate2``
+     - NOR2
+     - ``may_start = !(not_running_n || not_clear_n)``
+   * - ``spare_16_gate2``
+     - NOR2
+     - ``arrival_differs_n = !(token_seen || !arrival_token)``
+   * - ``spare_16_gate3``
+     - AOI21
+     - ``arrival_equal = !(token_seen && !arrival_token || arrival_differs_n)``, which is ``token_seen == arrival_token``
+   * - ``spare_10_gate4``
+     - OAI21
+     - ``refuse_term = !((!waiting || arrival_equal) && core_out_of_reset)``
+   * - ``spare_4_gate1``
+     - NAND2
+     - ``undone_n = !(arrival && !done)``
+   * - ``spare_4_gate2``
+     - NOR2
+     - ``waiting_next = !(start || undone_n)``
+   * - ``spare_4_flop``
+     - Flip-flop, clock moved to ``clknet_leaf_5_fabric_clk``
+     - ``waiting`` (D: ``waiting_next``); output is ``!waiting``
+   * - ``spare_10_gate1``
+     - NAND2
+     - ``first_decision_n = !(arrival && !waiting)``
+   * - ``spare_10_gate2``
+     - NOR2
+     - ``take_arrival = !(first_decision_n || token_seen)``
+   * - ``spare_10_gate3``
+     - AOI21
+     - ``arrival_token_next = !(first_decision_n && !arrival_token || take_arrival)``
+   * - ``spare_10_flop``
+     - Flip-flop, clock moved to ``clknet_leaf_5_fabric_clk``
+     - ``arrival_token`` (D: ``arrival_token_next``); output is ``!arrival_token``
+   * - ``spare_16_flop``
+     - Flip-flop, on its own ``core_clk`` leaf
+     - ``u_token_sync`` first stage (D: ``token_taken``)
+   * - ``spare_20_flop``
+     - Flip-flop, on its own ``core_clk`` leaf
+     - ``u_token_sync`` second stage, inverted (D: ``spare_16_flop``)
+   * - ``spare_21_flop``
+     - Flip-flop, on its own ``core_clk`` leaf
+     - ``u_token_sync`` third stage (D: ``spare_20_flop``)
+   * - ``spare_14_flop``
+     - Flip-flop, on its own ``core_clk`` leaf
+     - ``u_token_sync`` fourth stage, inverted (D: ``spare_21_flop``); output is ``token_taken_seen``
+   * - ``spare_8_gate2``
+     - NOR2
+     - ``token_load = !(core_rst_n || core_running_q)``
+   * - ``spare_8_gate1``
+     - NAND2
+     - ``token_load_n = !(token_load && token_taken_seen)``
+   * - ``spare_8_gate4``
+     - OAI21
+     - ``core_token_next_n = !((token_load || core_token) && token_load_n)``
+   * - ``spare_7_flop``
+     - Flip-flop, on its own ``core_clk`` leaf
+     - ``core_token``, inverted (D: ``core_token_next_n``); output is ``core_token``
+   * - ``spare_2_gate2``
+     - NOR2
+     - ``tokens_both_low = !(core_token || token_taken_seen)``
+   * - ``spare_3_gate3``
+     - AOI21
+     - ``core_tokens_differ = !(core_token && token_taken_seen || tokens_both_low)``
+   * - ``spare_3_gate2``
+     - NOR2
+     - ``core_running = !(!release_count[2] || core_tokens_differ)``
+   * - ``spare_3_gate5``
+     - INV
+     - ``core_running_n = !core_running``
+   * - ``spare_1_flop``
+     - Flip-flop, on its own ``core_clk`` leaf
+     - ``core_running_q``, inverted (D: ``core_running_n``); output is ``core_running_q``
+   * - ``spare_3_gate4``
+     - OAI21
+     - ``seen_or_running = !((!release_count[2] || core_tokens_differ) && !request_seen)``
+   * - ``spare_3_gate1``
+     - NAND2
+     - ``acknowledge_term = !(!acknowledge && core_running)``
    * - ``spare_9_gate2``
      - NOR2
-     - ``done_without_error = reg_done && !reg_error``
-     - ``!reg_done``, ``reg_error``
-     - 16.6 um
+     - ``done_without_error = !(!reg_done || reg_error)``
    * - ``spare_9_gate3``
      - AOI21
      - ``answer_select = !(busy && done_without_error || acknowledge)``
-     - ``busy``, ``done_without_error``, ``acknowledge``
-     - 13.5 um
-   * - ``spare_4_gate3``
+   * - ``spare_11_gate3``
      - AOI21
      - ``answer_ok_next = !(acknowledge && answer_error || answer_select)``
-     - ``acknowledge``, ``answer_error``, ``answer_select``
-     - 24.3 um
-   * - ``spare_4_flop``
+   * - ``spare_11_flop``
      - Flip-flop, on its own ``core_clk`` leaf
-     - ``answer_ok``; its output is ``answer_error``
-     - ``answer_ok_next``
-     - 22.8 um
+     - ``answer_ok`` (D: ``answer_ok_next``); output is ``answer_error``
 
-The next state of busy becomes ``request_seen || busy && !acknowledge && core_running``, and of acknowledge ``(!acknowledge || request_seen) && seen_or_running && acknowledge_term``, which is the RTL's rule term by term.
-Each kind used against the count within reach:
+Each kind used against the count in the fourteen clusters:
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
      - Used
-     - Within 25 um (clusters 2, 3, 4 and 9)
+     - In the fourteen clusters
    * - NAND2
-     - 2
-     - 4
+     - 8
+     - 14
    * - NOR2
-     - 2
-     - 4
+     - 9
+     - 14
    * - AOI21
-     - 3
-     - 4
+     - 6
+     - 14
    * - OAI21
-     - 1
      - 4
+     - 14
    * - INV
      - 1
-     - 4
+     - 14
    * - BUF
      - 0
-     - 4
+     - 14
    * - Flip-flop
-     - 3 (two of them moved to the fabric clock)
-     - 4
+     - 14 (seven of them moved to the fabric clock)
+     - 14
    * - Tie high
      - 0 (an existing tie cell serves)
-     - 4
+     - 14
 
-Twelve spare cells are used, and 33 input pins change.
-The nets routed again are the 26 release 2.0 nets that gain or lose a pin and the 12 new nets of the spare cells' outputs, 38 in all:
+42 spare cells are used, and 96 input pins change: ten inputs of release 2.0 cells, the clock pins of the seven fabric flip-flops, the data inputs of all fourteen flip-flops and the 65 inputs of the 28 gates.
+The nets routed again are the 47 release 2.0 nets that gain or lose a pin and the 42 new nets of the spare cells' outputs, 89 in all:
 
-* the release 2.0 signals that the new cells read (``core_running_seen``, ``acknowledge_seen``, ``busy``, ``reg_done`` and its inverse, ``acknowledge``, ``core_running`` and its inverse, the inverse of ``request_seen``, ``request_seen``, ``reg_error`` and the pin's net);
-* the nets that lose a pin (``!acknowledge_seen && core_running_seen``, ``!core_running_seen``, ``capture``, the two core reset nets of busy and acknowledge, and the output of ``_070828_``);
-* the four clock leaves that the two flip-flops leave and join, the low ties of clusters 3, 4 and 9, and the fabric reset synchronizer's tie-high net.
+* the 17 release 2.0 signals that the new cells read (``core_rst_n`` after its input buffer, ``core_running_seen``, the inverse of ``acknowledge_seen``, the arrival, ``start``, the inverse of the done term, the fabric reset, the core reset net of acknowledge, ``request_seen`` and its inverse, the inverse of ``release_count[2]``, ``acknowledge`` and its inverse, ``busy``, the inverse of ``reg_done``, ``reg_error``, and the fabric reset synchronizer's tie-high net);
+* the five nets that only lose a pin (``!acknowledge_seen && core_running_seen``, ``!core_running_seen``, ``release_count[2]``, ``capture`` and the core reset net of busy);
+* the low ties of the fourteen clusters used;
+* the seven ``core_clk`` leaves that the fabric flip-flops leave and the four fabric leaves that they join.
+
+The router may move a wire of a neighbouring net to make room, which the sign-off would count as a net routed again, so the bound of 89 also holds the router to the changed nets alone.
 
 Layout change
 ~~~~~~~~~~~~~
 
 The ECO stage reads release 2.0's final database, checks that each load pin is on the net that the mapping gives, connects it to its new source, and takes the wires off every net whose pins changed. The router connects only those nets again.
+The new nets are named after their signals with the prefix ``eco201_``.
 It then checks that no cell was added, removed, resized or moved, extracts the wires, and times both corners with ``scan_en`` free. It stops if setup misses release 2.0's 12.5 ps or hold misses 6 ps, since a repair would add cells.
 The hold margin keeps only the 6 ps for flat timing at the top, because no new buffer's wire has to be estimated.
 The new flip-flops are outside the scan chains, whose order and cells are release 2.0's.
@@ -1153,10 +1238,14 @@ The new flip-flops are outside the scan chains, whose order and cells are releas
 Results at release 2.0.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO stage used the twelve spare cells of the mapping, changed 33 pins and routed 38 nets again with no router violation, and added, removed, resized or moved no cell (runs record, Release 2.0.1).
-The sign-off's frozen check found ports, pins, pin order, outline, base layers and the clock tree unchanged but for the two moved flip-flops, and the GDS differs from release 2.0's in M1 to M7 and V1 to V6 only.
-Timing is release 2.0's: setup +51.7 ps at SS, hold +28.1, +16.7 and +8.1 ps at SS, TT and FF, against +28.8, +17.0 and +8.1 ps, since the new paths have hundreds of picoseconds to spare and the moved clock pins shift their leaves' other sinks by at most 1.9 ps.
-Power, drop and the abstract are release 2.0's, and equivalence proves the changed netlist equal to the synthesized patched RTL at every compare point.
+``make v201-eco`` used the 42 spare cells of the mapping, changed 96 pins and routed 89 nets again with no router violation, and added, removed, resized or moved no cell.
+It keeps setup at +41.8 ps at SS, as release 2.0's mended database has it, and gives hold +8.4 ps at FF against +9.2 ps, the least at the bus port's write-data flip-flops.
+The new paths have at least +438.9 ps of setup at SS and +11.6 ps of hold at FF, the least of them on the core's third token stage.
+The sign-off's equivalence check proves every compare point of the changed netlist equal to the synthesized patched RTL, and its RTL check leaves none of the bridge's points to random cycles.
+Its crossings check finds the new synchronizers with their structure, the four-stage one included, and its frozen check finds ports, pins, pin order, outline, base layers and the clock tree unchanged but for the seven moved flip-flops, with 89 nets routed again.
+Release 2.0's testbench passes on the changed netlist from every start that the sign-off's gate-level simulation uses.
+``make v201-checks`` finds the GDS changed in M1 to M7 and V1 to V6 only, the footprint release 2.0's, and every scan chain shifting as in release 2.0.
+The sign-off's timing at the three corners, power and drop have not been run again on this mapping.
 
 Release 2.2
 -----------

@@ -55,7 +55,7 @@
    logic        held_clk;
    logic        held_write;
    logic [13:0] held_address;
-@@ -45,30 +71,82 @@
+@@ -45,30 +71,88 @@
    logic        busy;
    logic        acknowledge;
    logic [2:0]  release_count;
@@ -70,7 +70,7 @@
    logic        capture_clk;
  
 +  // See the core reset on the fabric side: the pin through two plain flip-flops on fabric_clk
-+  // Two spare flip-flops whose clock pins move to a leaf of the fabric clock tree. The second keeps
++  // spare_3_flop and spare_9_flop, whose clock pins move to fabric clock leaves. The second keeps
 +  // the inverse of the first, since the spare flip-flops have only an inverting output, and that
 +  // output is the view, high with the core out of reset. The view has no asynchronous assertion, so
 +  // a core reset that no fabric edge meets is not seen here, and the core side answers its access.
@@ -93,6 +93,8 @@
    );
  
 +  // Bring the core's reset token into the fabric domain
++  // spare_2_flop and spare_8_flop on fabric_clk. The second keeps the inverse, so its output is
++  // token_seen.
 +  dba_sync #(
 +      .WIDTH (1),
 +      .STAGES(2)
@@ -105,7 +107,8 @@
 +  // Take the core's reset token while the view shows the core out of reset
 +  // The token changes in every core reset that a core edge meets. Taking it ties every later
 +  // request to the core's state after that reset. The token is cleared only while both sides are
-+  // in reset, so a fabric reset alone leaves the core running.
++  // in reset, so a fabric reset alone leaves the core running. spare_15_flop keeps the inverse,
++  // loaded by spare_15_gate3 from spare_21_gate1 and spare_21_gate2.
 +  always_ff @(posedge fabric_clk) begin
 +    if (!fabric_rst_n && !core_out_of_reset) begin
 +      token_taken <= 1'b0;
@@ -126,8 +129,10 @@
 +  // while it waits, is refused at once. Otherwise it waits until the core is seen running with no
 +  // new token left to take, and the last access's acknowledge and core busy are both low, and is
 +  // then requested. Every request is answered by the core side, so a request ends only with its
-+  // acknowledge, and release 2.0's abandon term is gone. The port still shows bus_valid in the
-+  // cycle of bus_done, which is therefore no new access.
++  // acknowledge, and release 2.0's abandon term is gone: _059980_ takes a tie-high in place of
++  // core_running_seen and gives !acknowledge_seen alone, start's AND3 _059982_ takes may_start from
++  // spare_15_gate2, and the done term _070435_ takes the refusal from spare_10_gate4. The port still
++  // shows bus_valid in the cycle of bus_done, which is therefore no new access.
 +  assign arrival = bus_valid && !request && !bus_done;
 +  assign refuse = arrival && (!core_out_of_reset || (waiting && token_seen != arrival_token));
 +  assign start = arrival && core_out_of_reset && core_running_seen && token_seen == token_taken && !acknowledge_seen
@@ -138,6 +143,7 @@
 +  // Keep the token that the access found at its first decision
 +  // The view misses a core reset that no fabric edge meets, but the token shows it, so an access
 +  // that sees a new token while it waits is refused rather than served after that reset.
++  // spare_4_flop keeps waiting and spare_10_flop keeps arrival_token.
 +  always_ff @(posedge fabric_clk) begin
 +    waiting <= arrival && !start && !refuse;
 +    if (arrival && !waiting) begin
@@ -147,7 +153,7 @@
  
    // Drive the request
    always_ff @(posedge fabric_clk) begin
-@@ -78,17 +156,17 @@
+@@ -78,17 +162,18 @@
      end else begin
        if (start) begin
          request <= 1'b1;
@@ -162,6 +168,7 @@
  
 -  // Keep the outcome with the done pulse
 +  // Keep the outcome with the done pulse: the core side's answer, or ERROR for a refusal
++  // _070438_ takes answer_error in place of reg_error.
    always_ff @(posedge fabric_clk) begin
 -    if (complete || abandon || refuse) begin
 -      bus_error <= complete ? reg_error : 1'b1;
@@ -170,7 +177,7 @@
      end
    end
  
-@@ -97,6 +175,11 @@
+@@ -97,6 +182,11 @@
    assert property (@(posedge fabric_clk) disable iff (!fabric_rst_n)
        $past(fabric_rst_n) && !$isunknown($past(bus_error)) && bus_error != $past(bus_error) |-> bus_done)
      else $error("dba_bridge: bus_error changed without bus_done");
@@ -182,7 +189,7 @@
  `endif
  
    // Pass the read data, which the registers hold from their response until the next request
-@@ -127,8 +210,6 @@
+@@ -127,8 +217,6 @@
    );
  
    // Report the core running four cycles after its reset
@@ -191,7 +198,7 @@
    always_ff @(posedge core_clk) begin
      if (!core_rst_n) begin
        release_count <= '0;
-@@ -137,24 +218,65 @@
+@@ -137,24 +225,72 @@
      end
    end
  
@@ -199,7 +206,7 @@
 +  // Issue a new reset token in every core reset
 +  // The token is set against the one that the bus side last took, so it is known after power-up.
 +  // It changes a core edge after the running level falls, so the bus side never sees the new token
-+  // before it sees the core stop.
++  // before it sees the core stop. spare_7_flop keeps the inverse, loaded through spare_8's gates.
 +  always_ff @(posedge core_clk) begin
 +    if (!core_rst_n && !core_running_q) begin
 +      core_token <= !token_taken_seen;
@@ -209,7 +216,8 @@
 -  // Serve one request with a four-phase handshake
 +  // Bring the taken token into the core domain through four flip-flops
 +  // One stage more than the request, so that a request raised on an earlier fabric edge than the
-+  // token was taken is seen here no later than the taken token.
++  // token was taken is seen here no later than the taken token. spare_16_flop, spare_20_flop,
++  // spare_21_flop and spare_14_flop, of which the second and fourth keep the inverse.
 +  dba_sync #(
 +      .WIDTH (1),
 +      .STAGES(4)
@@ -219,9 +227,12 @@
 +      .q  (token_taken_seen)
 +  );
 +
++  // spare_2_gate2 and spare_3_gate3 compare the tokens, and spare_3_gate2 gives core_running to
++  // _059977_ in place of release_count[2].
 +  assign core_running = release_count[2] && core_token == token_taken_seen;
 +
 +  // Register the running level for the bus side, so that its synchronizer samples one flip-flop
++  // spare_1_flop keeps the inverse from spare_3_gate5, and its output drives u_status_sync.
 +  always_ff @(posedge core_clk) begin
 +    core_running_q <= core_running;
 +  end
@@ -233,7 +244,10 @@
 +  // release 2.0; one seen with the core in reset is declined. A served request whose response has
 +  // not come when core_running falls is ended with ERROR, since the registers drop it. The response
 +  // wins when both come at one edge. The state clears with the request and, while no request is
-+  // seen, with the core in reset, which sets it after power-up.
++  // seen, with the core in reset, which sets it after power-up. Busy's _079136_ and acknowledge's
++  // _080004_ take seen_or_running from spare_3_gate4 in place of the core reset, _079136_ takes
++  // request_seen in place of capture, and _070828_ takes acknowledge_term from spare_3_gate1 in
++  // place of acknowledge.
    assign capture = core_running && !busy && request_seen;
 +  assign decline = !core_running && !busy && request_seen;
  
@@ -263,15 +277,15 @@
          acknowledge <= 1'b1;
        end else if (acknowledge && !request_seen) begin
          acknowledge <= 1'b0;
-@@ -162,6 +284,19 @@
+@@ -162,6 +298,19 @@
      end
    end
  
 +  // Keep the answer with the acknowledge, for the fabric side to take once it sees it
-+  // A spare flip-flop on core_clk keeps answer_ok, whose inverting output is the answer's error
-+  // bit. Before the acknowledge it follows the response; from the acknowledge until the request
-+  // falls it holds. A declined request or one cut by a core reset has no response, so it ends
-+  // with ERROR.
++  // spare_11_flop on core_clk keeps answer_ok, whose inverting output is the answer's error bit,
++  // loaded by spare_11_gate3 from spare_9_gate2 and spare_9_gate3. Before the acknowledge it
++  // follows the response; from the acknowledge until the request falls it holds. A declined
++  // request or one cut by a core reset has no response, so it ends with ERROR.
 +  always_ff @(posedge core_clk) begin
 +    if (!acknowledge) begin
 +      answer_ok <= busy && reg_done && !reg_error;

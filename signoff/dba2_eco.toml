@@ -41,14 +41,21 @@ reason = "the scan chains are stitched by the flow after global placement"
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n"]
-to = ["spare_9_flop"]
+to = ["spare_3_flop"]
 modes = ["func"]
-reason = "the core reset pin, sampled on fabric_clk by spare_9_flop and spare_3_flop, whose inverting output is the bus side's view of the core reset; the pin is asynchronous to fabric_clk, and the two flip-flops have no reset"
+reason = "the core reset pin, sampled on fabric_clk by spare_3_flop and spare_9_flop, whose inverting output is the bus side's view of the core reset; the pin is asynchronous to fabric_clk, and the two flip-flops have no reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.request", "u_bridge.acknowledge", "u_bridge.busy", "u_bridge.release_count[2]"]
-reason = "the bridge's four-phase handshake: the request enters the core through three flip-flops, acknowledge, core busy and core running enter the fabric through two, and each level holds until the other side answers"
+from = ["u_bridge.request", "u_bridge.acknowledge", "u_bridge.busy", "spare_1_flop", "spare_7_flop"]
+reason = "the bridge's four-phase handshake and the core's reset token: the request enters the core through three flip-flops, acknowledge, core busy, the running level kept by spare_1_flop and the token kept by spare_7_flop enter the fabric through two, and each level holds until the other side answers or the next core reset"
+
+# The taken token returns to the core through four spare flip-flops, one more than the request
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_15_flop"]
+stages = 4
+reason = "the token that the bus side has taken, kept by spare_15_flop on fabric_clk and sampled by spare_16_flop, spare_20_flop, spare_21_flop and spare_14_flop on core_clk; it changes at most once in each core reset, and only after the core has stopped running"
 
 [[crossing]]
 scheme = "qualified"
@@ -64,9 +71,9 @@ reason = "held by the registers from their response until the next request, and 
 
 [[crossing]]
 scheme = "qualified"
-from = ["spare_4_flop"]
+from = ["spare_11_flop"]
 to = ["u_bridge.bus_error"]
-reason = "the answer's error bit, kept by spare_4_flop on core_clk: set with the acknowledge and held until the request falls, and taken on the fabric side once the synchronized acknowledge completes the access"
+reason = "the answer's error bit, kept by spare_11_flop on core_clk: set with the acknowledge and held until the request falls, and taken on the fabric side once the synchronized acknowledge completes the access"
 
 [[crossing]]
 scheme = "reset"
@@ -95,17 +102,18 @@ figure = "synth_cells"
 max = 55200
 
 # Metal-only change of release 2.0's final layout
-# Two spare flip-flops have their clock pins moved from a core_clk leaf to a fabric_clk leaf, so the clock tree's sinks
-# differ there: spare_9_flop, the view's first stage, joins clknet_leaf_2_fabric_clk, and spare_3_flop, its second stage,
-# joins clknet_leaf_4_fabric_clk (specification, Release 2.0.1). Every other clock tree cell, place and sink is held.
+# Seven spare flip-flops have their clock pins moved from a core_clk leaf to a fabric_clk leaf, so the clock tree's
+# sinks differ there (specification, Release 2.0.1): spare_3_flop and spare_2_flop join clknet_leaf_4_fabric_clk,
+# spare_9_flop and spare_15_flop join clknet_leaf_2_fabric_clk, spare_8_flop joins clknet_leaf_3_fabric_clk, and
+# spare_4_flop and spare_10_flop join clknet_leaf_5_fabric_clk. Every other clock tree cell, place and sink is held.
 [frozen]
 start = "build/v2/11_mend.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-except = ["spare_9_flop", "spare_3_flop"]
-reason = "release 2.0.1 rewires 33 pins of release 2.0's final layout onto 12 of its spare cells and existing nets, and routes only the nets whose pins change"
+except = ["spare_3_flop", "spare_9_flop", "spare_2_flop", "spare_8_flop", "spare_15_flop", "spare_4_flop", "spare_10_flop"]
+reason = "release 2.0.1 rewires 96 pins of release 2.0's final layout onto 42 of its spare cells and existing nets, and routes only the nets whose pins change"
 
-# Bounds that the specification derives for the change: no cell added, removed, resized or moved, and the 26 nets of
-# release 2.0 whose pins change with the 12 new nets of the spare cells' outputs routed again
+# Bounds that the specification derives for the change: no cell added, removed, resized or moved, and the 47 nets of
+# release 2.0 whose pins change with the 42 new nets of the spare cells' outputs routed again
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -124,7 +132,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 38
+max = 89
 
 # Hand-off views of release 2.0.1, which make v201-views-commit copies from the build folder
 
