@@ -578,6 +578,7 @@ Every other register that a write ending with OKAY has changed just before a cor
 
 The core side answers an access that it sees in reset by its own clock, so ``core_clk`` must run while ``core_rst_n`` is low.
 An access that waits for the core to run waits as long as the core is held in reset, and after the release until the token is taken and the running level is seen, about five fabric cycles and five core cycles in all.
+A fabric reset that overlaps a core reset clears the taken token, and if the core's new token has the cleared value the core counts as running without a take, so the bus side can pass an access one fabric edge earlier than this rule gives. The bus side is then out of reset on both views, so the access is served as any other.
 
 With the core running, and across fabric resets, release 2.1's bus port behaves cycle for cycle as release 2.0's.
 An access that meets a core reset can end in another cycle than in release 2.0, since it ends with the core side's answer, and one that the core answered before the reset ends with that answer where release 2.0 gave ERROR.
@@ -614,8 +615,11 @@ Fabric edges are counted as in release 2.1: an access reaches the bridge two fab
      - The answer given, OKAY or ERROR
 
 A core reset that no fabric edge meets is not seen by the view, but its token is. An access that has reached the bridge when the new token is seen ends with ERROR, and one that reaches it later waits until the token is taken and the core is seen running, and is then served.
-So an access whose address phase is accepted on the first fabric edge after ``core_rst_n`` rises, or later, is served if ``core_rst_n`` stays high until its response, at any ratio of the two clocks.
-An access whose address phase is accepted before a core reset falls is never served after that reset, as in release 2.1.
+The token changes two or three core edges after ``core_rst_n`` falls, and the bus side sees it two fabric edges later, so an access that arrives before then is passed to the core with the old token and declined.
+At the rated clocks, with a fabric period of at least twice the core's, an access whose address phase is accepted on the second fabric edge after ``core_rst_n`` rises, or later, is therefore served if ``core_rst_n`` stays high until its response, and one accepted on the first such edge can end with ERROR, not applied.
+With a faster fabric clock, an access accepted within three core cycles and two fabric cycles of the rise can end so.
+An access whose address phase is accepted before a core reset falls is never served after that reset, as in release 2.1, if that reset holds ``core_rst_n`` low for at least one core cycle, as `Resets`_ asks, and falls at least four fabric cycles and five core cycles after the previous core reset's release.
+A reset that falls sooner can come while the bus side's take of the previous token is still on its way to the core, and then issues no new token, which the view does not replace when no fabric edge meets the reset.
 Every access ends exactly once, and the core sees it at most once, as in release 2.1, and the ``ONU_CONFIG`` exception above holds for release 2.0.1 too.
 With the core running, and across fabric resets, release 2.0.1's bus port behaves cycle for cycle as release 2.0's and release 2.1's.
 
