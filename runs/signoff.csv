@@ -2,19 +2,19 @@ name,figure,value
 dba,bench_accepted_requests_per_kcycle,1000
 dba,bench_close_latency_cycles,11
 dba,bench_placed_bursts_per_kcycle,1000
-dba,cell_area_um2,22096.6
+dba,cell_area_um2,21856.4
 dba,core_area_um2,50577.4
 dba,die_area_um2,51581.1
 dba,excepted_endpoints,354
 dba,exceptions,18
-dba,hold_slack_ns,0.000639
+dba,hold_slack_ns,0.005693
 dba,max_delays_ns,16.25
 dba,period_ns,1.25
-dba,power_mw,55.9123
-dba,setup_slack_ns,0.041911
-dba,synth_cells,89089
-dba,timed_endpoints,147249
-dba,wire_length_um,850440
+dba,power_mw,55.7213
+dba,setup_slack_ns,0.051043
+dba,synth_cells,90028
+dba,timed_endpoints,147253
+dba,wire_length_um,838069
 dba2,bench_accepted_requests_per_kcycle,1000
 dba2,bench_close_latency_cycles,11
 dba2,bench_placed_bursts_per_kcycle,1000
@@ -26,11 +26,11 @@ dba2,exceptions,18
 dba2,hold_slack_ns,0.008143
 dba2,max_delays_ns,16.25
 dba2,period_ns,1.25
-dba2,power_mw,43.3427
+dba2,power_mw,43.3426
 dba2,setup_slack_ns,0.051661
-dba2,synth_cells,52145
-dba2,timed_endpoints,60185
-dba2,wire_length_um,396321
+dba2,synth_cells,52744
+dba2,timed_endpoints,60187
+dba2,wire_length_um,396511
 dba2_900,bench_accepted_requests_per_kcycle,1000
 dba2_900,bench_close_latency_cycles,11
 dba2_900,bench_placed_bursts_per_kcycle,1000
@@ -84,16 +84,16 @@ dba2_low_power,wire_length_um,405177
 dba_eco,bench_accepted_requests_per_kcycle,1000
 dba_eco,bench_close_latency_cycles,11
 dba_eco,bench_placed_bursts_per_kcycle,1000
-dba_eco,cell_area_um2,22097.8
+dba_eco,cell_area_um2,21856.4
 dba_eco,core_area_um2,50577.4
 dba_eco,die_area_um2,51581.1
 dba_eco,excepted_endpoints,354
 dba_eco,exceptions,18
-dba_eco,hold_slack_ns,0.007024
+dba_eco,hold_slack_ns,0.005829
 dba_eco,max_delays_ns,16.25
 dba_eco,period_ns,1.25
-dba_eco,power_mw,55.9124
-dba_eco,setup_slack_ns,0.041911
-dba_eco,synth_cells,89887
-dba_eco,timed_endpoints,147249
-dba_eco,wire_length_um,850716
+dba_eco,power_mw,55.7213
+dba_eco,setup_slack_ns,0.053587
+dba_eco,synth_cells,89862
+dba_eco,timed_endpoints,147253
+dba_eco,wire_length_um,838257
