@@ -740,6 +740,22 @@ Spare cells
 A scripted step after global placement adds spare cells for metal-only changes, spread evenly over every channel's strip and the south band: gates, flip-flops, buffers and tie cells, with their data inputs tied.
 The spare flip-flops are clocked by ``core_clk`` so that no end point is left unclocked. The integration notes give the count, mix and reason.
 
+Bus port mend on spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 takes the bus port's owed-ERROR mend (``dba_ahb`` under `Shared units`_) as a metal-only change, so that its place in the top keeps its layout and timing.
+The flow lays release 2.0 out from its RTL with ``eco/owed_error.patch`` taken back out, which gives the signed-off routed database byte for byte, and then rewires it on spare cluster 5 by the spare-cell stage of release 2.0.1 (``flow/v2/mend_mapping.tsv``).
+
+The spare flip-flop keeps ``data_phase_ours`` with its clock pin moved from ``clknet_leaf_229_core_clk`` to ``clknet_leaf_6_fabric_clk``, the fabric leaf nearest the cluster.
+Its next state is ``address_phase || (!ahb_hready && data_phase_ours)``: with ``ahb_hready`` high that is whether the data phase that starts is a NONSEQ or SEQ transfer to the block, and with it low the flip-flop holds.
+The same term is the new reset term of ``owed_error``, so one OAI21 serves both, and input A3 of the AO332 that forms ``owed_error``'s next state moves onto it.
+The NAND2 with both inputs joined inverts the port logic's own inverted ``ahb_hready`` again, and the inverter gives ``!address_phase``; taking ready from the buffered pin beside the cluster instead left the flip-flop's hold 1 ps under the stage's margin of 6 ps, with its clock 43 um away.
+
+Nine pins change: eight on the spare cells, the clock pin among them, and the AO332's input.
+Five nets of the routed database change (the address phase, the inverted ready, the cluster's tie-low net, and the two clock leaves), and four nets are new, one for each spare output used, so at most 9 nets are routed again, the bound that the sign-off's goals hold.
+The fabric leaf's other four sinks arrive 4.6 to 5.1 ps later at SS, and the fabric port registers' mean arrival moves from 150.2 to 150.5 ps.
+The flip-flop is outside the scan chains, as every spare cell is.
+
 Closure
 ~~~~~~~
 

@@ -12,10 +12,21 @@ It is one flat block, `dba_top`, on ASAP7 with the metal stack cut to M1-M7, at 
 | 2.0.1, a metal-only ECO of 2.0 on its spare cells that gives its bridge release 2.1's rule around a core reset | a4a894a | SIGNOFF PASS with the release bars, lock included | run 27 (runs 24 to 26 before it) |
 | 2.1, the 900 MHz speed grade of 2.0 in its footprint, with a bridge that answers every access once around a core reset | d081daa | SIGNOFF PASS with the release bars, lock included; again from a4a894a in run 27 | run 22 |
 | 2.0, a cost-down derivative: descriptors in a register file a channel, gated macro clocks, its own outline and spare cells | 1950e2a | SIGNOFF PASS with the release bars, lock included; again from d081daa in run 22 and from a4a894a in run 27 | run 17 |
+| 2.0 mended, the bus port's mend as a metal-only change of release 2.0's layout on spare cells | 5a72280 | SIGNOFF PASS (run 34, `make signoff-v2` on the working checkout with `--record`); not yet signed off by a release run | run 34 |
 | 1.1, a metal-only ECO of 1.0 that drops every burst costing more than the frame | a6d8748 | SIGNOFF PASS with the release bars, `frozen` passing; again from 1950e2a in run 17, from d081daa in run 22 and from a4a894a in run 27 | run 14 |
+| 1.1 mended, release 1.1's ECO made again on release 1.0 mended | 5a72280 | SIGNOFF PASS (run 33, whole sign-off of the working checkout with `--record`); not yet signed off by a release run | run 33 |
 | 1.0 | 03d5108 | SIGNOFF PASS with the release bars; again from 1950e2a in run 17, from d081daa in run 22 and from a4a894a in run 27 | run 11 |
+| 1.0 mended, release 1.0 with the bus port's mend, laid out again | 5a72280 | SIGNOFF PASS (run 32, whole sign-off of the working checkout with `--record`); not yet signed off by a release run | run 32 |
 
 A release is named by its commit; the repository holds no tags.
+
+Two faults of the AHB port were found after these releases were signed off, and every release is mended in the working checkout (interface, Resets and Core reset and the AHB port):
+
+* After a fabric reset the port answered with ERROR a transfer that was never made to it: an IDLE or BUSY to the block that the reset held open, or another subordinate's wait states across the reset. The port now owes the ERROR only to a NONSEQ or SEQ transfer to the block. This is `rtl/dba_ahb.sv`, shared by every release.
+* In releases 2.0.1, 2.1 and 2.2 an access in flight across a short core reset could be served after it, so an `ONU_CONFIG` write landed on ONU 0 of channel 0 with OKAY. The bridge now ties every request to the core reset before it with a reset token, and declines a request that the bus side raised before it had taken the token.
+
+Release 1.0 has no spare cells, so it is laid out again from its mended RTL with its flow and settings unchanged, and release 1.1's ECO is made again on that layout. Release 2.0 takes its mend as a metal-only change on four spare cells, so its place in the top keeps its layout and port timing, and release 2.0.1's ECO is made again on top of it. Releases 2.1 and 2.2 are laid out again.
+A release name with "mended" in the table is the release with these changes; the commit names the record of its sign-off run. The changes are not yet signed off by a release run (tb/pending), and the commits above it name the releases as they were before.
 Each release run is `make signoff SIGNOFF_ARGS=--release` from a clean checkout (runs/runs.rst). Run 22, on d081daa, signed off all four releases in 207 minutes, releases 1.0 and 1.1 side by side and then releases 2.0 and 2.1 side by side, lock included; the machine used at most 39.4 GB. Run 27, on a4a894a, signed off all five configurations (releases 1.0, 1.1, 2.0, 2.0.1 and 2.1) in 239 minutes, releases 1.0 and 1.1 side by side, then release 2.0 followed by release 2.0.1 beside release 2.1, never three sign-off runs at once, lock included; memory in use, sampled every 30 seconds, peaked at 40,734 MiB of the machine's 48,330 MiB. Releases 1.0, 1.1 and 2.0 keep the RTL, stages, settings, constraints and sign-off configurations with which run 17 signed them off, and their records held every figure to theirs. Releases 1.0, 1.1 and 2.0 keep release 2.0's bridge, whose behaviour around a core reset is an erratum with a software workaround (interface, Erratum of releases 1.0, 1.1 and 2.0).
 
 ## Release 2.2
@@ -189,25 +200,28 @@ Its changed units are in `rtl/v2/`, named with the unchanged ones by `rtl/v2/fil
 
 Release 1.1's testbench runs on it unchanged from a build copy (`make v2-bench`), the descriptor store has a unit testbench of its own (`make v2-unit`, tests/v2/README.rst), and the hold-length runs measure the close hold of both releases (`make v2-hold`, tests/v2/hold/README.rst).
 
+Release 2.0 mended takes the bus port's mend (`eco/owed_error.patch`) as a metal-only change of its routed layout: the flow lays release 2.0 out from its RTL with the mend taken back out, which rebuilds run 17's database byte for byte, and then moves 9 pins onto a spare flip-flop, NAND2, inverter and OAI21 of spare cluster 5 and routes 9 nets again (`flow/v2/mend_mapping.tsv`, `make v2-mend`, specification, Release 2.0).
+No cell is added, removed, resized or moved, and the outline, pins, clock tree and port timing stay as the top has them; the sign-off's `frozen` check holds this against the routed database, and its `equiv` proves the result against the mended RTL.
+
 | Target | Limit | Release 2.0 | Release 1.1 | Source |
 | --- | --- | --- | --- | --- |
-| Cells after synthesis | at most 55,200 | 52,145 at two lanes (58,675 at three, so two) | 89,887 | sign-off size, `make v2-lanes` |
+| Cells after synthesis | at most 55,200 | 52,744 of the mended RTL (52,145 before the mend) at two lanes (58,675 at three, so two) | 89,862 | sign-off size, `make v2-lanes` |
 | Die area, 1.6:1 at 46% starting utilization | fixed at the freeze | 32,149 um2 (141.75 x 226.80 um), 46.07% at the floorplan, 49.4% routed | 51,581 um2 | sign-off goals, floorplan check |
-| Setup, core clock, SS (TT, FF) | 1.25 ns | +51.7 ps (+181.1, +235.0) | +41.9 ps | sign-off slack |
-| Hold, SS / TT / FF | 10 ps uncertainty | +28.8 / +17.0 / +8.1 ps | +25.9 / +14.3 / +7.0 ps | sign-off slack |
-| Shift mode setup, SS | 10 ns | +4.395 ns | +4.43 ns | sign-off slack |
+| Setup, core clock, SS (TT, FF) | 1.25 ns | +51.7 ps (+180.9, +234.9) | +53.6 ps | sign-off slack |
+| Hold, SS / TT / FF | 10 ps uncertainty | +28.8 / +17.0 / +8.1 ps | +26.2 / +15.7 / +5.8 ps | sign-off slack |
+| Shift mode setup, SS | 10 ns | +4.395 ns | +4.42 ns | sign-off slack |
 | Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | 1 path (map0_ready into the port clock gate, 32.7 ps, slack +88.2 ps); none on the worst (+51.7 ps) | five on the worst | `make v2-hold-report` |
-| Power at SS, workload, each macro once by Liberty | at most 33.9 mW | 11.3 mW (cells 7.0, macros 4.3) | 33.9 mW | sign-off power less the stated macro figures |
-| Power as the sign-off counts it | none set | 43.3 mW | 55.9 mW | sign-off power |
+| Power at SS, workload, each macro once by Liberty | at most 33.9 mW | 11.3 mW (cells 7.0, macros 4.3) | 33.7 mW | sign-off power less the stated macro figures |
+| Power as the sign-off counts it | none set | 43.3 mW | 55.7 mW | sign-off power |
 | Static IR drop, straps held along their length | 3% | 1.00% | 1.32% | sign-off ir |
 | Block's drop with feed points 18 um apart | 1.5% | 1.25% at the sign-off's 43.3 mW, above each macro's larger figure (39.0 mW) | 36 um, 1.37% | `signoff/dba2_feed_18.toml`; 36 um gives 1.72%, 9 um 1.11% |
 | Frame close to first beat, throughput, acceptance | 16 cycles, 1000, 1000 | missed: 16 worst in run `closes`, but 264 with 127 two-pass bursts drained ahead of the first placed one; 1000, 1000 | the same | release 1.1's testbench, `make close-bound` |
 | SLVT share | at most 32% | 0% | 0% | own check |
-| Spare cells | none set | 702 in 78 clusters | none | spare-cell step |
-| Coverage, mutants | 90%; as limited | 100% lines and branches; 30 of 30, 19 of 20 in control | 100%; 30 of 30, 18 of 20 | sign-off |
+| Spare cells | none set | 702 in 78 clusters; the mend uses 4 of cluster 5 | none | spare-cell step, `flow/v2/mend_mapping.tsv` |
+| Coverage, mutants | 90%; as limited | 100% lines and branches; 30 of 30, 19 of 20 in control | 100%; 30 of 30, 17 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 in 69 sampled windows of 345, LVS 7 of 7, 0 router violations | the same | sign-off |
 
-The figures are run 17's, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of 1950e2a, which ran releases 1.0 and 1.1 side by side and then release 2.0 and gave SIGNOFF PASS for each, with 30 checks passing for release 2.0, lock included, and the same figures as runs 15 and 16 on the working checkout (runs/runs.rst).
+The release 2.0 figures are run 34's, `make signoff-v2` with `--record` on the working checkout, which gave SIGNOFF PASS with 30 checks passing, `frozen` among them (0 cells changed, 9 nets routed again); they equal run 17's (`make signoff SIGNOFF_ARGS=--release` from a clean checkout of 1950e2a) but for the cells after synthesis and TT and FF setup slack 0.1 to 0.2 ps lower. The release 1.1 figures are run 33's. The drop with feed points 18 um apart is run 17's, on the layout before the mend, which differs only in the mend's 9 nets.
 
 Open for release 2.0, beside the items below that it shares with release 1.x:
 
@@ -232,36 +246,36 @@ It is metal only: no cell is added, removed, resized or moved, and only the nets
 
 ## Targets and results
 
-Figures are from run 14 (runs/runs.rst), the release 1.1 run on commit a6d8748, unless the row names the testbench or one of the project's own checks of the same build.
+Figures are from run 33 (runs/runs.rst), release 1.1 mended on the working checkout, unless the row names the testbench or one of the project's own checks of the same build.
 Slack is from parasitics extracted from the routed layout, with 5% derates and the specification's uncertainty.
-The layout figures equal release 1.0's (run 11) except where the row says otherwise.
+The layout figures equal those of release 1.0 mended (run 32) except where the row says otherwise.
 
 | Target | Limit | Release 1.1 | Source |
 | --- | --- | --- | --- |
-| Core clock, func mode, SS | 1.25 ns | setup +41.9 ps (TT +170.0, FF +227.8) | sign-off slack |
+| Core clock, func mode, SS | 1.25 ns | setup +53.6 ps (TT +159.7, FF +220.6) | sign-off slack |
 | Fabric clock, func mode | 5 ns | met, within the same check | sign-off slack |
-| Hold, func and shift modes | 10 ps uncertainty | +25.9 ps SS, +14.3 ps TT, +7.0 ps FF | sign-off slack |
-| Shift mode, both clocks | 10 ns | setup +4.43 ns SS | sign-off slack |
+| Hold, func and shift modes | 10 ps uncertainty | +26.2 ps SS, +15.7 ps TT, +5.8 ps FF | sign-off slack |
+| Shift mode, both clocks | 10 ns | setup +4.42 ns SS | sign-off slack |
 | Port budgets: map 812 ps, request 562 ps, AHB 2.5 ns | as limited | met | sign-off slack |
-| Port registers near their clock's mean arrival | 5% of the period or 30 ps | core 23.4 ps apart, fabric 3.8 ps, at SS | own check (`make patch-checks`) |
-| Clock skew and insertion, core clock, SS | none set | 33.1 ps, 334.7 ps over 35,519 registers | own check (`make patch-checks`) |
+| Port registers near their clock's mean arrival | 5% of the period or 30 ps | core 21.8 ps apart, fabric 2.9 ps, at SS | own check (`make patch-checks`) |
+| Clock skew and insertion, core clock, SS | none set | 36.3 ps, 367.9 ps over 35,519 registers (334.7 ps before the mend) | own check (`make patch-checks`) |
 | Frame close to first map beat | 16 cycles | missed: 16 worst in run `closes` and 10 to 11 elsewhere, but 10 + S + (Q - 1) + P cycles in general (interface, Frame close), 264 measured with 127 two-pass bursts drained ahead of the first placed one and 267 at most | testbench, `make close-bound` |
 | Placed bursts per channel | 1000 per 1000 cycles | 1000 (run `workload`) | testbench |
 | Accepted requests per channel | 1000 per 1000 cycles | 1000 (run `workload`) | testbench |
-| Size | about 48,000 cells (estimate); 96,000 planned in the limits | 89,887 cells after synthesis of the patched RTL (release 1.0: 89,089); the layout holds release 1.0's cells | sign-off size |
+| Size | about 48,000 cells (estimate); 96,000 planned in the limits | 89,862 cells after synthesis of the patched RTL (release 1.0 mended: 90,028); the layout holds release 1.0's cells | sign-off size |
 | Die area | at most 51,582 um2 | 51,581 um2 (179.55 x 287.28 um) | sign-off goals |
-| Starting utilization | 46% | 45.72% at the floorplan; 51.9% routed | floorplan step, sign-off |
+| Starting utilization | 46% | 45.85% at the floorplan; 51.4% routed | floorplan step, sign-off |
 | SLVT share | at most 32% | 0% | own check (`make patch-checks`) |
 | Static IR drop per rail | 3% | 1.32% (8.3 mV), fed over the 12 M7 pin shapes of each rail | sign-off ir |
-| Power at SS, workload activity | none set | 55.9 mW as the sign-off counts it, with each macro counted twice (below); 33.9 mW with the macros counted once by Liberty | sign-off power |
+| Power at SS, workload activity | none set | 55.7 mW as the sign-off counts it, with each macro counted twice (below); 33.7 mW with the macros counted once by Liberty | sign-off power |
 | Nothing above M7 | none | none in the GDS or the abstract | own checks, seen to fail on copies with an M8 shape |
 | DRC, LVS, routing | clean | 0 violations in the sampled windows, LVS 7 of 7, 0 router violations | sign-off drc, lvs, routing |
 | Coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 18 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 17 of 20 | sign-off mutants |
 
 The sign-off's power check takes every instance's power from Liberty, the macros' included (26.9 mW for the eight), and then adds the figures that the specification states for the macros (3 mW a map store and 2.5 mW an ONU table, 22.0 mW in all) to each macro instance.
-Its 55.9 mW is therefore 7.0 mW of standard cells, 26.9 mW of macros by Liberty and 22.0 mW of macros by the stated figures, and its drop analysis draws the same currents.
-Counted once, the block draws 33.9 mW with the macros' Liberty power or 29.1 mW with the stated figures; the integration notes give the top 33.9 mW.
+Its 55.7 mW is therefore 6.9 mW of standard cells, 26.9 mW of macros by Liberty and 22.0 mW of macros by the stated figures, and its drop analysis draws the same currents.
+Counted once, the block draws 33.7 mW with the macros' Liberty power or 28.8 mW with the stated figures; the integration notes give the top 33.9 mW from the release before the mend, which covers it.
 
 ## Status
 
@@ -282,20 +296,23 @@ Open, as the runs reported it or as found here:
 * The Liberty models agree with the routed block within 8.2 ps per port group at the corners that bind, and within 21 ps on the shift-mode fabric chain (doc/integration.rst). Release 1.1's SS and TT models differ from release 1.0's in one input capacitance by 1.7%, beyond the rebuilt check's 1%.
 
 The block is one flat level with no partition, so sign-off times it whole and no flat-timing script across partitions is needed.
-Release 1.0's RTL is frozen at commit 799415e; the assertions added since stand outside synthesis, which gives the same netlist byte for byte. Release 1.1's RTL is that RTL with eco/dba_place.patch applied.
+Release 1.0's RTL is commit 799415e's with the bus port's mend in `rtl/dba_ahb.sv`; the other assertions added since stand outside synthesis. Release 1.1's RTL is that RTL with eco/dba_place.patch applied.
+In run 33 (106 minutes, beside run 32 at 113 minutes) release 1.1 mended passed every check that applies, `frozen` among them with the same 16 rewires and 19 nets, and `record` renewed; release 1.0 mended passed beside it.
 
 ## Release 1.0
 
 Release 1.0 is commit 03d5108, which run 11 signed off from a clean checkout (SIGNOFF PASS with the release bars, 30 checks passing).
-Later commits leave its RTL, testbench, flow stages and sign-off configuration (signoff/dba.toml) as they are; release 1.1 adds its patches, stage and configuration beside them, and `make signoff` now runs both releases. In run 14 release 1.0's final database was rebuilt byte for byte and its sign-off passed again.
+Later commits left its testbench, flow stages and sign-off configuration (signoff/dba.toml) as they are; release 1.1 adds its patches, stage and configuration beside them, and `make signoff` runs both releases.
+Release 1.0 mended is the same RTL with the bus port's mend, laid out again by the same flow; run 32 signed it off on the working checkout with `--record` (SIGNOFF PASS, 30 checks passing).
+The new layout moves the hand-off views: the core clock reaches its registers 33 ps later at SS, so a top balanced to release 1.0's views must balance again to the new ones (integration notes).
 
-| Release 1.0 figure (run 11) | Value |
-| --- | --- |
-| Setup, func, SS / TT / FF | +41.9 / +170.1 / +228.1 ps |
-| Hold, SS / TT / FF | +25.9 / +14.3 / +7.0 ps |
-| Cells after synthesis, cell area, routed utilization | 89,089, 22,098 um2, 51.9% |
-| Power at SS (sign-off count), static IR drop | 55.9 mW, 1.32% |
-| Mutants, coverage | 30 of 30 and 18 of 20 in control; 100% lines and branches |
+| Release 1.0 figure | Mended (run 32) | Before the mend (run 11) |
+| --- | --- | --- |
+| Setup, func, SS / TT / FF | +51.0 / +159.3 / +220.4 ps | +41.9 / +170.1 / +228.1 ps |
+| Hold, SS / TT / FF | +26.2 / +15.4 / +5.7 ps | +25.9 / +14.3 / +7.0 ps |
+| Cells after synthesis, cell area, routed utilization | 90,028, 21,856 um2, 51.4% | 89,089, 22,098 um2, 51.9% |
+| Power at SS (sign-off count), static IR drop | 55.7 mW, 1.32% | 55.9 mW, 1.32% |
+| Mutants, coverage | 30 of 30 and 18 of 20 in control; 100% lines and branches | the same |
 
 ## Where each check runs
 
