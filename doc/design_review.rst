@@ -10,6 +10,7 @@ Rows W1 to W10 are the cases that reviewers who had no part in release 2.1's pla
 Rows X1 to X10 are the cases that a reviewer who had no part in release 2.1's bridge found in it; the reviewer saw the requirements, the interface and the change, and ran scratch benches of the bridge with the real bus port, register unit and reset synchronizers at core periods from 0.5 to 40 ns, a lock-step comparison of release 2.0's and 2.1's bridges, four-state power-up runs and the sign-off's crossing check on a trial layout.
 Rows Y1 to Y10 are the cases that a reviewer who had no part in release 2.0.1's change found in it; the reviewer saw the requirements, the interface, the change and the logs of its first layout, and ran a scratch bench of the patched bridge with the real bus port and reset synchronizers at 14 clock pairs from 1.25 ns against 0.7 ns to 1.0 ns against 5.3 ns, with four-state power-up runs and mutants of the bridge.
 Rows Z1 to Z6 are cases that the review of release 2.2's work order raised, and rows Z7 to Z22 the cases that a reviewer who had no part in release 2.2's plan found in it; the reviewer saw the requirements, the interface, the plan (specification, Release 2.2) and its first RTL, and ran the locked testbench with a counter on every clock gate and 22 planted enable faults in scratch copies. Rows Z23 and Z24 are the two control mutants that survive release 2.2's sign-off.
+Rows F1 to F7 are faults of the signed-off releases found after their sign-off, by directed runs at the ports and by reasoning, with the mends and the checks that cover them.
 Test names are the testbench's runs (see the testbench guide), the directed cases in tests/cases, and the runs of the descriptor store's unit testbench (tb/v2).
 
 .. list-table::
@@ -451,3 +452,38 @@ Test names are the testbench's runs (see the testbench guide), the directed case
      - minor
      - Equivalent: the drain is entered only with the skid empty, S1 takes only drains during it and a reset clears the state and ``s2_valid``, so S2 never holds a record in ``CLOSE_DRAIN`` and the term never decides. The RTL assertion for it never fires, and the mutant's ports and ``drain_done`` equal the RTL's cycle by cycle in 12 of 12 runs. No formal proof was run.
      - ``make v22-mutants``
+   * - F1
+     - In releases 2.0.1, 2.1 and 2.2 a core reset that falls after the edge whose view of the core reset the bus side's decision reads, and ends before the request has crossed into the core, lets the core serve that request after the reset with ``ONU_SELECT`` cleared, so an ``ONU_CONFIG`` write lands on ONU 0 of channel 0 with OKAY.
+     - critical
+     - The core side issues a reset token in every core reset and counts as running only once the bus side has taken it; the taken token returns through four flip-flops, one more than the request, so a request raised before the take reaches a core that declines it (specification, Bridge around a core reset). Release 2.0.1's waiting access also ends with ERROR when it sees a new token, since its view misses a reset that no fabric edge meets.
+     - ``make core-reset-access`` (21,280 scenarios a release, failing on the old bridges), ``make core-reset-access-bad``; bridge testbenches' ``after_reset`` check
+   * - F2
+     - In every release, an IDLE or BUSY to the block whose data phase the fabric reset holds open, or another subordinate's wait states across the reset, are owed an ERROR after the release, which the block plays out with or without its first cycle.
+     - major
+     - The port owes the ERROR only to a NONSEQ or SEQ transfer to the block in its data phase, which a flip-flop that the fabric reset does not clear keeps at every edge with ``ahb_hready`` high.
+     - ``make fabric-reset`` (2,086 cases a release), ``make fabric-reset-bad``
+   * - F3
+     - A new layout of release 2.0 with the mend moves the port registers' clock arrival by about 15 ps against the views that the top and releases 2.1 and 2.2 were timed to.
+     - major
+     - Release 2.0 takes the mend as a metal-only change on four spare cells of its signed-off layout; its fabric port registers move by 0.3 ps.
+     - Sign-off ``frozen`` and ``equiv`` of ``signoff/dba2.toml``; ``make v22-port-clock``
+   * - F4
+     - In release 2.0.1 a core reset that falls while the bus side's take of the previous token is still on its way to the core issues no new token, and the view misses it if no fabric edge meets it, so a waiting access can be served after it.
+     - major
+     - Not mended: a spare-cell change cannot carry a wider token. The interface states the condition, a core reset at least four fabric cycles and five core cycles after the previous release; release 2.1's view sees every such reset.
+     - Release 2.0.1's bridge testbench (``after_reset`` where the condition holds); listed in the README
+   * - F5
+     - Release 2.0.1's token is one core edge later than release 2.1's, so a core reset pulse shorter than one core cycle can give no token, and an access accepted on the first fabric edge after a short reset can reach the core with the old token and be declined.
+     - minor
+     - The interface asks for a core reset of at least one core cycle, and states that release 2.0.1 serves from the second fabric edge after the release at the rated clocks, where its first-edge service before the token was from the first.
+     - First-edge and bridge testbenches of release 2.0.1
+   * - F6
+     - A fabric reset that overlaps a core reset clears the taken token; if the core's new token has the cleared value, the core counts as running without a take.
+     - minor
+     - The bus side is then out of reset on both views and has no request outstanding, so the only effect is a pass one fabric edge earlier than the rule gives, which the interface states.
+     - Bridge testbench run ``fabric_reset`` at 1.111 and 5.0 ns
+   * - F7
+     - The first allocation structure comes later than 16 cycles after the close when more than about three two-pass bursts are drained ahead of the first placed one: 18 cycles with four, 264 with 127.
+     - major
+     - A listed miss of the target: every burst ahead takes its recost passes after the close, one a cycle, since its cost depends on the profile set and ``frame_end`` that the close loads. The interface and the specification give the bound as 10 + S + (Q - 1) + P cycles.
+     - ``make close-bound`` on every release, with its planted value
