@@ -324,6 +324,10 @@ CI (`make ci`, about 20 minutes) runs the checks that need no routed layout; `ma
 | Release 2.1's bridge testbench and clock-ratio run | short forms, with release 2.0's bridge as the planted fault | no: whole in `make v21-regressions`, with their planted faults |
 | Release 2.0.1's bridge testbench and clock-ratio run | short forms | no: whole in `make v201-regressions`, with release 2.0's bridge as the planted fault and release 2.1's testbench unchanged on it |
 | Release 2.2's port trace comparison against release 2.1's RTL | short form with its planted fault | no: whole in `make v22-regressions`, with the bridge testbench on its RTL and the power tables |
+| AHB port around a fabric reset, every release (`tests/fabric_reset`) | short set, and the short set on RTL without the mend, which must fail | no: whole in `make fabric-reset` |
+| `ONU_CONFIG` accesses across a short core reset, releases 2.1, 2.2 and 2.0.1 (`tests/core_reset_access`) | short set, and the short set on release 2.1's bridge without its reset token, which must fail | no: whole in `make core-reset-access` |
+| Close to first structure with bursts drained ahead (`tests/close_bound`) | releases 1.0 and 2.2, and the planted value | no: every release in `make close-bound` |
+| Release 2.2's surviving mutants (`tests/v22/mutants`) | no | no: `make v22-mutants` |
 | Drop with feed points 18 um apart (releases 2.1 and 2.2) | no | yes; the other spacings are in `make v21-regressions` |
 | Sign-off lock, design and bench checks | release 1.0 (with coverage), 1.1, 2.0, 2.0.1; releases 2.1 and 2.2 lock, design and bench | whole sign-off of every release |
 | Sign-off mutant check | no: release 1.0's took 25 minutes of CI and moved to `make signoff` | every release |
@@ -352,7 +356,7 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command (below, Where each check runs): model tests, reciprocal proof, case regeneration check, release 1.0's lock, design, bench and coverage checks, its flow through detailed placement with its checks and equivalence, release 1.1's model, cases and testbench on the patched RTL with its design and bench checks, scan shift and reset checks of the placed netlist, release 2.0's testbench, unit testbench with its faults, hold-length runs, design and bench checks and flow through placement with equivalence, release 2.1's lock, design and bench checks, testbench, short bridge testbench and clock-ratio run, frame bench and flow through placement with equivalence, release 2.0.1's design and bench checks, short bridge testbench and short clock-ratio run, release 2.2's lock, design and bench checks, testbench with its log check, short port trace comparison with its planted fault and flow through placement with equivalence, and early sign-off on the placed layout |
+| `make ci` | The test command (below, Where each check runs): model tests, reciprocal proof, case regeneration check, release 1.0's lock, design, bench and coverage checks, its flow through detailed placement with its checks and equivalence, release 1.1's model, cases and testbench on the patched RTL with its design and bench checks, scan shift and reset checks of the placed netlist, release 2.0's testbench, unit testbench with its faults, hold-length runs, design and bench checks and flow through placement with equivalence, release 2.1's lock, design and bench checks, testbench, short bridge testbench and clock-ratio run, frame bench and flow through placement with equivalence, release 2.0.1's design and bench checks, short bridge testbench and short clock-ratio run, release 2.2's lock, design and bench checks, testbench with its log check, short port trace comparison with its planted fault and flow through placement with equivalence, the short fabric-reset and core-reset-access sets and the close bound on releases 1.0 and 2.2, each with its planted fault, and early sign-off on the placed layout |
 | `make bench` | Every testbench run of release 1.0 in Verilator |
 | `make route eco` | Clock trees, routing, and the post-route ECO on the extracted wires, whose database is release 1.0's final one |
 | `make views`, `make views-commit` | Release 1.0's hand-off views with their checks, and the copy of the committed ones into views/ |
@@ -373,4 +377,6 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 | `make signoff-v2` | Release 2.0 alone: testbenches, layout, views, own checks, its whole sign-off run and the hold-buffer report |
 | `make picture doc-picture` | Pictures of the placed and routed block, and the small one above |
 | `make cases` | Regenerate release 1.0's directed cases from the reference model |
+| `make fabric-reset`, `make core-reset-access`, `make close-bound`, `make v22-mutants` | The fabric reset testbench on every release and the core reset access testbench on releases 2.1, 2.2 and 2.0.1, each in both simulators, the close-bound testbench on every release, and the tests of release 2.2's two surviving mutants; the `-bad` forms of the first three run their planted faults |
+| `make v2-mend` | Release 2.0's bus-port mend on spare cluster 5 of its routed layout, and the result's timing in both modes |
 | `make early` | Early sign-off of constraints and taps on the placed layout |
