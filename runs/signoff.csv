@@ -34,19 +34,19 @@ dba2,wire_length_um,396511
 dba2_900,bench_accepted_requests_per_kcycle,1000
 dba2_900,bench_close_latency_cycles,11
 dba2_900,bench_placed_bursts_per_kcycle,1000
-dba2_900,cell_area_um2,10205
+dba2_900,cell_area_um2,10173.6
 dba2_900,core_area_um2,31357.5
 dba2_900,die_area_um2,32148.9
-dba2_900,excepted_endpoints,358
+dba2_900,excepted_endpoints,368
 dba2_900,exceptions,18
-dba2_900,hold_slack_ns,0.008388
+dba2_900,hold_slack_ns,0.006488
 dba2_900,max_delays_ns,16.111
 dba2_900,period_ns,1.111
-dba2_900,power_mw,47.8961
-dba2_900,setup_slack_ns,0.019687
-dba2_900,synth_cells,52884
-dba2_900,timed_endpoints,60184
-dba2_900,wire_length_um,404574
+dba2_900,power_mw,47.8344
+dba2_900,setup_slack_ns,0.039562
+dba2_900,synth_cells,52391
+dba2_900,timed_endpoints,60225
+dba2_900,wire_length_um,394701
 dba2_eco,bench_accepted_requests_per_kcycle,1000
 dba2_eco,bench_close_latency_cycles,11
 dba2_eco,bench_placed_bursts_per_kcycle,1000
@@ -66,21 +66,21 @@ dba2_eco,wire_length_um,396561
 dba2_low_power,bench_accepted_requests_per_kcycle,1000
 dba2_low_power,bench_close_latency_cycles,11
 dba2_low_power,bench_placed_bursts_per_kcycle,1000
-dba2_low_power,cell_area_um2,10186.6
+dba2_low_power,cell_area_um2,10181.8
 dba2_low_power,core_area_um2,31357.5
 dba2_low_power,die_area_um2,32148.9
-dba2_low_power,excepted_endpoints,358
+dba2_low_power,excepted_endpoints,368
 dba2_low_power,exceptions,18
-dba2_low_power,hold_slack_ns,0.007338
-dba2_low_power,macro_liberty_power_mw,4.3347
+dba2_low_power,hold_slack_ns,0.000973
+dba2_low_power,macro_liberty_power_mw,4.33541
 dba2_low_power,max_delays_ns,16.25
 dba2_low_power,period_ns,1.25
-dba2_low_power,power_mw,38.9046
-dba2_low_power,setup_slack_ns,0.068182
-dba2_low_power,standard_cell_power_mw,2.56991
-dba2_low_power,synth_cells,52306
-dba2_low_power,timed_endpoints,60252
-dba2_low_power,wire_length_um,405177
+dba2_low_power,power_mw,38.792
+dba2_low_power,setup_slack_ns,0.048867
+dba2_low_power,standard_cell_power_mw,2.45655
+dba2_low_power,synth_cells,52243
+dba2_low_power,timed_endpoints,60293
+dba2_low_power,wire_length_um,402488
 dba_eco,bench_accepted_requests_per_kcycle,1000
 dba_eco,bench_close_latency_cycles,11
 dba_eco,bench_placed_bursts_per_kcycle,1000
