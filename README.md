@@ -37,41 +37,44 @@ The layout stitches the scan chains after detailed placement, builds the tree wi
 Its flow is `flow/v22.mk` and `flow/v22/`, its sign-off configuration `signoff/dba2_low_power.toml` with the locked `signoff/dba.limits.toml`, and its views `views/2.2/`.
 <img src="doc/images/routed_2.2.png" width="200" alt="Routed release 2.2 block: release 2.0's floorplan">
 
-| Target | Limit or goal | Release 2.2 (run 30) | Release 2.0 (run 17, signed off again in run 27) | Source |
+Release 2.2 mended adds the reset token to the bridge and the bus port's mend, and is laid out again by the same flow and settings (run 35, `make signoff-v22` with `--record` on the working checkout).
+Its sign-off passes 29 checks and misses one goal: the macros' Liberty power is 4.33541 mW against release 2.0's 4.33531 mW. The macros' internal power is the same in both; the 0.0001 mW is the switching power of the nets that the macro outputs drive, whose wires differ with the new layout (run 30's layout gave 4.3347 mW). Release 2.2 mended is therefore not signed off at that goal, which tb/pending lists.
+
+| Target | Limit or goal | Release 2.2 mended (run 35) | Release 2.0 mended (run 34) | Source |
 | --- | --- | --- | --- | --- |
-| Standard-cell power at SS, locked workload (`power_mw - macro_power_mw`) | at most 5.956 mW, 15% below 7.007 | 2.570 mW (63.3% below) | 7.007 mW | sign-off goals |
-| Macros' Liberty power (`macro_power_mw` less the stated 32.0) | at most 4.3354 mW | 4.3347 mW | 4.3353 mW | sign-off goals |
-| Power as the sign-off counts it | none set | 38.9 mW | 43.3 mW | sign-off power |
-| Setup, core clock, SS (TT, FF) | 1.25 ns | +68.2 ps (+188.3, +236.1) | +51.7 ps (+181.1, +235.0) | sign-off slack |
-| Hold, SS / TT / FF | 10 ps uncertainty | +31.1 / +17.2 / +7.3 ps | +28.8 / +17.0 / +8.1 ps | sign-off slack |
-| Shift mode setup, SS | 10 ns | +4.395 ns | +4.395 ns | sign-off slack |
-| Clock latency, skew, port skew, slew at SS | none set | 273.8 ps, 26.2 ps, 13.6 ps, 31.0 ps | 262.9 ps, 40.8 ps, 32.3 ps, 31.2 ps | sign-off clocks |
-| Port registers' mean arrival, core / fabric, SS and FF | within 5 ps of release 2.0's | SS 291.4 / 152.3 ps, FF 175.7 / 86.6 ps | SS 288.6 / 150.2 ps, FF 174.7 / 82.6 ps | own check `make v22-port-clock`, seen to fail on a planted shift |
+| Standard-cell power at SS, locked workload (`power_mw - macro_power_mw`) | at most 5.956 mW, 15% below 7.007 | 2.457 mW (64.9% below) | 7.007 mW | sign-off goals |
+| Macros' Liberty power (`macro_power_mw` less the stated 32.0) | at most 4.3354 mW | missed: 4.33541 mW | 4.33531 mW | sign-off goals |
+| Power as the sign-off counts it | none set | 38.8 mW | 43.3 mW | sign-off power |
+| Setup, core clock, SS (TT, FF) | 1.25 ns | +48.9 ps (+168.0, +224.4) | +51.7 ps (+180.9, +234.9) | sign-off slack |
+| Hold, SS / TT / FF | 10 ps uncertainty | +17.3 / +8.0 / +1.0 ps | +28.8 / +17.0 / +8.1 ps | sign-off slack |
+| Shift mode setup, SS | 10 ns | +4.405 ns | +4.395 ns | sign-off slack |
+| Clock latency, skew, port skew, slew at SS | none set | 271.4 ps, 30.2 ps, 12.4 ps, 25.3 ps | 262.9 ps, 40.8 ps, 32.3 ps, 31.2 ps | sign-off clocks |
+| Port registers' mean arrival, core / fabric, SS and FF | within 5 ps of release 2.0's | SS 291.4 / 151.2 ps, FF 174.8 / 84.2 ps | SS 288.6 / 150.5 ps, FF 174.7 / 82.8 ps | own check `make v22-port-clock`, seen to fail on a planted shift |
 | Footprint: outline, pins, pin order | release 2.0's | kept | | sign-off `frozen` |
 | M7 supply shapes of the abstract | release 2.0's | equal: 600 signal pins, 20 supply shapes | | own check `make v22-footprint` |
-| Cells after synthesis, die area | at most 55,200, 32,149 um2 | 52,306, 32,149 um2 | 52,145 | sign-off size and goals |
+| Cells after synthesis, die area | at most 55,200, 32,149 um2 | 52,243, 32,149 um2 | 52,744 | sign-off size and goals |
 | Static IR drop, straps held along their length | 3% | 1.00% | 1.00% | sign-off ir |
 | Block's drop with feed points 18 um apart | 1.5% | 1.22% on VDD, 1.24% on VSS, at the sign-off's 38.9 mW | 1.25% | `signoff/dba2_low_power_feed_18.toml` with `--only ir` |
-| SLVT share, threshold voltage mix | none set | 0%, LVT 12.7%, RVT 87.3% | 0% | own check `make v22-vt-share` |
-| Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on the worst (+68.2 ps); 2 paths carry one each, with at least +94.0 ps | 1 path | `make v22-hold-report` |
-| Coverage, mutants | 90%; as limited | 100% lines, 99.8% branches; 30 of 30, 18 of 20 | 100%; 30 of 30, 19 of 20 | sign-off |
+| SLVT share, threshold voltage mix | none set | 0%, LVT 14.0%, RVT 86.0% | 0% | own check `make v22-vt-share` |
+| Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on the worst (+48.9 ps); 18 paths carry 25, at most 80.0 ps on one, mostly into the ONU tables' write data, each with at least +79.6 ps | 1 path | `make v22-hold-report` |
+| Coverage, mutants | 90%; as limited | 100% lines, 99.8% branches; 30 of 30, 18 of 20, the two survivors in design review rows Z23 and Z24 | 100%; 30 of 30, 19 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 in the sampled windows, LVS 7 of 7, 0 router violations | the same | sign-off |
 | Ports against release 2.1's RTL | transfer for transfer | 92 of 92 runs equal (12 of the locked testbench, 80 of the bridge testbench); a copy whose ingress gate misses one load differs in 11 of them | | `make v22-trace` |
 | Bridge testbench on release 2.2's RTL | 80 of 80 | 80 of 80 in Verilator and in the four-state simulator | | `make v22-bridge` |
 
 The power figures are the sign-off's on the locked workload, whose frames are 1,024 core cycles long where the product's are 100,000, and whose first third is the AHB set-up.
-By kind, in mW at SS on that workload (sign-off run 30 against release 2.0's run 27 sign-off, split by `checks/v22/power_breakdown.py`):
+By kind, in mW at SS on that workload (sign-off run 35 against release 2.0's run 34, split by `checks/v22/power_breakdown.py`):
 
-| Standard cells | Release 2.2 | Release 2.0 | Change |
+| Standard cells | Release 2.2 mended | Release 2.0 mended | Change |
 | --- | --- | --- | --- |
-| Clock buffers and inverters | 1.447 | 3.315 | -1.868 |
-| Clock gates | 0.233 | 0.155 | +0.078 |
-| Registers | 0.431 | 3.090 | -2.659 |
-| Combinational logic | 0.185 | 0.190 | -0.005 |
-| Leakage | 0.273 | 0.258 | +0.016 |
-| Total | 2.570 | 7.007 | -4.438 |
+| Clock buffers and inverters | 1.308 | 3.316 | -2.007 |
+| Clock gates | 0.244 | 0.155 | +0.089 |
+| Registers | 0.438 | 3.089 | -2.652 |
+| Combinational logic | 0.187 | 0.190 | -0.003 |
+| Leakage | 0.280 | 0.258 | +0.023 |
+| Total | 2.457 | 7.007 | -4.551 |
 
-The clock tree runs 190 buffers at the full rate, against 792 in release 2.0, to 147 flip-flops and 709 clock gates, against 3,881 and 675; the other 13,808 registers and every macro clock pin stand behind gates.
+The clock tree runs 168 buffers at the full rate, against 792 in release 2.0, to 153 flip-flops and 709 clock gates, against 3,880 and 675; the other 13,958 registers and every macro clock pin stand behind gates.
 Over the traffic window, from the end of the AHB set-up at 8,413.7 ns to the end of the 25,753.7 ns run (`signoff/dba2_traffic.toml` and `signoff/dba2_low_power_traffic.toml`, the sign-off's power check alone on the same layouts):
 
 | Standard cells, traffic window | Release 2.2 | Release 2.0 | Change |
@@ -147,35 +150,37 @@ Its flow is `flow/v21.mk` and `flow/v21/`, its sign-off configuration `signoff/d
 Software must write `FRAME_CYCLES` = 112,500 after every core reset, since the register still resets to 100,000 (interface, Frame close). The integration notes give what the top keeps and what it must change.
 <img src="doc/images/routed_2.1.png" width="200" alt="Routed release 2.1 block: the same floorplan as release 2.0">
 
+Release 2.1 mended adds the reset token to the bridge and the bus port's mend, and is laid out again by the same flow and settings; its figures below are run 36's (`make signoff-v21` with `--record` on the working checkout), and the column of release 2.0 is run 34's.
+
 The new bridge answers every AHB access exactly once around a core reset, at any ratio of the two clocks: the bus side decides on its own synchronizer of the core reset pin, waits for the core's release instead of refusing, and the core side answers each request once through a core reset (interface, Core reset and the AHB port; specification, Bridge around a core reset).
 Release 2.0's bridge, which releases 1.0 to 2.0 keep, could serve the first access after a core reset or end it with ERROR depending on where the clocks' edges fell, and could apply an access twice around a short core reset; the interface gives that erratum and its software workaround.
 
-| Target | Limit | Release 2.1 (runs 21 and 22) | Release 2.0 (run 17) | Source |
+| Target | Limit | Release 2.1 mended (run 36) | Release 2.0 mended (run 34) | Source |
 | --- | --- | --- | --- | --- |
-| Setup, core clock, SS (TT, FF) | 1.111 ns with 5% OCV and 38 ps | +19.7 ps (+149.1, +194.2) | +51.7 ps at 1.25 ns | sign-off slack |
-| Hold, SS / TT / FF | 10 ps uncertainty | +27.4 / +18.4 / +8.4 ps | +28.8 / +17.0 / +8.1 ps | sign-off slack |
-| Port budgets: map 722 ps, request 500 ps, AHB 2.5 ns, others 625 ps | as limited | met; the framer's ready with 62.7 ps to spare | met at 812 and 562 ps | sign-off slack |
-| Shift mode setup, SS | 10 ns | +4.452 ns | +4.395 ns | sign-off slack |
-| Cells after synthesis | at most 55,200 | 52,884 | 52,145 | sign-off size and goals |
-| Utilization at the floorplan step, fixed outline | at most 47% | 45.98% (141.75 x 226.80 um, 32,149 um2) | 46.07% | floorplan step |
+| Setup, core clock, SS (TT, FF) | 1.111 ns with 5% OCV and 38 ps | +39.6 ps (+149.7, +194.6) | +51.7 ps at 1.25 ns | sign-off slack |
+| Hold, SS / TT / FF | 10 ps uncertainty | +16.5 / +14.2 / +6.5 ps | +28.8 / +17.0 / +8.1 ps | sign-off slack |
+| Port budgets: map 722 ps, request 500 ps, AHB 2.5 ns, others 625 ps | as limited | met; the framer's ready into the port clock gate with 61.1 ps to spare after the post-route ECO | met at 812 and 562 ps | sign-off slack, the ECO's path classes |
+| Shift mode setup, SS | 10 ns | +4.446 ns | +4.395 ns | sign-off slack |
+| Cells after synthesis | at most 55,200 | 52,391 | 52,744 | sign-off size and goals |
+| Utilization at the floorplan step, fixed outline | at most 47% | 45.83% (141.75 x 226.80 um, 32,149 um2) | 46.07% | floorplan step |
 | Footprint: outline, pins, supply shapes | release 2.0's | equal: 600 signal pins, 20 M7 supply shapes | | own check `make v21-footprint`, seen to fail on a moved pin |
-| SLVT share | at most 32% | 2.92% (LVT 12.86%, RVT 84.22%) | 0% | own check `make v21-vt-share` |
-| Leakage of the standard cells at SS | none set | 0.319 mW, of which SLVT 0.088 | 0.233 mW | `make v21-leakage` |
-| Power at SS, workload, each macro once by Liberty | none set | 11.9 mW (cells 7.4, macros 4.5) | 11.3 mW | sign-off power less the stated macro figures |
-| Power as the sign-off counts it | none set | 47.9 mW | 43.3 mW | sign-off power |
-| Power for the top's grid (each macro once, the larger of Liberty and its scaled stated figure) | none set | 43.4 mW | 39.0 mW | integration notes |
+| SLVT share | at most 32% | 3.21% (LVT 13.30%, RVT 83.49%) | 0% | own check `make v21-vt-share` |
+| Leakage of the standard cells at SS | none set | 0.336 mW, of which SLVT 0.102 | 0.233 mW | `make v21-leakage` |
+| Power at SS, workload, each macro once by Liberty | none set | 11.8 mW (cells 7.3, macros 4.5) | 11.3 mW | sign-off power less the stated macro figures |
+| Power as the sign-off counts it | none set | 47.8 mW | 43.3 mW | sign-off power |
+| Power for the top's grid (each macro once, the larger of Liberty and its scaled stated figure) | none set | 43.3 mW | 39.0 mW | integration notes |
 | Static IR drop, straps held along their length | 3% | 1.12% | 1.00% | sign-off ir |
 | Block's drop with feed points 18 um apart | 1.5% | 1.39% at the sign-off's 47.9 mW | 1.25% | `signoff/dba2_900_feed_18.toml`; 36 um gives 1.91%, 9 um 1.24% |
-| Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on the worst (+19.7 ps); 3 paths carry 3, each with at least +41.4 ps | 1 path | `make v21-hold-report` |
+| Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on any of them (worst +39.6 ps) | 1 path | `make v21-hold-report` |
 | Close latency, throughput, acceptance | 16 cycles, 1000, 1000 | missed: 15 worst in the locked testbench's frames, but 264 with 127 two-pass bursts drained ahead of the first placed one; 1000, 1000 (at 1.112 ns, the bench's rounding) | 16 and 264, 1000, 1000 | sign-off goals, `make close-bound` |
-| Frame timer at 112,500 cycles | 125 us | 124.9875 us on all four channels, 111.1 us after a core reset until the rewrite and 125 us after it; the reset value fails the check | | `make v21-frame` |
+| Frame timer at 112,500 cycles | 125 us | within 125 us +- 0.1% on all four channels in 24 intervals, 111.1 us after a core reset until the rewrite and 125 us after it; the reset value fails the check | | `make v21-frame` |
 | Close hold | about 1,040 cycles | 965 cycles (1.07 us) in `hold_worst` | 965 cycles (1.21 us) | `make v21-hold` |
-| First access after a core reset, every access exactly once | the locked testbench's `core_reset` run | served at every clock pair and release phase; 80 of 80 directed runs | fails at some clock ratios | sign-off bench, `make v21-bridge`, `make v21-ratio` |
-| Coverage, mutants | 90%; as limited | 100% lines and branches; 30 of 30, 20 of 20 | 100%; 30 of 30, 19 of 20 | sign-off |
+| First access after a core reset, every access exactly once | the locked testbench's `core_reset` run | served; the directed bridge testbench and clock-ratio run as listed below | fails at some clock ratios | sign-off bench, `make v21-bridge`, `make v21-ratio` |
+| Coverage, mutants | 90%; as limited | 100% lines and branches; 30 of 30, 19 of 20, the survivor the `dba_merge` term that design review row Z24 shows equivalent in release 2.2 | 100%; 30 of 30, 19 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 in 69 sampled windows of 345, LVS 7 of 7, 0 router violations | the same | sign-off |
 | Spare cells | release 2.0's | 702 in 78 clusters, by release 2.0's script and settings | 702 | spare-cell step |
 
-Run 21 is the whole sign-off of the working checkout with `--record`; run 22 is `make signoff SIGNOFF_ARGS=--release` in a clean clone of d081daa, which rebuilt release 2.1 to the same layout, views and figures and gave SIGNOFF PASS with 30 checks passing, lock and record among them. `make signoff-v21` runs release 2.1 alone: its testbenches, the bridge testbench and clock-ratio run, the frame and hold-length runs, layout, views, own checks, the sign-off run, the hold-buffer report and the drop runs.
+Before the mend, run 21 was the whole sign-off of the working checkout with `--record` (setup +19.7 ps, hold +8.4 ps at FF, 80 of 80 bridge runs), and run 22 was `make signoff SIGNOFF_ARGS=--release` in a clean clone of d081daa, which rebuilt release 2.1 to the same layout, views and figures and gave SIGNOFF PASS with 30 checks passing, lock and record among them. `make signoff-v21` runs release 2.1 alone: its testbenches, the bridge testbench and clock-ratio run, the frame and hold-length runs, layout, views, own checks, the sign-off run, the hold-buffer report and the drop runs.
 
 Beside the sign-off, release 2.1 has three benches of its own.
 Release 2.0's testbench runs on it at 1.111 ns (`make v21-bench`), all 12 runs passing, in Verilator and in the four-state simulator.
