@@ -54,7 +54,7 @@ Its sign-off passes 29 checks and misses one goal: the macros' Liberty power is 
 | M7 supply shapes of the abstract | release 2.0's | equal: 600 signal pins, 20 supply shapes | | own check `make v22-footprint` |
 | Cells after synthesis, die area | at most 55,200, 32,149 um2 | 52,243, 32,149 um2 | 52,744 | sign-off size and goals |
 | Static IR drop, straps held along their length | 3% | 1.00% | 1.00% | sign-off ir |
-| Block's drop with feed points 18 um apart | 1.5% | 1.22% on VDD, 1.24% on VSS, at the sign-off's 38.9 mW | 1.25% | `signoff/dba2_low_power_feed_18.toml` with `--only ir` |
+| Block's drop with feed points 18 um apart | 1.5% | 1.22% on VDD, 1.24% on VSS, at the sign-off's 38.8 mW | 1.25% (run 17) | `signoff/dba2_low_power_feed_18.toml` with `--only ir` |
 | SLVT share, threshold voltage mix | none set | 0%, LVT 14.0%, RVT 86.0% | 0% | own check `make v22-vt-share` |
 | Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on the worst (+48.9 ps); 18 paths carry 25, at most 80.0 ps on one, mostly into the ONU tables' write data, each with at least +79.6 ps | 1 path | `make v22-hold-report` |
 | Coverage, mutants | 90%; as limited | 100% lines, 99.8% branches; 30 of 30, 18 of 20, the two survivors in design review rows Z23 and Z24 | 100%; 30 of 30, 19 of 20 | sign-off |
@@ -170,7 +170,7 @@ Release 2.0's bridge, which releases 1.0 to 2.0 keep, could serve the first acce
 | Power as the sign-off counts it | none set | 47.8 mW | 43.3 mW | sign-off power |
 | Power for the top's grid (each macro once, the larger of Liberty and its scaled stated figure) | none set | 43.3 mW | 39.0 mW | integration notes |
 | Static IR drop, straps held along their length | 3% | 1.12% | 1.00% | sign-off ir |
-| Block's drop with feed points 18 um apart | 1.5% | 1.39% at the sign-off's 47.9 mW | 1.25% | `signoff/dba2_900_feed_18.toml`; 36 um gives 1.91%, 9 um 1.24% |
+| Block's drop with feed points 18 um apart | 1.5% | 1.37% on VDD, 1.39% on VSS, at the sign-off's 47.8 mW | 1.25% (run 17) | `signoff/dba2_900_feed_18.toml`; before the mend 36 um gave 1.91% and 9 um 1.24% (runs record, Release 2.1 bridge) |
 | Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on any of them (worst +39.6 ps) | 1 path | `make v21-hold-report` |
 | Close latency, throughput, acceptance | 16 cycles, 1000, 1000 | missed: 15 worst in the locked testbench's frames, but 264 with 127 two-pass bursts drained ahead of the first placed one; 1000, 1000 (at 1.112 ns, the bench's rounding) | 16 and 264, 1000, 1000 | sign-off goals, `make close-bound` |
 | Frame timer at 112,500 cycles | 125 us | within 125 us +- 0.1% on all four channels in 24 intervals, 111.1 us after a core reset until the rewrite and 125 us after it; the reset value fails the check | | `make v21-frame` |
