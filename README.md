@@ -75,16 +75,16 @@ By kind, in mW at SS on that workload (sign-off run 35 against release 2.0's run
 | Total | 2.457 | 7.007 | -4.551 |
 
 The clock tree runs 168 buffers at the full rate, against 792 in release 2.0, to 153 flip-flops and 709 clock gates, against 3,880 and 675; the other 13,958 registers and every macro clock pin stand behind gates.
-Over the traffic window, from the end of the AHB set-up at 8,413.7 ns to the end of the 25,753.7 ns run (`signoff/dba2_traffic.toml` and `signoff/dba2_low_power_traffic.toml`, the sign-off's power check alone on the same layouts):
+Over the traffic window, from the end of the AHB set-up at 8,413.7 ns to the end of the 25,753.7 ns run (`signoff/dba2_traffic.toml` and `signoff/dba2_low_power_traffic.toml`, the sign-off's power check alone on the layouts of runs 34 and 35):
 
-| Standard cells, traffic window | Release 2.2 | Release 2.0 | Change |
+| Standard cells, traffic window | Release 2.2 mended | Release 2.0 mended | Change |
 | --- | --- | --- | --- |
-| Clock buffers and inverters | 1.500 | 3.343 | -1.843 |
-| Clock gates | 0.236 | 0.157 | +0.079 |
-| Registers | 0.567 | 3.167 | -2.600 |
-| Combinational logic | 0.270 | 0.277 | -0.007 |
-| Leakage | 0.272 | 0.257 | +0.015 |
-| Total | 2.845 | 7.201 | -4.356 (60.5%) |
+| Clock buffers and inverters | 1.365 | 3.343 | -1.978 |
+| Clock gates | 0.247 | 0.157 | +0.090 |
+| Registers | 0.574 | 3.167 | -2.593 |
+| Combinational logic | 0.272 | 0.277 | -0.005 |
+| Leakage | 0.279 | 0.257 | +0.022 |
+| Total | 2.737 | 7.201 | -4.464 (62.0%) |
 
 The saving holds under traffic because the gates open on 1% to 17% of its cycles; it is larger still in service, whose frames hold at most 128 requests a channel in 100,000 cycles.
 
