@@ -1475,9 +1475,12 @@ The threshold voltage recovery was not taken, since the standard cells came out 
 Results at release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Whole sign-off run 30 gave SIGNOFF PASS: 2.570 mW for the standard cells at SS on the locked workload, 63.3% below the baseline and within the bound of 5.956 mW, with the macros' Liberty power at 4.3347 mW against release 2.0's 4.3353 mW (runs record, Release 2.2).
-Setup is +68.2 ps at SS, hold +31.1, +17.2 and +7.3 ps at SS, TT and FF, with 52,306 cells after synthesis in release 2.0's outline and 1.00% of static drop with the straps held along their length.
-The registers fell from 3.090 to 0.431 mW and the clock buffers from 3.315 to 1.447 mW, more than the plan's estimates, since the gates open on 1% to 12% of the cycles and only 856 sinks stay on the full-rate tree; the LVT gates and the open list's 512 full-rate gates make the gates' own power rise from 0.155 to 0.233 mW.
-The port registers lie within 2.8 and 2.1 ps of release 2.0's mean arrival at SS and within 1.0 and 4.0 ps at FF, for the core and fabric clocks.
-Over the traffic window the standard cells draw 2.845 mW against release 2.0's 7.201 mW, 60.5% less, so the saving does not rest on the workload's idle set-up.
-With feed points 18 um apart the block's own drop is 1.24% at the sign-off's 38.9 mW, within its share of 1.5%.
+Release 2.2 mended, with the reset token and the bus port's mend, was laid out again by the same flow; run 35 (``make signoff-v22`` with ``--record``) passed 29 checks and missed one goal.
+The standard cells draw 2.457 mW at SS on the locked workload, 64.9% below the baseline and within the bound of 5.956 mW.
+The macros' Liberty power is 4.33541 mW against release 2.0's 4.33531 mW, over its goal by 0.0001 mW: their internal power is the same, and the difference is the switching power of the nets that the macro outputs drive, whose wires the new layout changed (channel 0's map store +0.00065 mW, the others -0.0003 to +0.0002 mW). The layout before the mend gave 4.3347 mW (run 30). The goal stays as set, and the miss is listed.
+Setup is +48.9 ps at SS, hold +17.3, +8.0 and +1.0 ps at SS, TT and FF, with 52,243 cells after synthesis in release 2.0's outline and 1.00% of static drop with the straps held along their length.
+The registers fell from 3.089 to 0.438 mW and the clock buffers from 3.316 to 1.308 mW, more than the plan's estimates, since the gates open on a few percent of the cycles and only 862 sinks stay on the full-rate tree; the LVT gates and the open list's 512 full-rate gates make the gates' own power rise from 0.155 to 0.244 mW.
+The port registers lie within 2.8 and 0.7 ps of release 2.0's mean arrival at SS and within 0.1 and 1.4 ps at FF, for the core and fabric clocks.
+Over the traffic window the standard cells draw 2.737 mW against release 2.0's 7.201 mW, 62.0% less, so the saving does not rest on the workload's idle set-up.
+With feed points 18 um apart the block's own drop is 1.24% at the sign-off's 38.8 mW, within its share of 1.5%.
+Before the mend, run 30 gave SIGNOFF PASS with 2.570 mW for the standard cells, setup +68.2 ps and hold +7.3 ps at FF.
