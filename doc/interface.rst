@@ -619,7 +619,7 @@ The token changes two or three core edges after ``core_rst_n`` falls, and the bu
 At the rated clocks, with a fabric period of at least twice the core's, an access whose address phase is accepted on the second fabric edge after ``core_rst_n`` rises, or later, is therefore served if ``core_rst_n`` stays high until its response, and one accepted on the first such edge can end with ERROR, not applied.
 With a faster fabric clock, an access accepted within three core cycles and two fabric cycles of the rise can end so.
 An access whose address phase is accepted before a core reset falls is never served after that reset, as in release 2.1, if that reset holds ``core_rst_n`` low for at least one core cycle, as `Resets`_ asks, and falls at least four fabric cycles and five core cycles after the previous core reset's release.
-A reset that falls sooner can come while the bus side's take of the previous token is still on its way to the core, and then issues no new token, which the view does not replace when no fabric edge meets the reset.
+A reset that falls sooner can come while the bus side's take of the previous token is still on its way to the core, and then issues no new token, which the view does not replace when no fabric edge meets the reset. A core reset shorter than one core cycle can also end before its token is due, and then issues none.
 Every access ends exactly once, and the core sees it at most once, as in release 2.1, and the ``ONU_CONFIG`` exception above holds for release 2.0.1 too.
 With the core running, and across fabric resets, release 2.0.1's bus port behaves cycle for cycle as release 2.0's and release 2.1's.
 

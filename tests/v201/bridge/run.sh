@@ -6,12 +6,13 @@ cd "$(dirname "$0")/../../.."
 root=$(pwd)
 
 bridge=${BRIDGE:-v201}
+v201_source=${V201_SOURCE:-build/v201/source}
 four_state=${FOUR_STATE:-0}
 short=${SHORT:-0}
 jobs=3
 case "$bridge" in
   v201)
-    bridge_file=build/v201/source/rtl/dba_bridge.sv
+    bridge_file=$v201_source/rtl/dba_bridge.sv
     define=""
     ;;
   v20)
@@ -27,6 +28,11 @@ case "$bridge" in
     exit 2
     ;;
 esac
+label=$bridge
+if [ -n "${BRIDGE_FILE:-}" ]; then
+  bridge_file=$BRIDGE_FILE
+  label=$bridge-file
+fi
 if [ "$four_state" = 1 ]; then
   simulator=four-state
 else
@@ -39,9 +45,9 @@ else
 fi
 
 build=build/bridge-bench-201
-name=$bridge-$simulator-$mode
+name=$label-$simulator-$mode
 logs=$build/logs/$name
-list=$build/files-$bridge.f
+list=$build/files-$label.f
 bench=$build/source-$name
 rm -rf "$logs" "$bench"
 mkdir -p "$logs" "$bench/tests/v21/bridge"
@@ -78,7 +84,12 @@ for file in "${sources[@]}"; do
 done
 {
   [ -n "$define" ] && echo "$define"
-  printf "$root/%s\n" "${sources[@]}"
+  for file in "${sources[@]}"; do
+    case "$file" in
+      /*) echo "$file" ;;
+      *) echo "$root/$file" ;;
+    esac
+  done
 } > "$list"
 echo "bridge $bridge ($bridge_file), $simulator, $mode runs, $jobs at a time"
 
@@ -109,9 +120,9 @@ else
     echo "FAIL: verilator is not on PATH"
     exit 1
   fi
-  echo "building with Verilator in $build/verilator-$bridge"
+  echo "building with Verilator in $build/verilator-$label"
   if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      --top-module dba_bridge_tb -Mdir "$build/verilator-$bridge" -f "$list" > "$logs/build.log" 2>&1; then
+      --top-module dba_bridge_tb -Mdir "$build/verilator-$label" -f "$list" > "$logs/build.log" 2>&1; then
     tail -n 20 "$logs/build.log"
     echo "FAIL: the bench could not be built"
     exit 1
@@ -131,7 +142,7 @@ run_one() {
     mkdir -p "$build/work/$name/$run"
     SIMULATION_THREADS=1 tools/simulate.sh "$build/work/$name/$run" dba_bridge_tb "$root/$list" "$@" > "$log" 2>&1
   else
-    "$build/verilator-$bridge/Vdba_bridge_tb" "$@" > "$log" 2>&1
+    "$build/verilator-$label/Vdba_bridge_tb" "$@" > "$log" 2>&1
   fi
   echo "$? $(echo "$(date +%s.%N) - $start" | bc)" > "$logs/$run.status"
 }

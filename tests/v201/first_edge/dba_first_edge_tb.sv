@@ -11,7 +11,7 @@ module dba_first_edge_tb;
   localparam int LEAD_CYCLES = 10;
   localparam int PRINTED_ERRORS = 5;
   localparam int WINDOW_CYCLES = 6;
-  localparam int EDGES = 3;
+  localparam int MAX_EDGES = 8;
   localparam real WATCHDOG_NS = 200.0e6;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
@@ -28,7 +28,8 @@ module dba_first_edge_tb;
   longint fabric_period;
   longint fabric_high;
   longint fabric_first;
-  longint window_length;
+  longint window;
+  int edges;
 
   // Read the plusargs in every process that needs them, since the order of initial blocks is free
   function automatic void read_settings();
@@ -44,8 +45,20 @@ module dba_first_edge_tb;
     fabric_period = from_ns(fabric_period_ns);
     fabric_high = fabric_period / (2 * TICKS_PER_PS) * TICKS_PER_PS;
     fabric_first = (1337 + longint'(fabric_phase * core_period / TICKS_PER_PS)) * TICKS_PER_PS + FABRIC_SHIFT;
-    // Allow an ERROR only this soon after a short reset, which is never at half the core rate or slower
-    window_length = 4 * core_period - 2 * fabric_period;
+
+    // Place accesses up to the first edge that always comes after the window in which an access may
+    // end with ERROR, which is the first edge at the rated clocks and three core and two fabric
+    // cycles at a faster fabric clock. Seven edges would pair each access kind with one edge, so
+    // they become eight.
+    if (fabric_period >= 2 * core_period) begin
+      window = 0;
+      edges = 3;
+    end else begin
+      window = 3 * core_period + 2 * fabric_period;
+      edges = (window + fabric_period - 1) / fabric_period + 1;
+      if (edges % 7 == 0)
+        edges++;
+    end
   endfunction
 
   // Clocks
@@ -240,14 +253,14 @@ module dba_first_edge_tb;
   int requests_in_reset = 0;
   int unjudged = 0;
 
-  // Judged accesses by fabric edge after the rise: served after a reset that a fabric edge met or
-  // not, and window accesses that ended each way
-  int served_met [EDGES + 1];
-  int served_unmet [EDGES + 1];
-  int served_missed [EDGES + 1];
-  int window_served [EDGES + 1];
-  int window_error [EDGES + 1];
-  longint latest_window_error = -1;
+  // Judged accesses by fabric edge after the rise, after a reset that a fabric edge met or not, and
+  // the outcomes of those that may end either way
+  int judged_met [MAX_EDGES + 1];
+  int judged_unmet [MAX_EDGES + 1];
+  int served_judged [MAX_EDGES + 1];
+  int served_missed [MAX_EDGES + 1];
+  int early_served [MAX_EDGES + 1];
+  int early_error [MAX_EDGES + 1];
 
   // Accesses of the scenario
   typedef struct {
@@ -505,7 +518,7 @@ module dba_first_edge_tb;
     longint fall;
     longint edges_after;
     bit met;
-    bit in_window;
+    bit early;
     entry = accesses[index];
     name = describe(index);
     if (!entry.accepted || !entry.responded) begin
@@ -549,35 +562,37 @@ module dba_first_edge_tb;
     end
     edges_after = fabric_count(entry.accept_tick) - fabric_count(rise);
     met = edge_met(fall, rise);
-    in_window = !met && entry.accept_tick - rise < window_length;
     where = $sformatf("%s, on fabric edge %0d after core_rst_n rose at %0.3f ns from a core reset of %0.3f ns that %s",
                       name, edges_after, to_ns(rise), to_ns(rise - fall), met_word(met));
-    if (edges_after < 1 || edges_after > EDGES) begin
+    if (edges_after < 1 || edges_after > edges) begin
       unjudged++;
       return;
     end
+    if (met)
+      judged_met[edges_after]++;
+    else
+      judged_unmet[edges_after]++;
 
-    // Served, or in the window either served or ERROR without the core taking it
-    if (in_window) begin
-      if (was_served(entry)) begin
-        window_served[edges_after]++;
-      end else if (entry.response_error && entry.takes == 0 && entry.applies == 0) begin
-        window_error[edges_after]++;
-        if (entry.accept_tick - rise > latest_window_error)
-          latest_window_error = entry.accept_tick - rise;
-      end else begin
-        fail("window", $sformatf("%s, %0.3f ns after the rise, within the window, was neither served nor refused: %s",
-                                 where, to_ns(entry.accept_tick - rise), outcome(index)));
-      end
-    end else begin
-      if (met)
-        served_met[edges_after]++;
-      else
-        served_unmet[edges_after]++;
+    // Served from the second edge at the rated clocks, and after the window at a faster fabric clock
+    // Before then the access is served, or ends with ERROR and is not applied.
+    if (fabric_period >= 2 * core_period)
+      early = edges_after == 1;
+    else
+      early = entry.accept_tick - rise <= window;
+    if (!early) begin
+      served_judged[edges_after]++;
       if (!was_served(entry)) begin
         served_missed[edges_after]++;
-        fail("served", $sformatf("%s, was not served: %s", where, outcome(index)));
+        fail("served", $sformatf("%s, %0.3f ns after the rise, was not served: %s", where,
+                                 to_ns(entry.accept_tick - rise), outcome(index)));
       end
+    end else if (was_served(entry)) begin
+      early_served[edges_after]++;
+    end else if (entry.response_error && entry.takes == 0 && entry.applies == 0) begin
+      early_error[edges_after]++;
+    end else begin
+      fail("early", $sformatf("%s, %0.3f ns after the rise, was neither served nor ended with ERROR unapplied: %s",
+                              where, to_ns(entry.accept_tick - rise), outcome(index)));
     end
   endfunction
 
@@ -657,13 +672,10 @@ module dba_first_edge_tb;
   task automatic summarize();
     $display("%s: %0d scenarios, %0d accesses, %0d OKAY, %0d ERROR, %0d answers judged", run_name, scenarios, judged,
              ended_okay, ended_error, answer_checked);
-    for (int edge_after = 1; edge_after <= EDGES; edge_after++)
-      $display("fabric edge %0d after the rise: served judged %0d after a reset that a fabric edge met, %0d after one that none met, %0d not served; in the window %0d served, %0d ERROR",
-               edge_after, served_met[edge_after], served_unmet[edge_after], served_missed[edge_after],
-               window_served[edge_after], window_error[edge_after]);
-    if (latest_window_error >= 0)
-      $display("latest window ERROR: accepted %0.4f ns after the rise, in a window of %0.3f ns", to_ns(latest_window_error),
-               to_ns(window_length));
+    for (int edge_after = 1; edge_after <= edges && edge_after <= MAX_EDGES; edge_after++)
+      $display("fabric edge %0d after the rise: judged %0d after a reset that a fabric edge met, %0d after one that none met; served judged %0d, not served %0d; either outcome %0d served, %0d ERROR",
+               edge_after, judged_met[edge_after], judged_unmet[edge_after], served_judged[edge_after],
+               served_missed[edge_after], early_served[edge_after], early_error[edge_after]);
     $display("requests that reached the core in reset: %0d, accesses outside the rules: %0d", requests_in_reset, unjudged);
     foreach (failed_checks[check])
       $display("failed check %s: %0d", check, failed_checks[check]);
@@ -735,7 +747,6 @@ module dba_first_edge_tb;
 
   // Place one access on a fabric edge after the rise, and check that it was accepted there
   int point = 0;
-  longint shortest_width = 0;
   longint placement_step = 0;
 
   task automatic place_access(longint first_edge, int edge_after);
@@ -783,7 +794,6 @@ module dba_first_edge_tb;
                  1.1 * fabric_period_ns, 2.0 * fabric_period_ns, 5.0 * fabric_period_ns, 10.0 * fabric_period_ns,
                  30.0 * fabric_period_ns};
     placement_step = from_ns(offset_step_ns);
-    shortest_width = from_ns(widths[0]);
     rise_offsets(placement_step, offsets);
 
     foreach (widths[width_index]) begin
@@ -793,7 +803,7 @@ module dba_first_edge_tb;
       met_count = 0;
       placed = 0;
       foreach (offsets[offset_index]) begin
-        for (int edge_after = 1; edge_after <= EDGES; edge_after++) begin
+        for (int edge_after = 1; edge_after <= edges; edge_after++) begin
           begin_scenario($sformatf("core reset of %0.3f ns rising %0.3f ns before a fabric edge, access on edge %0d after it",
                                    to_ns(width), to_ns(offsets[offset_index]), edge_after));
           first_edge = current_edge() + LEAD_CYCLES + width / fabric_period;
@@ -812,8 +822,8 @@ module dba_first_edge_tb;
   endtask
 
   // A core reset that a fabric edge meets, then a short one at a swept distance after it
-  // The access follows the second rise. The short reset can fall just as the core starts to run
-  // after the first, so the bus side may have sampled the core running before it.
+  // The access follows the second rise. The short reset can fall while the bus side still waits for
+  // the first reset's token, or just as the core starts to run after it.
   task automatic run_reset_pairs();
     real widths[$];
     longint offsets[$];
@@ -843,7 +853,7 @@ module dba_first_edge_tb;
       placed = 0;
       for (longint gap = gap_step; gap <= gap_end; gap += gap_step) begin
         foreach (offsets[offset_index]) begin
-          for (int edge_after = 1; edge_after <= EDGES; edge_after++) begin
+          for (int edge_after = 1; edge_after <= edges; edge_after++) begin
             begin_scenario($sformatf("core reset of two fabric cycles, %0.3f ns later one of %0.3f ns rising %0.3f ns before a fabric edge, access on edge %0d after it",
                                      to_ns(gap), to_ns(width), to_ns(offsets[offset_index]), edge_after));
             first_edge = current_edge() + LEAD_CYCLES + (gap + width) / fabric_period + 2;
@@ -864,25 +874,29 @@ module dba_first_edge_tb;
     end
   endtask
 
-  // Coverage of the rule that the clock pair selects
+  // Coverage of both kinds of reset on every edge, and of both rules
   function automatic void check_coverage();
+    int served_count;
+    int early_count;
     if (unjudged > 0)
       fail("plan", $sformatf("%0d accesses fell outside the rules judged here", unjudged));
-    for (int edge_after = 1; edge_after <= EDGES; edge_after++) begin
-      if (served_met[edge_after] == 0)
-        fail("coverage", $sformatf("no access on fabric edge %0d after a reset that a fabric edge met was judged served",
+    served_count = 0;
+    early_count = 0;
+    for (int edge_after = 1; edge_after <= edges; edge_after++) begin
+      if (judged_met[edge_after] == 0)
+        fail("coverage", $sformatf("no access on fabric edge %0d after a reset that a fabric edge met was judged",
                                    edge_after));
-      // Require each kind of placement that the window leaves on this edge
-      if (window_length > (edge_after - 1) * fabric_period && window_served[edge_after] + window_error[edge_after] == 0)
-        fail("coverage", $sformatf("no access on fabric edge %0d after a reset that no fabric edge met fell in the window",
+      if (judged_unmet[edge_after] == 0)
+        fail("coverage", $sformatf("no access on fabric edge %0d after a reset that no fabric edge met was judged",
                                    edge_after));
-      // A reset that no fabric edge meets must end less than a fabric cycle before the edge, so
-      // past the window it fits only if the shortest width and a step leave room
-      if (window_length - (edge_after - 1) * fabric_period < fabric_period - shortest_width - placement_step
-          && served_unmet[edge_after] == 0)
-        fail("coverage", $sformatf("no access on fabric edge %0d after a reset that no fabric edge met was judged served",
-                                   edge_after));
+      served_count += served_judged[edge_after];
+      early_count += early_served[edge_after] + early_error[edge_after];
     end
+    if (served_judged[edges] != judged_met[edges] + judged_unmet[edges])
+      fail("plan", $sformatf("fabric edge %0d after the rise does not always come after the window", edges));
+    if (served_count == 0 || early_count == 0)
+      fail("coverage", $sformatf("%0d accesses were judged served and %0d may end either way, but both must be judged",
+                                 served_count, early_count));
   endfunction
 
   // Power-up, the selected run and the verdict
@@ -901,9 +915,12 @@ module dba_first_edge_tb;
 `else
     run_name = {test, " (release 2.0.1 bridge)"};
 `endif
-    $display("%s: core clock %0.3f ns, fabric clock %0.3f ns, first fabric edge at %0.4f ns, placement step %0.3f ns, window %0.3f ns",
-             run_name, to_ns(core_period), to_ns(fabric_period), to_ns(fabric_first), offset_step_ns,
-             to_ns(window_length > 0 ? window_length : 0));
+    $display("%s: core clock %0.3f ns, fabric clock %0.3f ns, first fabric edge at %0.4f ns, placement step %0.3f ns, accesses on fabric edges 1 to %0d after the rise",
+             run_name, to_ns(core_period), to_ns(fabric_period), to_ns(fabric_first), offset_step_ns, edges);
+    if (window > 0)
+      $display("%s: an access within %0.3f ns of the rise may end with ERROR", run_name, to_ns(window));
+    else
+      $display("%s: an access on the first fabric edge after the rise may end with ERROR", run_name);
     if (coarse)
       $display("%s: coarse placements", run_name);
 
@@ -916,6 +933,9 @@ module dba_first_edge_tb;
       "fast_fabric": begin
         if (fabric_period >= 2 * core_period)
           fail("plan", "fast_fabric needs a fabric period under twice the core period");
+        if (edges > MAX_EDGES)
+          fail("plan", $sformatf("the window needs %0d fabric edges, more than the %0d that the counts hold", edges,
+                                 MAX_EDGES));
       end
       default: fail("plan", $sformatf("unknown test '%s'", test));
     endcase

@@ -6,12 +6,13 @@ cd "$(dirname "$0")/../../.."
 root=$(pwd)
 
 bridge=${BRIDGE:-v201}
+v201_source=${V201_SOURCE:-build/v201/source}
 four_state=${FOUR_STATE:-0}
 short=${SHORT:-0}
 jobs=2
 case "$bridge" in
   v201)
-    bridge_file=build/v201/source/rtl/dba_bridge.sv
+    bridge_file=$v201_source/rtl/dba_bridge.sv
     define=""
     ;;
   v20)
@@ -53,13 +54,18 @@ sources=(sim/models/asap7_cells.v rtl/dba_sync.sv rtl/dba_reset_sync.sv rtl/dba_
 for file in "${sources[@]}"; do
   if [ ! -f "$file" ]; then
     echo "FAIL: $file is missing"
-    [ "$file" = build/v201/source/rtl/dba_bridge.sv ] && echo "run make v201-source first"
+    [ "$file" = "$v201_source/rtl/dba_bridge.sv" ] && echo "run make v201-source first, or name a patched copy in V201_SOURCE"
     exit 1
   fi
 done
 {
   [ -n "$define" ] && echo "$define"
-  printf "$root/%s\n" "${sources[@]}"
+  for file in "${sources[@]}"; do
+    case "$file" in
+      /*) echo "$file" ;;
+      *) echo "$root/$file" ;;
+    esac
+  done
 } > "$list"
 echo "bridge $bridge ($bridge_file), $simulator, $mode runs, $jobs at a time"
 

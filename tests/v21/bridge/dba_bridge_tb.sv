@@ -15,6 +15,7 @@ module dba_bridge_tb;
   localparam int WINDOW_CYCLES = 6;
   localparam real WATCHDOG_NS = 200.0e6;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam bit FABRIC_RESET_EARLY_PASS = 1'b1;
 
   // Run settings
   string test = "";
@@ -249,6 +250,138 @@ module dba_bridge_tb;
       .reg_read_data (reg_read_data)
   );
 
+  // Bus side's sight of the core by the interface's rule around a core reset
+  // Every core reset issues a token with a number of its own. The bus side sees the token and the
+  // running level through two fabric flip-flops and takes the token at every decision that shows
+  // the core out of reset. The core sees the taken token through four core flip-flops and counts
+  // as running while it matches and the reset synchronizer is released. Each fabric edge keeps
+  // what its decision sees, which the checks read back by edge.
+  // The token state is kept once for each reading of the rule that the interface allows, and a
+  // check passes if one reading allows the outcome. Release 2.1's rule has one reading.
+  localparam int READINGS = 1;
+  bit rule_sync_first = 1'b0;
+  bit rule_sync_released = 1'b0;
+  int rule_reset_edges = 0;
+  bit rule_issued [READINGS];
+  int rule_token [READINGS];
+  int rule_taken_core [READINGS][4];
+  bit rule_running_q [READINGS];
+  bit rule_view_first = 1'b0;
+  bit rule_view = 1'b0;
+  bit rule_decision = 1'b0;
+  int rule_token_fabric [READINGS][2];
+  bit rule_running_fabric [READINGS][2];
+  int rule_taken [READINGS];
+  bit rule_out_of_reset [longint];
+  bit [READINGS-1:0] rule_pass [longint];
+  logic [READINGS-1:0][31:0] rule_seen [longint];
+  logic [READINGS-1:0][31:0] rule_core_token [longint];
+  bit [READINGS-1:0] rule_core_running [longint];
+  longint rule_last_edge = -1;
+
+  initial
+    for (int reading = 0; reading < READINGS; reading++) begin
+      rule_issued[reading] = 1'b0;
+      rule_token[reading] = 0;
+      rule_taken_core[reading] = '{0, 0, 0, 0};
+      rule_running_q[reading] = 1'b0;
+      rule_token_fabric[reading] = '{0, 0};
+      rule_running_fabric[reading] = '{1'b0, 1'b0};
+      rule_taken[reading] = 0;
+    end
+
+  function automatic bit rule_running(int reading);
+    return rule_sync_released && rule_taken_core[reading][3] == rule_token[reading];
+  endfunction
+
+  // Issue the token on the second core edge of a reset, or on the first if the running level that
+  // the bus side samples is already low
+  function automatic bit rule_issues(int reading, int reset_edges);
+    return reset_edges >= 2 || !rule_running_q[reading];
+  endfunction
+
+  // Core reset synchronizer, asserted with the pin and released on the second core edge after it
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rule_sync_first <= 1'b0;
+      rule_sync_released <= 1'b0;
+    end else begin
+      rule_sync_first <= 1'b1;
+      rule_sync_released <= rule_sync_first;
+    end
+  end
+
+  always @(posedge core_clk) begin : rule_core
+    int reset_edges;
+    bit [READINGS-1:0] running;
+
+    // Count the core edges of a reset and issue each reading's token
+    reset_edges = rule_sync_released ? 0 : rule_reset_edges + 1;
+    rule_reset_edges <= reset_edges;
+    for (int reading = 0; reading < READINGS; reading++) begin
+      if (reset_edges == 0)
+        rule_issued[reading] <= 1'b0;
+      else if (!rule_issued[reading] && rule_issues(reading, reset_edges)) begin
+        rule_token[reading] <= rule_token[reading] + 1;
+        rule_issued[reading] <= 1'b1;
+      end
+    end
+
+    // Note the running level, register it for the bus side, and shift the taken token through four
+    // core flip-flops
+    for (int reading = 0; reading < READINGS; reading++) begin
+      running[reading] = rule_running(reading);
+      rule_running_q[reading] <= running[reading];
+      rule_taken_core[reading] <= '{rule_taken[reading], rule_taken_core[reading][0], rule_taken_core[reading][1],
+                                    rule_taken_core[reading][2]};
+    end
+    rule_core_running[core_count(now_ticks()) - 1] = running;
+  end
+
+  // View of the core reset through a reset synchronizer on fabric_clk, read by the decisions
+  // through one more flip-flop
+  always @(posedge fabric_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rule_view_first <= 1'b0;
+      rule_view <= 1'b0;
+    end else begin
+      rule_view_first <= 1'b1;
+      rule_view <= rule_view_first;
+    end
+  end
+
+  always @(posedge fabric_clk)
+    rule_decision <= rule_view;
+
+  always @(posedge fabric_clk) begin : rule_fabric
+    longint edge_index;
+    bit [READINGS-1:0] pass;
+    logic [READINGS-1:0][31:0] seen;
+    logic [READINGS-1:0][31:0] core_token;
+
+    // Note what the decision on this edge sees
+    edge_index = current_edge();
+    for (int reading = 0; reading < READINGS; reading++) begin
+      seen[reading] = rule_token_fabric[reading][1];
+      core_token[reading] = rule_token[reading];
+      pass[reading] = rule_decision && rule_running_fabric[reading][1]
+          && rule_taken[reading] == rule_token_fabric[reading][1];
+    end
+    rule_out_of_reset[edge_index] = rule_decision;
+    rule_seen[edge_index] = seen;
+    rule_core_token[edge_index] = core_token;
+    rule_pass[edge_index] = pass;
+    rule_last_edge = edge_index;
+
+    // Take the token, and bring the token and the running level over
+    for (int reading = 0; reading < READINGS; reading++) begin
+      if (rule_decision)
+        rule_taken[reading] <= rule_token_fabric[reading][1];
+      rule_token_fabric[reading] <= '{rule_token[reading], rule_token_fabric[reading][0]};
+      rule_running_fabric[reading] <= '{rule_running_q[reading], rule_running_fabric[reading][0]};
+    end
+  end
+
   // Errors and counts
   int errors = 0;
   int failed_checks [string];
@@ -274,6 +407,11 @@ module dba_bridge_tb;
   int serve_checked = 0;
   int refuse_checked = 0;
   int waiting_checked = 0;
+  int taken_checked = 0;
+  int early_takes = 0;
+  int serve_against_rule = 0;
+  int serve_against_missed = 0;
+  int after_checked = 0;
   int answer_checked = 0;
   int fabric_checked = 0;
   int held_checked = 0;
@@ -492,35 +630,74 @@ module dba_bridge_tb;
                      response_word(entry.response_error), to_ns(entry.response_tick), entry.takes, answer);
   endfunction
 
-  // Release of the core reset as the bus side sees it for one access
-  // The bridge watches the core's own synchronizer through two fabric flip-flops. If those
-  // flip-flops saw the core in reset before the access arrived, the access waits until they see the
-  // release: the synchronizer lets go on the second core edge after the pin rises, and the
-  // flip-flops show it one fabric edge after the first fabric edge that follows. The result is the
-  // first fabric edge at which the access can be passed to the core, -1 if it need not wait, or
-  // NEVER if the pin falls again before the synchronizer lets go.
+  // Outcome with the times of the take and the answer
+  function automatic string outcome_times(int index);
+    access_t entry;
+    string text;
+    entry = accesses[index];
+    text = $sformatf("it ended with %s at %0.3f ns", response_word(entry.response_error), to_ns(entry.response_tick));
+    if (entry.takes > 0)
+      text = {text, $sformatf(", the core took it at %0.3f ns", to_ns(entry.take_tick))};
+    else
+      text = {text, ", the core never took it"};
+    if (entry.answered)
+      text = {text, $sformatf(" and answered %s at %0.3f ns", response_word(entry.answer_error), to_ns(entry.answer_tick))};
+    return text;
+  endfunction
+
+  function automatic string edge_text(longint edge_index);
+    if (edge_index == NEVER)
+      return "none came";
+    return $sformatf("fabric edge at %0.3f ns", to_ns(fabric_edge(edge_index)));
+  endfunction
+
+  // Earliest fabric edge, from the access's arrival on, whose decision may pass it to the core in
+  // one reading of the rule
+  // The rule model gives the edges on which the bus side sees the core running and has taken the
+  // last token that it sees. The last access's handshake can hold the access longer, so this is a
+  // bound, not the edge itself. The result is NEVER if no such edge came before the judgement.
+  function automatic longint pass_edge_in(int index, int reading);
+    for (longint edge_index = accesses[index].accept_edge + 2; edge_index <= rule_last_edge; edge_index++)
+      if (rule_pass.exists(edge_index) && rule_pass[edge_index][reading])
+        return edge_index;
+    return NEVER;
+  endfunction
+
   function automatic longint pass_edge(int index);
+    longint found;
+    found = NEVER;
+    for (int reading = 0; reading < READINGS; reading++)
+      if (pass_edge_in(index, reading) < found)
+        found = pass_edge_in(index, reading);
+    return found;
+  endfunction
+
+  // First decision after the access's arrival that shows the core in reset, or NEVER
+  function automatic longint refusal_edge_in(int index, int reading);
+    for (longint edge_index = accesses[index].accept_edge + 3; edge_index <= rule_last_edge; edge_index++)
+      if (rule_out_of_reset.exists(edge_index) && !rule_out_of_reset[edge_index])
+        return edge_index;
+    return NEVER;
+  endfunction
+
+  // Decision by which every reading has refused an access that waits for the core, or NEVER if
+  // one reading passes it first
+  function automatic longint waiting_refusal(int index);
     longint arrival;
-    longint rise;
-    longint fall;
-    longint release_tick;
-    longint low_edge;
+    longint pass;
+    longint refusal;
+    longint latest;
     arrival = accesses[index].accept_edge + 2;
-    rise = last_change(1'b0, 1'b1, fabric_edge(accesses[index].accept_edge + 1));
-    if (rise < 0)
-      return -1;
-    fall = last_change(1'b0, 1'b0, rise);
-    if (fall < 0)
-      return -1;
-    release_tick = core_edge(core_count(rise) + 1);
-    if (next_change(1'b0, 1'b0, rise) < release_tick)
-      release_tick = NEVER;
-    low_edge = fabric_count(fall);
-    if (fabric_edge(low_edge) > release_tick || low_edge + 1 > arrival - 1)
-      return -1;
-    if (release_tick == NEVER)
-      return NEVER;
-    return fabric_count(release_tick) + 2;
+    latest = -1;
+    for (int reading = 0; reading < READINGS; reading++) begin
+      pass = pass_edge_in(index, reading);
+      refusal = refusal_edge_in(index, reading);
+      if (pass <= arrival || refusal >= pass)
+        return NEVER;
+      if (refusal > latest)
+        latest = refusal;
+    end
+    return latest;
   endfunction
 
   function automatic bit refused_at_arrival(int index);
@@ -528,11 +705,59 @@ module dba_bridge_tb;
                       fabric_edge(accesses[index].accept_edge + 1));
   endfunction
 
-  function automatic bit waiting_at(int index, longint tick);
+  // Whether a fabric reset overlapped the last core reset before an edge: fabric_rst_n low at some
+  // time from the fall of core_rst_n to the first decision after it that shows the core out of reset
+  function automatic bit fabric_overlap(longint edge_index);
+    longint fall;
+    longint leave;
+    bit seen_in_reset;
+    fall = last_change(1'b0, 1'b0, fabric_edge(edge_index));
+    if (fall < 0)
+      return 1'b0;
+    leave = edge_index;
+    seen_in_reset = 1'b0;
+    for (longint candidate = fabric_count(fall); candidate <= edge_index; candidate++) begin
+      if (!rule_out_of_reset.exists(candidate))
+        continue;
+      if (!rule_out_of_reset[candidate]) begin
+        seen_in_reset = 1'b1;
+      end else if (seen_in_reset) begin
+        leave = candidate;
+        break;
+      end
+    end
+    return low_within(1'b1, fall, fabric_edge(leave));
+  endfunction
+
+  // Why the main reading of the rule would not serve an access before its response, or an empty
+  // string
+  // The bus side can pass an access on a decision that still sees the core running and the old
+  // token, and the core then declines it. A waiting access can also be refused by a later decision.
+  function automatic string rule_against_service(int index, longint response_tick);
     longint pass;
-    pass = pass_edge(index);
-    return !refused_at_arrival(index) && pass > accesses[index].accept_edge + 2
-        && tick > fabric_edge(accesses[index].accept_edge + 2) && (pass == NEVER || tick < fabric_edge(pass));
+    longint refusal;
+    pass = pass_edge_in(index, 0);
+    refusal = refusal_edge_in(index, 0);
+    if (refusal < pass && fabric_edge(refusal) < response_tick)
+      return $sformatf("; by the rule the decision at %0.3f ns refuses it", to_ns(fabric_edge(refusal)));
+    if (pass != NEVER && fabric_edge(pass) < response_tick && rule_core_token[pass][0] != rule_seen[pass][0])
+      return $sformatf("; by the rule the bus side passes it at %0.3f ns before it has taken the last reset's token, and the core declines it",
+                       to_ns(fabric_edge(pass)));
+    return "";
+  endfunction
+
+  // Whether the access surely waits for the core at a time, between its arrival and the earliest
+  // pass or refusal edge of any reading
+  function automatic bit waiting_at(int index, longint tick);
+    longint arrival;
+    longint stop;
+    arrival = accesses[index].accept_edge + 2;
+    stop = pass_edge(index);
+    for (int reading = 0; reading < READINGS; reading++)
+      if (refusal_edge_in(index, reading) < stop)
+        stop = refusal_edge_in(index, reading);
+    return !refused_at_arrival(index) && stop > arrival && tick > fabric_edge(arrival)
+        && (stop == NEVER || tick < fabric_edge(stop));
   endfunction
 
   // Name the access that a request taken by the core belongs to, or report it as a replay
@@ -573,8 +798,13 @@ module dba_bridge_tb;
     string name;
     longint rise;
     longint edges_after;
+    longint arrival;
     longint pass;
+    longint earliest;
+    longint refusal;
+    longint take_edge;
     longint next_fall;
+    string note;
     longint held_fall;
     longint held_rise;
     bit must_serve;
@@ -631,19 +861,29 @@ module dba_bridge_tb;
     // Core reset rules
     rise = last_change(1'b0, 1'b1, entry.accept_tick);
     edges_after = rise < 0 ? 0 : fabric_count(entry.accept_tick) - fabric_count(rise);
-    must_serve = level_at(1'b0, entry.accept_tick) && rise >= 0 && edges_after >= 2
-        && next_change(1'b0, 1'b0, entry.accept_tick) > entry.response_tick;
+    next_fall = next_change(1'b0, 1'b0, entry.accept_tick);
+    must_serve = level_at(1'b0, entry.accept_tick) && rise >= 0 && edges_after >= 2 && next_fall > entry.response_tick;
     must_refuse = refused_at_arrival(index);
+    arrival = entry.accept_edge + 2;
     pass = pass_edge(index);
-    next_fall = next_change(1'b0, 1'b0, fabric_edge(entry.accept_edge + 1));
-    refuse_waiting = !must_refuse && pass > entry.accept_edge + 2 && next_fall != NEVER
-        && (pass == NEVER || next_fall < fabric_edge(pass - 1));
+    refusal = waiting_refusal(index);
+    refuse_waiting = !must_refuse && refusal != NEVER;
+
+    // Check the rule model against the pin at the first decision
+    if (!rule_out_of_reset.exists(arrival) || rule_out_of_reset[arrival] == must_refuse)
+      fail("plan", $sformatf("%s: the rule model's decision on fabric edge %0d does not match core_rst_n", name, arrival));
 
     if (must_serve) begin
       serve_checked++;
-      if (entry.takes != 1 || !entry.answered || entry.response_error != entry.answer_error)
-        fail("served", $sformatf("%s, on fabric edge %0d after core_rst_n rose at %0.3f ns, was not served: %s",
-                                 name, edges_after, to_ns(rise), outcome(index)));
+      note = rule_against_service(index, entry.response_tick);
+      if (note != "")
+        serve_against_rule++;
+      if (entry.takes != 1 || !entry.answered || entry.response_error != entry.answer_error) begin
+        if (note != "")
+          serve_against_missed++;
+        fail("served", $sformatf("%s, on fabric edge %0d after core_rst_n rose at %0.3f ns, was not served: %s%s",
+                                 name, edges_after, to_ns(rise), outcome(index), note));
+      end
     end
     if (must_refuse) begin
       refuse_checked++;
@@ -663,8 +903,36 @@ module dba_bridge_tb;
     if (refuse_waiting) begin
       waiting_checked++;
       if (!entry.response_error || entry.takes > 0)
-        fail("refused_while_waiting", $sformatf("%s waited for the core and core_rst_n fell again at %0.3f ns, but %s",
-                                                name, to_ns(next_fall), outcome(index)));
+        fail("refused_while_waiting", $sformatf("%s waited for the core, and the decision at %0.3f ns saw the core in reset before the bridge could pass it, but %s",
+                                                name, to_ns(fabric_edge(refusal)), outcome(index)));
+    end
+
+    // The core takes an access only after the bus side may pass it, and only while it runs
+    // A fabric reset that overlaps the core reset lets the bus side pass it one fabric edge earlier.
+    if (entry.takes > 0) begin
+      taken_checked++;
+      take_edge = core_count(entry.take_tick) - 1;
+      earliest = pass;
+      if (FABRIC_RESET_EARLY_PASS && pass != NEVER && pass > arrival && fabric_overlap(pass)) begin
+        earliest = pass - 1;
+        if (entry.take_tick < fabric_edge(pass))
+          early_takes++;
+      end
+      if (earliest == NEVER || entry.take_tick < fabric_edge(earliest))
+        fail("taken", $sformatf("%s: the core took it at %0.3f ns, before the first fabric edge on which the bus side saw the core running with the last token taken (%s)",
+                                name, to_ns(entry.take_tick), edge_text(earliest)));
+      else if (!rule_core_running.exists(take_edge) || rule_core_running[take_edge] == '0)
+        fail("taken", $sformatf("%s: the core took it at %0.3f ns, while it did not count as running; %s", name,
+                                to_ns(entry.take_tick), outcome(index)));
+    end
+
+    // An access accepted before a core reset falls is not served after that reset
+    if (next_fall < entry.response_tick) begin
+      after_checked++;
+      if ((entry.takes > 0 && entry.take_tick > next_fall)
+          || (!entry.response_error && !(entry.answered && entry.answer_tick < next_fall)))
+        fail("after_reset", $sformatf("%s: core_rst_n fell at %0.3f ns, but %s", name, to_ns(next_fall),
+                                      outcome_times(index)));
     end
   endfunction
 
@@ -750,9 +1018,10 @@ module dba_bridge_tb;
   // Scenario steps
   task automatic summarize();
     $display("%s: %0d scenarios, %0d accesses, %0d OKAY, %0d ERROR", run_name, scenarios, judged, ended_okay, ended_error);
-    $display("rules judged: served %0d, refused at arrival %0d, refused while waiting %0d, answer kept %0d",
-             serve_checked, refuse_checked, waiting_checked, answer_checked);
-    $display("rules judged: ended in a long core reset %0d, fabric reset %0d", held_checked, fabric_checked);
+    $display("rules judged: served %0d (%0d of them where the rule would not serve, %0d of those not served), refused at arrival %0d, refused while waiting %0d, answer kept %0d",
+             serve_checked, serve_against_rule, serve_against_missed, refuse_checked, waiting_checked, answer_checked);
+    $display("rules judged: ended in a long core reset %0d, fabric reset %0d, taken after the pass edge %0d (%0d of them one fabric edge early after a fabric reset in the core reset), not served after a later reset %0d",
+             held_checked, fabric_checked, taken_checked, early_takes, after_checked);
     $display("accesses cut by a core reset after the core took them: %0d without effect, %0d with the ONU_CONFIG word written",
              cut_before_effect, table_kept);
     $display("requests that reached the core in reset: %0d", requests_in_reset);
@@ -775,6 +1044,21 @@ module dba_bridge_tb;
     if (bus_stuck)
       abort_run($sformatf("no response in %0d fabric cycles, bus stuck at %0.3f ns", RESPONSE_LIMIT, $realtime));
   endtask
+
+  // Drop the rule model's edges before a given one, which no access judged later reads
+  function automatic void prune_rule(longint first);
+    longint edge_index;
+    if (rule_out_of_reset.first(edge_index))
+      for (; edge_index < first; edge_index++) begin
+        rule_out_of_reset.delete(edge_index);
+        rule_pass.delete(edge_index);
+        rule_seen.delete(edge_index);
+        rule_core_token.delete(edge_index);
+      end
+    if (rule_core_running.first(edge_index))
+      for (; edge_index < core_count(fabric_edge(first)) - 1; edge_index++)
+        rule_core_running.delete(edge_index);
+  endfunction
 
   // Pulse a reset pin low between two times, both moved off the clock edges
   task automatic pulse(bit fabric, longint fall, longint rise);
@@ -813,6 +1097,7 @@ module dba_bridge_tb;
       void'(core_history.pop_front());
     while (fabric_history.size() > 1)
       void'(fabric_history.pop_front());
+    prune_rule(current_edge() - 4);
     accesses.delete();
     scenario_name = $sformatf("%s: %s", run_name, name);
   endtask
@@ -955,7 +1240,7 @@ module dba_bridge_tb;
         point++;
         release_tick = pin_time(fabric_edge(target) + offset);
         pulse(1'b0, release_tick - 2 * fabric_period, release_tick);
-        // Let the second reset fall while an access that waits for the core's release still waits
+        // Let the second reset fall while an access that waits for the core to run still waits
         if (variant >= 1 && variant <= 4) begin
           second = pin_time(fabric_edge(target + 1) + variant * fabric_period / 4);
           if (second > release_tick + TICKS_PER_PS)
@@ -971,13 +1256,12 @@ module dba_bridge_tb;
                serve_checked - before_serve, refuse_checked - before_refuse, waiting_checked - before_waiting, errors);
       if (refuse_checked == before_refuse || ((variant == 0 || variant == 5) && serve_checked == before_serve))
         fail("coverage", $sformatf("%s: the sweep judged no access as served or none as refused", variants[variant]));
+      // Require a refusal while waiting from every second reset that falls after arrival
+      // The access waits for the token and the running level for several fabric cycles after the
+      // release nearest the accepting edge, at every clock pair and step.
+      if (variant >= 1 && variant <= 4 && waiting_checked == before_waiting)
+        fail("coverage", $sformatf("%s: no access waited for the core and saw the core reset again", variants[variant]));
     end
-    // Require a wait only where the core's synchronizer lets go later than the view by more than a
-    // fine step, since the window is that narrow
-    if (2 * core_period > fabric_period + step && !coarse && waiting_checked == 0)
-      fail("coverage", "no access waited for the core's release and saw the reset fall again");
-    else if (waiting_checked == 0)
-      $display("%s: no access waited for the core's release at this clock ratio and step", run_name);
   endtask
 
   // Back-to-back accesses across a core reset
@@ -1057,14 +1341,12 @@ module dba_bridge_tb;
         end
       end
     end
-    $display("%s: %0d placements, %0d accesses hit by the fabric reset, %0d of them while waiting for the core's release",
+    $display("%s: %0d placements, %0d accesses hit by the fabric reset, %0d of them while waiting for the core to run",
              run_name, placed, fabric_checked, fabric_waiting);
     if (fabric_checked == 0)
       fail("coverage", "no access was hit by the fabric reset");
-    if (2 * core_period > fabric_period + release_step && !coarse && fabric_waiting == 0)
-      fail("coverage", "no fabric reset fell while an access waited for the core's release");
-    else if (fabric_waiting == 0)
-      $display("%s: no access waited for the core's release at this clock ratio and step", run_name);
+    if (fabric_waiting == 0)
+      fail("coverage", "no fabric reset fell while an access waited for the core to run");
   endtask
 
   // Core reset held far longer than an access

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../../.."
 root=$(pwd)
 
 bridge=${BRIDGE:-v21}
+v201_source=${V201_SOURCE:-build/v201/source}
 four_state=${FOUR_STATE:-0}
 short=${SHORT:-0}
 jobs=3
@@ -19,8 +20,8 @@ case "$bridge" in
     define="+define+BRIDGE_V20"
     ;;
   v201)
-    # Release 2.0.1's bridge, which has release 2.1's ports, from the patched copy that make v201-source writes
-    bridge_file=build/v201/source/rtl/dba_bridge.sv
+    # Release 2.0.1's bridge, which has release 2.1's ports, from the patched copy that make v201-source writes or V201_SOURCE names
+    bridge_file=$v201_source/rtl/dba_bridge.sv
     define=""
     ;;
   v22)
@@ -37,6 +38,11 @@ case "$bridge" in
     exit 2
     ;;
 esac
+label=$bridge
+if [ -n "${BRIDGE_FILE:-}" ]; then
+  bridge_file=$BRIDGE_FILE
+  label=$bridge-file
+fi
 if [ "$four_state" = 1 ]; then
   simulator=four-state
 else
@@ -49,9 +55,9 @@ else
 fi
 
 build=build/bridge-bench
-name=$bridge-$simulator-$mode
+name=$label-$simulator-$mode
 logs=$build/logs/$name
-list=$build/files-$bridge.f
+list=$build/files-$label.f
 rm -rf "$logs"
 mkdir -p "$logs"
 started=$(date +%s.%N)
@@ -68,7 +74,12 @@ for file in "${sources[@]}"; do
 done
 {
   [ -n "$define" ] && echo "$define"
-  printf "$root/%s\n" "${sources[@]}"
+  for file in "${sources[@]}"; do
+    case "$file" in
+      /*) echo "$file" ;;
+      *) echo "$root/$file" ;;
+    esac
+  done
 } > "$list"
 echo "bridge $bridge ($bridge_file), $simulator, $mode runs, $jobs at a time"
 
@@ -99,9 +110,9 @@ else
     echo "FAIL: verilator is not on PATH"
     exit 1
   fi
-  echo "building with Verilator in $build/verilator-$bridge"
+  echo "building with Verilator in $build/verilator-$label"
   if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      --top-module dba_bridge_tb -Mdir "$build/verilator-$bridge" -f "$list" > "$logs/build.log" 2>&1; then
+      --top-module dba_bridge_tb -Mdir "$build/verilator-$label" -f "$list" > "$logs/build.log" 2>&1; then
     tail -n 20 "$logs/build.log"
     echo "FAIL: the bench could not be built"
     exit 1
@@ -121,7 +132,7 @@ run_one() {
     mkdir -p "$build/work/$name/$run"
     SIMULATION_THREADS=1 tools/simulate.sh "$build/work/$name/$run" dba_bridge_tb "$root/$list" "$@" > "$log" 2>&1
   else
-    "$build/verilator-$bridge/Vdba_bridge_tb" "$@" > "$log" 2>&1
+    "$build/verilator-$label/Vdba_bridge_tb" "$@" > "$log" 2>&1
   fi
   echo "$? $(echo "$(date +%s.%N) - $start" | bc)" > "$logs/$run.status"
 }
