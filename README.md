@@ -152,7 +152,7 @@ Software must write `FRAME_CYCLES` = 112,500 after every core reset, since the r
 
 Release 2.1 mended adds the reset token to the bridge and the bus port's mend, and is laid out again by the same flow and settings; its figures below are run 36's (`make signoff-v21` with `--record` on the working checkout), and the column of release 2.0 is run 34's.
 
-The new bridge answers every AHB access exactly once around a core reset, at any ratio of the two clocks: the bus side decides on its own synchronizer of the core reset pin, waits for the core's release instead of refusing, and the core side answers each request once through a core reset (interface, Core reset and the AHB port; specification, Bridge around a core reset).
+The new bridge answers every AHB access exactly once around a core reset, at any ratio of the two clocks: the bus side decides on its own synchronizer of the core reset pin, waits for the core's release instead of refusing, and the core side answers each request once through a core reset. In release 2.1 mended the core also counts as running only once the bus side has taken the reset token of its last reset, so no access whose address phase came before a core reset is served after it (interface, Core reset and the AHB port; specification, Bridge around a core reset).
 Release 2.0's bridge, which releases 1.0 to 2.0 keep, could serve the first access after a core reset or end it with ERROR depending on where the clocks' edges fell, and could apply an access twice around a short core reset; the interface gives that erratum and its software workaround.
 
 | Target | Limit | Release 2.1 mended (run 36) | Release 2.0 mended (run 34) | Source |
@@ -184,7 +184,7 @@ Before the mend, run 21 was the whole sign-off of the working checkout with `--r
 
 Beside the sign-off, release 2.1 has three benches of its own.
 Release 2.0's testbench runs on it at 1.111 ns (`make v21-bench`), all 12 runs passing, in Verilator and in the four-state simulator.
-The directed bridge testbench (`make v21-bridge`, tests/v21/bridge/README.rst) pulses the core reset from 0.2 core cycles to two fabric cycles at each step of an access and sweeps its release in 0.1 ns steps at 16 clock pairs; release 2.1's bridge passes all 80 runs and release 2.0's fails 64.
+The directed bridge testbench (`make v21-bridge`, tests/v21/bridge/README.rst) pulses the core reset from 0.2 core cycles to two fabric cycles at each step of an access and sweeps its release in 0.1 ns steps at 16 clock pairs, and judges each access by the interface's token rule; release 2.1 mended passes all 80 runs in both simulators, its bridge before the mend passes 16 (its failures are accesses served after a later core reset), and release 2.0's passes 16.
 The clock-ratio run (`make v21-ratio`, tests/v21/ratio/README.rst) runs the locked testbench's `core_reset` and `fabric_reset` runs at 15 clock pairs with every release phase in steps of at most 0.25 ns on releases 2.1, 2.0 and 1.1, and the whole run list at 1.111 ns against fabric clocks of 4.8 and 5.3 ns. Release 2.1 passes every run but one listed miss, a `fabric_reset` seed whose own traffic leaves the run's check nothing to see on every release.
 
 Open for release 2.1:
