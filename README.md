@@ -59,8 +59,8 @@ Its sign-off passes 29 checks and misses one goal: the macros' Liberty power is 
 | Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on the worst (+48.9 ps); 18 paths carry 25, at most 80.0 ps on one, mostly into the ONU tables' write data, each with at least +79.6 ps | 1 path | `make v22-hold-report` |
 | Coverage, mutants | 90%; as limited | 100% lines, 99.8% branches; 30 of 30, 18 of 20, the two survivors in design review rows Z23 and Z24 | 100%; 30 of 30, 19 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 in the sampled windows, LVS 7 of 7, 0 router violations | the same | sign-off |
-| Ports against release 2.1's RTL | transfer for transfer | 92 of 92 runs equal (12 of the locked testbench, 80 of the bridge testbench); a copy whose ingress gate misses one load differs in 11 of them | | `make v22-trace` |
-| Bridge testbench on release 2.2's RTL | 80 of 80 | 80 of 80 in Verilator and in the four-state simulator | | `make v22-bridge` |
+| Ports against release 2.1's RTL | transfer for transfer | 92 of 92 runs equal on the mended RTL of both (12 of the locked testbench, 80 of the bridge testbench); a copy whose ingress gate misses one load differs in 11 of them | | `make v22-trace` |
+| Bridge testbench on release 2.2's RTL | 80 of 80 | 80 of 80 in Verilator and in the four-state simulator, judged by the token rule | | `make v22-bridge` |
 
 The power figures are the sign-off's on the locked workload, whose frames are 1,024 core cycles long where the product's are 100,000, and whose first third is the AHB set-up.
 By kind, in mW at SS on that workload (sign-off run 35 against release 2.0's run 34, split by `checks/v22/power_breakdown.py`):
