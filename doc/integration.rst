@@ -4,7 +4,9 @@ Integration notes
 Aragats-DBA is delivered as a hard block for the OLT's upstream path.
 Two instances serve the eight PON ports of an OLT, each with four upstream channels, and share nothing but the supplies, the clocks and the test controls.
 The block uses metal layers M1 to M7 only and draws nothing above M7.
-Figures in these notes come from the final database of the flow (the post-route ECO stage, ``build/flow/9_eco``) and from the runs named in the runs record (Runs).
+Every release carries the mend of the AHB port, and each is built again with it (see `Mended releases`_).
+Release 1.0's figures in these notes come from its final database (the post-route ECO stage, ``build/flow/9_eco``), which run 32 signed off, and each figure names its run in the runs record (Runs).
+A figure that comes from a layout before the mend says so.
 
 Views
 -----
@@ -56,15 +58,16 @@ Views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 is a metal-only change of release 1.0, so the top sees the same block.
+Its ECO is made again on release 1.0's layout with the mend, with the same 16 rewires onto tie cells and 19 nets routed again.
 ``make patch-views`` builds its views from the patched database (``build/patch/10_patch``) into ``build/patch/views``, and ``make patch-views-commit`` copies the committed ones into ``views/1.1``, which the release 1.1 sign-off's rebuilt check holds to the layout.
 Compared with release 1.0:
 
 * The abstract is the same file, byte for byte, so the pins, their shapes and the obstructions are unchanged.
-* In the SS and TT models only the input capacitance of ``req3_data[10]`` differs, 9.89 fF against 9.72 fF (1.7%), because a rerouted tie net now runs beside its wire. Every other entry is within the rebuilt check's tolerance of 1% or 0.5 ps.
-* The FF model has three more table templates, so the rebuilt check stops at its groups and does not compare its values.
-* The constraints for the top move by about 2 ps on the core clock's ports (for example ``set_input_delay -max`` on the request inputs, 882.0 against 879.8 ps). The mean clock arrival at the port registers moved by 0.02 ps, which made another register the nearest to it and so the reference, with a late arrival 2.3 ps later and an early one 2.0 ps earlier at SS.
+* In the SS model one entry lies outside the rebuilt check's tolerance of 1% or 0.5 ps: a setup constraint of ``req0_data[9]``, -41.05 ps against -41.62 ps. Every other entry, the input capacitances included, and every entry of the TT model are within it.
+* The FF model has one more table template, since one delay table of ``map2_data[47]`` has another index, so the rebuilt check stops at its groups and does not compare its values.
+* The constraints for the top move by at most 0.6 ps (for example ``set_input_delay -max`` on the request inputs, 901.6 against 902.2 ps). The mean clock arrival at the port registers moved by 0.01 ps, which made another register the nearest to it and so the reference, with a late arrival 0.6 ps earlier and an early one 0.5 ps later at SS.
 
-The comparison is the rebuilt check run once on the release 1.0 files against the release 1.1 build (runs record, Release 1.1).
+The comparison is the sign-off's rebuilt check, run once on the committed views of release 1.0 against those of release 1.1, which come from the layouts of runs 32 and 33.
 
 Constraints for the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,8 +79,8 @@ The clocks are propagated, the clock pins get no driving cell, and the models' c
 A timer reads both files against the SS model with no warning, and with no port left without a delay (``make handoff-sdc``); a copy without the delays of ``ahb_hsel`` fails that check (``make handoff-sdc-bad``).
 
 ``make handoff-compare`` times each model under these constraints and the routed block under its own, one session a corner and mode, and compares the worst slack of each port group.
-At the corners that bind (setup at SS, hold at FF) the models agree with the routed block within 8.2 ps in func mode.
-The shift mode's fabric chain output differs by up to 21 ps, because the routed block credits the clock path that launch and capture share, which a model cannot.
+On run 32's layout, at the corners that bind (setup at SS, hold at FF), the models agree with the routed block within 9.2 ps in func mode, and release 1.1's models with run 33's layout within 9.3 ps.
+In shift mode the scan outputs differ by up to 16.0 ps (15.1 ps for release 1.1), where the model is the more pessimistic.
 The table that the make target writes (``build/flow/views/handoff_compare.txt``) gives every group, corner and mode.
 
 Routing over the block
@@ -156,20 +159,21 @@ Each VDD strap lies 0.096 um east of its VSS strap.
 Four shorter pieces of each net stand beside the ONU tables (VDD at x 2.64, VSS at x 3.28, 0.544 um wide, over y 24.936 to 68.808, 89.736 to 144.408, 154.92 to 209.208 and 230.136 to 274.008), joined to the grid below.
 The top adopts the 21.6 um pitch with the first pair at x 5.88 and 6.52, and must feed every strap at points along its length, from straps of its own that cross the block's or from its bump redistribution.
 
-The sign-off drop analysis holds the straps at the supply along their length and gives 1.32% (8.3 mV) of static drop on VDD and 1.31% on VSS at SS, at 55.9 mW.
+The sign-off drop analysis holds the straps at the supply along their length and gives 1.32% (8.3 mV) of static drop on VDD and 1.31% on VSS at SS, at 55.7 mW (run 32).
 The limit of 3% a rail covers the block and the top together, so the top's grid may drop at most 1.68% down to the block's straps.
-Fed only at their north and south ends, the same straps give 41.0% on VDD and 40.4% on VSS, because each strap is 285 um of 0.544 um M7 (about 210 ohm) carrying about 11 mA (the strap-feed run in the runs record).
+Fed only at their north and south ends, the same straps gave 41.0% on VDD and 40.4% on VSS on run 10's layout before the mend, because each strap is 285 um of 0.544 um M7 (about 210 ohm) carrying about 11 mA (the strap-feed run in the runs record).
 A top that reaches the block only from its edges therefore cannot meet the limit.
 
 Feed each of the 16 full-height straps at both ends and at points at most 36 um apart along it, so that the block's own drop stays within half of the 3% budget.
-The drop check with ideal sources at such points gives the block's drop for each spacing (Strap feed spacing, in the runs record):
+The drop check with ideal sources at such points gave the block's drop for each spacing on run 11's layout, before the mend (Strap feed spacing, in the runs record).
+These runs were not repeated on run 32's layout, whose straps are the same, whose power is 0.2 mW lower and whose drop with the straps held along their length is again 1.32%.
 
 .. list-table::
    :header-rows: 1
 
    * - Feed points on each full-height strap
-     - Worst drop, macros counted once (33.9 mW)
-     - Worst drop at the sign-off's 55.9 mW
+     - Worst drop, macros counted once (33.9 mW), run 11's layout
+     - Worst drop at the sign-off's 55.9 mW, run 11's layout
    * - Along the whole length
      -
      - 1.32%
@@ -188,12 +192,12 @@ The drop check with ideal sources at such points gives the block's drop for each
    * - Every 72 um
      - 8.34%
      - 13.0%
-   * - Ends only
+   * - Ends only (run 10's layout)
      -
      - 41.0%
 
 Counted once, the macros draw their Liberty power; at the sign-off's power they draw the specification's figures on top of it (see below).
-With the macros counted once, the worst point at 36 and 72 um is an ONU table on the west side, and at 18 and 9 um a clock buffer beside the ONU table of channel 0 or the map store of channel 3. At the sign-off's power it is a map store from 36 um down, whose current reaches the M7 straps through the M6 straps over it.
+On that layout, with the macros counted once, the worst point at 36 and 72 um is an ONU table on the west side, and at 18 and 9 um a clock buffer beside the ONU table of channel 0 or the map store of channel 3. At the sign-off's power it is a map store from 36 um down, whose current reaches the M7 straps through the M6 straps over it.
 No point feed keeps the sign-off's doubled figure within 1.5%, so the release figures of these notes stay those of the straps held along their length.
 
 The sign-off's power figure counts each macro twice.
@@ -203,21 +207,21 @@ Its drop analysis draws the same doubled macro currents.
 .. list-table::
    :header-rows: 1
 
-   * - Part (SS, workload, release 1.0 run 11)
+   * - Part (SS, workload, release 1.0, run 32)
      - mW
-   * - Standard cells (clock 4.07, registers 2.54, logic 0.43)
-     - 7.05
+   * - Standard cells (clock 3.90, registers 2.54, logic 0.41)
+     - 6.85
    * - Macros by their Liberty views (4 x 2.28 map store, 4 x 4.43 ONU table)
      - 26.87
    * - Macros by the specification's figures (4 x 3.0, 4 x 2.5)
      - 22.00
    * - Sign-off total, both macro parts counted
-     - 55.91
+     - 55.72
 
 For the top, count the macros once.
-With their Liberty power the block draws 33.9 mW, and with the specification's figures 29.1 mW.
-Plan the top's grid for 33.9 mW, the larger of the two.
-The block's drop figures in these notes are at the sign-off's 55.9 mW, so they are pessimistic by the second macro count.
+With their Liberty power the block draws 33.7 mW, and with the specification's figures 28.9 mW.
+Plan the top's grid for 33.9 mW, the larger of the two on run 11's layout before the mend, which covers both figures of run 32.
+The block's drop figures in these notes are at the sign-off's power (55.7 mW in run 32, 55.9 mW on run 11's layout), so they are pessimistic by the second macro count.
 
 Clocks and timing
 -----------------
@@ -245,7 +249,8 @@ Clocks and timing
 The two functional clocks are asynchronous.
 Every crossing inside the block goes through a synchronizer and is bounded by a maximum delay with the hold check removed.
 
-Insertion delay and skew at the port registers, from the project's port-clock check on the final database (``make port-clock``, one session a corner), are the figures the top balances its own registers against.
+Insertion delay and skew at the port registers, from the project's port-clock check on run 32's final database (``make port-clock``, one session a corner), are the figures the top balances its own registers against.
+Release 1.1's figures lie within 0.1 ps of them (``make patch-checks`` on run 33's layout).
 
 .. list-table::
    :header-rows: 1
@@ -253,21 +258,23 @@ Insertion delay and skew at the port registers, from the project's port-clock ch
    * - Corner
      - ``core_clk`` port registers (649): mean, spread (ps)
      - ``core_clk`` all registers: insertion, skew (ps)
-     - ``fabric_clk`` port registers (85): mean, spread (ps)
+     - ``fabric_clk`` port registers (86): mean, spread (ps)
    * - SS
-     - 329.7, 23.4
-     - 334.7, 33.1
-     - 181.9, 3.8
+     - 361.1, 21.8
+     - 367.9, 36.3
+     - 173.8, 2.8
    * - TT
-     - 248.9, 17.5
-     - 249.5, 23.5
-     - 130.9, 4.7
+     - 269.0, 18.4
+     - 271.2, 30.4
+     - 124.0, 4.2
    * - FF
-     - 203.1, 16.2
-     - 201.7, 21.7
-     - 102.0, 4.3
+     - 217.4, 17.1
+     - 217.5, 27.7
+     - 96.1, 5.1
 
-The SRAM clock pins are on the core register tree and arrive at 359.1 ps on average at SS.
+The SRAM clock pins are on the core register tree and arrive at 413.9 ps on average at SS.
+On run 11's layout, before the mend, the port registers arrived at means of 329.7 ps (core) and 181.9 ps (fabric) at SS, 248.9 and 130.9 ps at TT, and 203.1 and 102.0 ps at FF.
+The core port registers are therefore clocked 31.4 ps later at SS and the fabric ones 8.1 ps earlier, so a top balanced to the views of the layout before the mend must balance again to the new models.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +302,7 @@ The SRAM clock pins are on the core register tree and arrive at 359.1 ps on aver
 
 The framer's ready leaves about 400 ps inside the block, and reaches only the enables of the map port registers and the output FIFO's read pointer.
 The map port outputs come straight from registers at the east edge. ``map{c}_valid`` and ``req{c}_ready`` pass one AND gate for the reset.
-The block keeps 8 ps of hold slack beyond the 10 ps uncertainty at FF in its ECO, for flat timing at the top, which has read hold inside a block up to 6 ps worse than the block alone.
+The block's ECO keeps 8 ps of hold slack beyond the 10 ps uncertainty at FF, for flat timing at the top, which has read hold inside a block up to 6 ps worse than the block alone. On run 32's layout the ECO's own timing gives +8.1 ps and the sign-off's +5.7 ps.
 
 Resets
 ------
@@ -305,6 +312,11 @@ Each is asserted at once inside the block and released through a two-stage synch
 Hold each reset low for at least one cycle of its own clock, and follow the power-up order of the interface document (Resets).
 A reset of one domain alone leaves the other running, with the effects listed in the interface document (Resets).
 In ``test_mode`` both synchronizers pass the reset pins through, and in shift the tester must hold both resets released, since a reset would clear the chains.
+
+With the mend, every release's AHB port answers with ERROR after a fabric reset only what it owes: an address phase accepted while the fabric side is in reset, and a NONSEQ or SEQ transfer to the block whose data phase the reset held open.
+An IDLE or BUSY transfer to the block that the reset held open ends with OKAY, and wait states that another subordinate inserts during the reset do not count (interface, Resets).
+The top's bus needs no change for this. If the bus manager is reset together with the block, hold its first transfer until ``ahb_hreadyout`` has been high for two cycles after the release, as before.
+In releases 2.0.1, 2.1 and 2.2 the bridge also ties every access to the core reset before it with a reset token, so an access in flight across a short core reset is never served after it (interface, Core reset and the AHB port). The release sections give what this asks of the top.
 
 Scan
 ----
@@ -332,8 +344,12 @@ The flow writes the chain list, each flop in shift order, to ``build/flow/scan_c
      - inverted
    * - 15
      - ``fabric_clk``
-     - 141
-     - inverted
+     - 142
+     - as shifted in
+
+These are the chains of run 32's layout, which release 1.1 keeps. ``make release-checks`` and ``make patch-checks`` shift through every one of them on the final netlists.
+The mend adds a flip-flop to the fabric chain, and the layout stitched its chains again, so the chain order differs from that of the layout before the mend, whose fabric chain held 141 flip-flops and delivered its data inverted.
+Patterns made for that layout must not be used. Generate them again from the new final netlist and chain list.
 
 What the top provides
 ---------------------
@@ -360,6 +376,41 @@ What the top provides
    * - VDD, VSS
      - feed points at most 36 um apart along every full-height M7 strap, both ends included
 
+Mended releases
+---------------
+
+Two faults of the AHB port were found after the releases were signed off, and every release now carries their mends (interface, Resets and Core reset and the AHB port).
+The fabric reset's ERROR is owed only to the block's own NONSEQ or SEQ transfer, in every release, and in releases 2.0.1, 2.1 and 2.2 the bridge takes a reset token around a core reset.
+Release 1.0 has no spare cells, so it is laid out again by the same flow and settings, and release 1.1's ECO is made again on that layout.
+Release 2.0 takes its mend as a metal-only change on spare cells, so its layout and port timing stay, and release 2.0.1's ECO is made again on top of it.
+Releases 2.1 and 2.2 are laid out again.
+Every abstract is unchanged, byte for byte, so the pins, their order, the obstructions and the M7 supply straps stay where the top has them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - What changed in the block
+     - What the top does
+   * - 1.0
+     - Laid out again (run 32). The core port registers are clocked 31.4 ps later and the fabric ones 8.1 ps earlier at SS, and the hand-off constraints move with them (``set_input_delay -max`` on the request inputs, 902.2 against 879.8 ps). Chain 15 holds 142 flip-flops and the chain order is new
+     - Read the new models and constraints in ``views/``, balance the port paths again to them, and generate the test patterns again (see Clocks and timing, and Scan, above)
+   * - 1.1
+     - ECO made again on release 1.0's new layout (run 33), with the same 16 rewires and 19 nets. The port registers lie within 0.1 ps of release 1.0's
+     - As for release 1.0, with the views in ``views/1.1``
+   * - 2.0
+     - Mend on four spare cells of cluster 5, 9 pins and 9 nets (run 34). No cell moves, and the port registers' mean arrival at SS moves by 0.3 ps at most. The views in ``views/2.0`` are rebuilt, and their hand-off constraints move by at most 1.7 ps
+     - Nothing for the layout, timing or power. Generate the test patterns again (see `Release 2.0`_)
+   * - 2.0.1
+     - ECO made again on the mended release 2.0 with the reset token, on 42 spare cells with 96 pins and 89 nets (run 37). The views in ``views/2.0.1`` are rebuilt, and the port registers stay within 0.3 ps of release 2.0's at SS
+     - Read the rebuilt views, and generate the test patterns again with the new spare cells as non-scan cells (see `Release 2.0.1`_)
+   * - 2.1
+     - Laid out again with the reset token (run 36). The core port registers are clocked 4.7 ps earlier than release 2.0's at SS and the fabric ones 15.2 ps later, which is 21.8 ps earlier and 7.1 ps later than before the mend. The scan chains are new
+     - Read the new views in ``views/2.1``, balance the port paths again to them, check the grid at the new power, and generate the test patterns again (see `Release 2.1`_)
+   * - 2.2
+     - Laid out again with the reset token. The port registers stay within 3 ps of release 2.0's at SS, TT and FF. The scan chains are new. Run 35 passed every check but one power goal, so the layout is not yet signed off
+     - Read the new views in ``views/2.2`` and generate the test patterns again (see `Release 2.2`_)
+
 Release 2.0
 -----------
 
@@ -368,21 +419,37 @@ Its views are in ``views/2.0`` and are built by ``make v2-views``; read its pin 
 The pins stand on the same edges in the same order, and the supply pins are again the M7 straps of VDD and VSS at a 21.6 um pitch, seven full-height pairs with the first at x 5.88 and 6.52.
 
 Feed each full-height strap at both ends and at points at most 18 um apart.
-With feed points 18 um apart the block's own static drop is 1.25% at SS, at the sign-off's 43.3 mW, which counts each macro at its Liberty power plus the specification's figure and so lies above the larger of the two for every macro (39.0 mW).
-At 36 um it is 1.72%, beyond the block's share of 1.5%, and the worst point is a map store in every case (runs record, Release 2.0).
-Plan the top's grid for 39.0 mW; counted once by Liberty at the workload, the block draws 11.3 mW, because every macro clock is gated by the access it serves.
+With feed points 18 um apart the block's own static drop was 1.25% at SS on the layout before the mend (runs 16 and 17), at the sign-off's 43.3 mW, which counts each macro at its Liberty power plus the specification's figure and so lies above the larger of the two for every macro (39.0 mW).
+At 36 um it was 1.72%, beyond the block's share of 1.5%, and the worst point is a map store in every case (runs record, Release 2.0).
+The mend changes only 9 nets of that layout, and run 34 gives the same 43.3 mW and 1.00% with the straps held along their length, so the feed runs were not repeated.
+Plan the top's grid for 39.0 mW. Counted once by Liberty at the workload, the block draws 11.3 mW (run 34), because every macro clock is gated by the access it serves.
 
 The block carries 702 spare cells for metal-only changes, in 78 clusters on a grid of six columns and thirteen rows over the four channel strips and the south band.
 Each cluster holds a NAND2, a NOR2, an AOI21, an OAI21, an inverter, a buffer, a flip-flop clocked by ``core_clk``, a low tie and a high tie, so an ECO finds every gate kind and a flip-flop within about 20 um of any cell.
-Their inputs are tied low and their outputs are open. The spare flip-flops are outside the scan chains, and their data inputs are tied, so they hold no state that a test needs.
+An unused spare cell has its inputs tied low and its output open. The spare flip-flops are outside the scan chains, and an unused one has its data input tied, so it holds no state that a test needs. The mend below uses four spare cells of cluster 5, and release 2.0.1 uses 42 more.
 
+The 16 scan chains hold 925 flip-flops each in the core domain (chains 0 to 14) and 141 in the fabric domain (chain 15). Every length is odd, so every chain delivers its data inverted at ``scan_out``.
 In scan shift the macros' clock gates are open, since their test enable is ``scan_en``, so shifting writes the macros at random, as in release 1.x.
+
+Bus port mend
+~~~~~~~~~~~~~
+
+Release 2.0 takes the bus port's mend as a metal-only change of its routed layout on spare cluster 5 (specification, Bus port mend on spare cells).
+Nine pins move onto the cluster's NAND2, inverter, OAI21 and flip-flop, and 9 nets are routed again. No cell is added, removed, resized or moved, and the outline, pins, clock tree and port timing stay as the top has them.
+Run 34 signed the result off, with its ``frozen`` check holding this, and the figures of this section but the feed spacing are its own.
+The views in ``views/2.0`` are rebuilt from the mended layout. The hand-off constraints move by at most 1.7 ps, and the port registers' mean arrival at SS is 288.6 ps (core) and 150.5 ps (fabric), against 150.2 ps before the mend, since the new flip-flop joins a fabric clock leaf.
+A top placed and timed with release 2.0's views therefore needs no change.
+
+The spare flip-flop ``spare_5_flop`` keeps ``data_phase_ours``, whether the data phase on the bus is a NONSEQ or SEQ transfer to the block, with its clock pin moved to ``clknet_leaf_6_fabric_clk``.
+It is outside the scan chains, as every spare cell is, and the capture cone of ``u_ahb.owed_error`` now passes through the cluster's OAI21, which the flip-flop also loads.
+Release 2.0's test patterns must therefore not be used on the mended release. Generate them again from the mended final netlist, with ``spare_5_flop`` as a non-scan cell. It loads on fabric edges in shift too, so its value after shift depends on the AHB inputs of the last shift cycles. Mask it or simulate it. The chains, their order and their cells are unchanged.
 
 Release 2.1
 -----------
 
 Release 2.1 is release 2.0 at a 900 MHz core clock. It drops into release 2.0's place: the outline, every pin, the pin order, the M7 supply straps and their pin shapes are the same, which ``make v21-footprint`` checks against ``views/2.0/dba_top.lef``.
 Its views are in ``views/2.1`` and are built by ``make v21-views``.
+Release 2.1 was laid out again with the bus port's mend and the bridge's reset token, and run 36 signed that layout off (SIGNOFF PASS, 29 checks passing). The figures below that come from the layout before the mend name run 21.
 What the top keeps and what it must change:
 
 .. list-table::
@@ -410,19 +477,19 @@ What the top keeps and what it must change:
      - Nothing
    * - Liberty views
      - ``views/2.0``
-     - ``views/2.1``, with SLVT cells inside the block
-     - Read the new models at SS, TT and FF; each was written in a session of its own
+     - ``views/2.1``, from the layout with the mend, with SLVT cells inside the block
+     - Read the new models at SS, TT and FF, each written in a session of its own. Models of release 2.1 from before the mend must not be used
    * - ``FRAME_CYCLES``
      - 100,000 (125 us)
      - resets to 100,000, which is 111.1 us at 900 MHz
      - Software writes 112,500 before it enables the timer (interface, Frame close)
    * - First access after a core reset
      - may end with ERROR, depending on where the clocks' edges fall (interface, Erratum of releases 1.0, 1.1 and 2.0)
-     - served if its address phase is accepted on the second fabric edge after ``core_rst_n`` rises, or later, at any clock ratio
+     - served if its address phase is accepted on the second fabric edge after ``core_rst_n`` rises, or later, at any clock ratio, with wait states until the bridge has taken the reset token (about five fabric and five core cycles after the release)
      - Nothing. Software written for release 2.0's wait after a core reset works unchanged
    * - Core reset with an AHB access in flight
      - the access can be applied twice, or end with ERROR after it took effect
-     - every access ends once, and a write ends with OKAY only if it took effect (interface, Core reset and the AHB port)
+     - every access ends once, a write ends with OKAY only if it took effect, and an access accepted before the reset is never served after it, because the bridge ties each request to a reset token (interface, Core reset and the AHB port)
      - Keep ``core_clk`` running while ``core_rst_n`` is low, and at power-up hold ``core_rst_n`` low until ``fabric_rst_n`` has been low over a fabric edge and then four more core cycles
    * - Core reset pin
      - reaches the core's reset synchronizers
@@ -430,15 +497,16 @@ What the top keeps and what it must change:
      - Nothing: the pin, its constraints and its place are unchanged
    * - Power for the grid (each macro once, at the larger of Liberty and its stated figure)
      - 39.0 mW (stated 3.0 and 2.5 mW)
-     - 43.4 mW (stated 3.375 and 2.8125 mW)
-     - Check the top's grid again at 43.4 mW; the feed points stay only if that check passes
+     - 43.3 mW (stated 3.375 and 2.8125 mW), run 36
+     - Check the top's grid again at 43.3 mW. The feed points stay only if that check passes
 
-With feed points 18 um apart the block's own static drop is 1.37% on VDD and 1.39% on VSS at SS, at the sign-off's 47.9 mW, which counts each macro at its Liberty power plus the stated figure and so lies above the 43.4 mW that the grid is planned for; at 36 um it is 1.91% and at 9 um 1.24% (``signoff/dba2_900_feed_*.toml`` on run 21's layout, runs record, Release 2.1 bridge).
-The 18 um spacing therefore stays within the block's share of 1.5%, but the top's own drop was planned at release 2.0's 39.0 mW and must be checked again with 43.4 mW before release 2.1 is placed.
-The top's share grows with the current, by about 11%: a top grid that took 1.5% at 39.0 mW takes about 1.67% at 43.4 mW, which with the block's 1.39% exceeds the 3% limit, so such a top needs a denser grid or closer feed points (the block's own drop is 1.24% at 9 um).
-Counted once by Liberty at the workload, the block draws 11.9 mW (cells 7.4, macros 4.5).
+With feed points 18 um apart the block's own static drop is 1.37% on VDD and 1.39% on VSS at SS, at the sign-off's 47.8 mW (``signoff/dba2_900_feed_18.toml`` in run 36), which counts each macro at its Liberty power plus the stated figure and so lies above the 43.3 mW that the grid is planned for.
+The 18 um spacing therefore stays within the block's share of 1.5%, but the top's own drop was planned at release 2.0's 39.0 mW and must be checked again with 43.3 mW before release 2.1 is placed.
+The top's share grows with the current, by about 11%: a top grid that took 1.5% at 39.0 mW takes about 1.67% at 43.3 mW, which with the block's 1.39% exceeds the 3% limit, so such a top needs a denser grid or closer feed points.
+Other spacings were run only on run 21's layout, before the mend, where 36 um gave 1.91% and 9 um 1.24% (``signoff/dba2_900_feed_*.toml``, runs record, Release 2.1 bridge).
+Counted once by Liberty at the workload, the block draws 11.8 mW (cells 7.3, macros 4.5) in run 36.
 
-Insertion delay and skew at the port registers of release 2.1 (``make v21-port-clock``, one session a corner):
+Insertion delay and skew at the port registers of release 2.1 (``make v21-port-clock`` in run 36, one session a corner):
 
 .. list-table::
    :header-rows: 1
@@ -446,62 +514,70 @@ Insertion delay and skew at the port registers of release 2.1 (``make v21-port-c
    * - Corner
      - ``core_clk`` port registers (649): mean, spread (ps)
      - ``core_clk`` all registers: insertion, skew (ps)
-     - ``fabric_clk`` port registers (85): mean, spread (ps)
+     - ``fabric_clk`` port registers (86): mean, spread (ps)
    * - SS
-     - 305.7, 13.0
-     - 307.3, 17.8
-     - 158.6, 2.0
+     - 283.9, 16.5
+     - 285.7, 18.2
+     - 165.7, 5.1
    * - TT
-     - 228.1, 10.4
-     - 228.1, 11.7
-     - 113.1, 2.8
+     - 209.5, 11.2
+     - 210.0, 13.0
+     - 117.8, 3.8
    * - FF
-     - 184.6, 11.3
-     - 183.9, 12.7
-     - 87.9, 3.5
+     - 167.7, 11.8
+     - 167.7, 14.3
+     - 91.1, 4.6
 
-At SS the core port registers are clocked 17.1 ps later than in release 2.0 (305.7 against 288.6 ps) and the fabric port registers 8.4 ps later (158.6 against 150.2 ps), so a top balanced to release 2.0's views takes those differences as skew on its port paths unless it balances again to release 2.1's models.
-The framer's ready leaves 351 ps inside the block (1,111 - 722 - 38), and the block meets it with 62.7 ps to spare on the routed layout, with SLVT cells on that path.
+At SS the core port registers are clocked 4.7 ps earlier than in release 2.0 (283.9 against 288.6 ps) and the fabric port registers 15.2 ps later (165.7 against 150.5 ps), so a top balanced to release 2.0's views takes those differences as skew on its port paths unless it balances again to release 2.1's models.
+On run 21's layout, before the mend, release 2.1's means at SS were 305.7 ps (core) and 158.6 ps (fabric), so a top balanced to those views must balance again too. The hand-off constraints moved by up to 13.3 ps with them.
+The framer's ready leaves 351 ps inside the block (1,111 - 722 - 38), and the routed block meets it with 64.0 ps to spare at SS (``make v21-handoff-compare`` in run 36).
 The framer's ready is part of a handshake, so the top cannot add a register on it without a skid buffer of its own.
-The Liberty models agree with the routed block within 3.9 ps on the map and request inputs at SS, where the model is the more optimistic, and within 14.7 ps on the outputs, where it is the more pessimistic (``make v21-handoff-compare``).
+The Liberty models agree with the routed block within 3.8 ps on the map and request inputs at SS, where the model is the more optimistic, and within 17.0 ps on the outputs, where it is the more pessimistic (the same comparison).
 The tables above this section (clocks, port budgets, insertion delays and the top's clock frequency) are release 1.x's; for release 2.1 this section replaces them.
-The spare cells, scan chains and their order are release 2.0's.
+The spare cells are release 2.0's in count, mix and spread, placed again with the new layout.
+The scan chains are stitched again: chains 1, 5, 9 and 13 hold 926 flip-flops and deliver their data as shifted in, the other core chains hold 925 and deliver it inverted, and the fabric chain holds 146 and delivers it as shifted in (``make v21-checks`` in run 36).
+Generate the test patterns from release 2.1's new final netlist and chain list.
 
 Release 2.2
 -----------
 
 Release 2.2 drops into release 2.0's place: the outline, every pin, the pin order and the M7 supply straps are release 2.0's, which the sign-off's frozen check holds against release 2.0's final layout and ``make v22-footprint`` checks against ``views/2.0/dba_top.lef``.
-Its views are in ``views/2.2`` and are built by ``make v22-views``. Its RTL has release 2.1's bridge, so the erratum of releases 1.0, 1.1 and 2.0 is gone, as in release 2.1, and the interface's text for release 2.1 around a core reset applies (interface, Core reset and the AHB port).
+Its views are in ``views/2.2`` and are built by ``make v22-views``. Its RTL has release 2.1's bridge, reset token included, so the erratum of releases 1.0, 1.1 and 2.0 is gone, as in release 2.1, and the interface's text for release 2.1 around a core reset applies (interface, Core reset and the AHB port).
+Release 2.2 was laid out again with the bus port's mend and the reset token. Its views from before the mend (run 30's layout) must not be used.
+Run 35, the sign-off of the new layout, passed every check but ``goals``: the macros' Liberty power came to 4.33541 mW against the goal of at most 4.3354 mW, so the new layout is not yet signed off.
 The clock periods, port budgets, registers and ``FRAME_CYCLES`` reset value are release 2.0's, so software and the top's constraints stay release 2.0's.
 
-The port registers are clocked where release 2.0's were (``make v22-port-clock``, one session a corner, run 30's layout):
+The port registers are clocked where the mended release 2.0's are (``make v22-port-clock`` in run 35, one session a corner):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - ``core_clk`` port registers (649): mean, spread (ps)
-     - ``fabric_clk`` port registers (85): mean, spread (ps)
+     - ``fabric_clk`` port registers (86): mean, spread (ps)
      - Release 2.0: core, fabric means (ps)
    * - SS
-     - 291.4, 23.2
-     - 152.3, 2.2
-     - 288.6, 150.2
+     - 291.4, 19.4
+     - 151.2, 4.1
+     - 288.6, 150.5
    * - TT
-     - 217.2, 19.8
-     - 110.3, 1.8
-     - 215.9, 106.9
+     - 216.8, 18.3
+     - 108.3, 4.8
+     - 215.9, 107.1
    * - FF
-     - 175.7, 19.1
-     - 86.6, 2.5
-     - 174.7, 82.6
+     - 174.8, 17.9
+     - 84.2, 5.1
+     - 174.7, 82.8
 
-A top balanced to release 2.0's views therefore keeps its balance within 4 ps at SS and FF, and release 2.2's own models give the exact figures.
+A top balanced to release 2.0's views therefore keeps its balance within 3 ps at SS, TT and FF, and release 2.2's own models give the exact figures. Its hand-off constraints differ from those of release 2.2 before the mend by at most 4.1 ps.
+Run 35 gives setup +48.9 ps at SS and hold +1.0 ps at FF, against +68.2 ps and +7.3 ps before the mend (run 30). The least hold is on the path from ``scan_in[4]`` into its chain, so the top must keep the hand-off constraints' minimum input delay on the scan inputs. Flat timing at the top, which reads hold inside a block up to 6 ps worse, may show that path as a hold violation.
 
-Power for the grid falls: counted once by Liberty at the workload, the block draws 6.9 mW (cells 2.6, macros 4.3) against release 2.0's 11.3 mW, and with each macro at the larger of Liberty and its stated figure about 34.6 mW against 39.0 mW. These are workload figures on frames of 1,024 core cycles, a third of them AHB set-up; the product's frames of 100,000 cycles leave the gates closed for longer.
-The sign-off's drop with the straps held along their length is 1.00%, as in release 2.0, and with feed points 18 um apart the block's own drop is 1.22% on VDD and 1.24% on VSS at the sign-off's 38.9 mW (``signoff/dba2_low_power_feed_18.toml``), against release 2.0's 1.25%, so the top's grid and feed points stay as they are.
+Power for the grid falls: counted once by Liberty at the workload, the block draws 6.8 mW (cells 2.5, macros 4.3) against release 2.0's 11.3 mW, and with each macro at the larger of Liberty and its stated figure about 34.5 mW against 39.0 mW (run 35 against run 34). These are workload figures on frames of 1,024 core cycles, a third of them AHB set-up. The product's frames of 100,000 cycles leave the gates closed for longer.
+The sign-off's drop with the straps held along their length is 1.00%, as in release 2.0, and with feed points 18 um apart the block's own drop is 1.22% on VDD and 1.24% on VSS at the sign-off's 38.8 mW (``signoff/dba2_low_power_feed_18.toml`` in run 35), against release 2.0's 1.25%, so the top's grid and feed points stay as they are.
 
-Almost every register now stands behind one of the block's 713 clock gates, the kit's ICGx1 in its LVT flavour, each with ``scan_en`` as test enable, so the scan chains shift through every flip-flop. The chains are stitched again by the final places, so their order differs from release 2.0's and release 2.0's test patterns must not be used: generate them from release 2.2's final netlist.
+Almost every register now stands behind one of the block's 713 clock gates, the kit's ICGx1 in its LVT flavour, each with ``scan_en`` as test enable, so the scan chains shift through every flip-flop.
+The chains are stitched again by the final places: chains 1, 5, 9 and 13 hold 926 flip-flops and deliver their data as shifted in, the other core chains hold 925 and deliver it inverted, and the fabric chain holds 146 and delivers it as shifted in (``make v22-checks`` in run 35).
+Their order differs from release 2.0's and from that of release 2.2 before the mend, so neither set of patterns may be used. Generate them from release 2.2's new final netlist.
 Change ``scan_en`` and ``test_mode`` only with the clocks stopped, since every gate takes ``scan_en`` at once. The gates latch their enables while the clock is low, so an enable that changes with the core reset gives no glitch.
 The spare cells are release 2.0's in count, mix and spread, placed again with the new layout.
 
@@ -509,12 +585,15 @@ Release 2.0.1
 -------------
 
 Release 2.0.1 is release 2.0 with the bridge's rule around a core reset changed by a metal-only ECO on release 2.0's spare cells (interface, Release 2.0.1 and the AHB port).
+The ECO is made again on the mended release 2.0, with the reset token in the bridge: it uses 42 spare cells, moves 96 pins and routes 89 nets again, and keeps off spare cluster 5, which carries release 2.0's mend (specification, Release 2.0.1).
 It drops into release 2.0's place: the abstract in ``views/2.0.1`` is byte for byte release 2.0's, and ``make v201-footprint`` checks the outline, every pin and the M7 supply shapes against ``views/2.0/dba_top.lef``.
-Its views are built by ``make v201-views``. The timing models and hand-off constraints move slightly, since the changed nets of the bridge differ and the core port register nearest the mean arrival, which the hand-off constraints take as their reference, is another one.
-At SS the core port registers are clocked at a mean of 288.6 ps and the fabric port registers at 150.4 ps, against 288.6 and 150.2 ps in release 2.0 (``make v201-checks``), so a top balanced to release 2.0 needs no change.
-The hand-off comparison of the release 2.0.1 models with the changed block gives residuals of at most 5.2 ps for setup and 9.5 ps for hold.
+Its views are built by ``make v201-views`` and are rebuilt from the new ECO. The timing models and hand-off constraints move slightly against release 2.0's, since the changed nets of the bridge differ and the core port register nearest the mean arrival, which the hand-off constraints take as their reference, is another one. Views of release 2.0.1 from before the mend must not be used.
+At SS the core port registers are clocked at a mean of 288.7 ps and the fabric port registers at 150.8 ps, against 288.6 and 150.5 ps in release 2.0, so a top balanced to release 2.0 needs no change.
+The hand-off comparison of the release 2.0.1 models with the changed block gives residuals of at most 8.5 ps for setup and 10.5 ps for hold.
+These figures come from ``make v201-checks`` in run 37, which signed the new ECO off (SIGNOFF PASS, 30 checks passing, ``frozen`` among them with 89 nets routed again).
 
 The power grid, the supply straps and every cell are release 2.0's, so the grid notes of release 2.0 hold unchanged.
+Run 37 gives the same 43.3 mW as the sign-off counts it and the same 1.00% of drop with the straps held along their length as release 2.0 in run 34.
 
 Masks
 ~~~~~
@@ -531,7 +610,7 @@ Only metal and via masks change. ``make v201-gds-changes`` compares the GDS laye
    * - Every layer below M1: wells, active, fins, gate, local interconnect, V0 and the cell boundaries
      - Unchanged
 
-The ECO routes 38 nets again, the bridge's changed nets and four clock leaves, and these reach every routing layer up to M7.
+The ECO routes 89 nets again, the 47 nets of release 2.0 that gain or lose a pin, eleven clock leaves among them, and the 42 new nets of the spare cells' outputs, and these reach every routing layer up to M7.
 
 Telling 2.0 and 2.0.1 parts apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -551,7 +630,7 @@ Scan
 ~~~~
 
 The chains, their order and their cells are release 2.0's, and every chain shifts through its 925 or 141 flip-flops on the changed netlist (``make v201-checks``).
-The three spare flip-flops that the change uses are outside the chains, as every spare flip-flop is:
+The fourteen spare flip-flops that the change uses are outside the chains, as every spare flip-flop is. Their roles differ from those of release 2.0.1 before the mend, which used three:
 
 .. list-table::
    :header-rows: 1
@@ -559,21 +638,53 @@ The three spare flip-flops that the change uses are outside the chains, as every
    * - Flip-flop
      - Clock
      - Holds
-   * - ``spare_9_flop``
-     - ``fabric_clk``
-     - The first stage of the bus side's view of the core reset
    * - ``spare_3_flop``
      - ``fabric_clk``
+     - The first stage of the bus side's view of the core reset
+   * - ``spare_9_flop``
+     - ``fabric_clk``
      - The second stage, whose inverting output is the view
+   * - ``spare_2_flop``
+     - ``fabric_clk``
+     - The first stage of the core's reset token as the bus side sees it
+   * - ``spare_8_flop``
+     - ``fabric_clk``
+     - The second stage, whose inverting output is ``token_seen``
+   * - ``spare_15_flop``
+     - ``fabric_clk``
+     - The inverse of ``token_taken``, the token that the bus side has taken
    * - ``spare_4_flop``
+     - ``fabric_clk``
+     - ``waiting``, set while an access waits for the core
+   * - ``spare_10_flop``
+     - ``fabric_clk``
+     - ``arrival_token``, the token seen at the access's first decision
+   * - ``spare_16_flop``, ``spare_20_flop``, ``spare_21_flop``, ``spare_14_flop``
+     - ``core_clk``
+     - The four stages of the taken token as the core sees it
+   * - ``spare_7_flop``
+     - ``core_clk``
+     - The inverse of ``core_token``, the core's reset token
+   * - ``spare_1_flop``
+     - ``core_clk``
+     - The inverse of ``core_running_q``, the registered running level
+   * - ``spare_11_flop``
      - ``core_clk``
      - ``answer_ok``, whose inverting output is the answer's error bit
 
-Release 2.0's test patterns must not be used on release 2.0.1: the capture cones of the bridge's ``request``, ``bus_done``, ``bus_error``, ``busy`` and ``acknowledge`` and of the held-field clock gate's enable have changed, and ``bus_error`` now captures from ``spare_4_flop``.
-Generate the patterns again from release 2.0.1's final netlist, with the three flip-flops as non-scan cells: the view flip-flops load the held ``core_rst_n`` within two fabric cycles, and ``spare_4_flop`` holds a value that depends on the last shift cycle, so mask it or simulate it.
+Release 2.0's test patterns, and those of release 2.0.1 before the mend, must not be used on release 2.0.1. The capture cones of the bridge's ``request``, ``bus_done``, ``bus_error``, ``busy`` and ``acknowledge``, of the first stage of its status synchronizer and of the capture clock gate's enable have changed, and ``bus_error`` now captures from ``spare_11_flop``.
+Generate the patterns again from release 2.0.1's final netlist, with the fourteen flip-flops as non-scan cells, and start the test program with the power-up reset of the interface (Resets), both clocks running.
+That reset leaves the token flip-flops at known values with the tokens equal, and they keep them through every load and capture while the tester holds ``core_rst_n`` high, because the core's token changes only in a core reset. Give the pattern generator these values, since without them it cannot set the core running.
+The view flip-flops load the held ``core_rst_n`` within two fabric cycles.
+``spare_4_flop``, ``spare_10_flop``, ``spare_1_flop`` and ``spare_11_flop`` load on every edge in shift too, so their values after a load depend on its last cycles. Mask them or simulate them.
+
 These faults can then no longer be tested by single-capture scan, and the fault coverage of the bridge falls by them:
 
-* every fault of ``spare_9_flop`` and ``spare_3_flop``, and the view's stuck-at-1 faults on ``spare_3_gate1/B`` and ``spare_3_gate5/A``, since the tester holds ``core_rst_n`` high;
-* the stuck-at-0 faults of ``spare_3_gate5/Y`` and ``_070435_/B1``, the refusal term;
-* the data cone of ``spare_4_flop`` (``spare_9_gate2``, ``spare_9_gate3``, ``spare_4_gate3``), which only a non-scan cell observes;
-* the stuck-at-1 fault of ``_059980_/B``, now tied high, and every output fault of ``_070828_``, which drives nothing.
+* every fault of ``spare_3_flop`` and ``spare_9_flop``, and the view's stuck-at-1 faults at its loads, since the tester holds ``core_rst_n`` high;
+* every fault of the token flip-flops and of the gates that load them (``spare_2_flop``, ``spare_8_flop``, ``spare_15_flop``, ``spare_15_gate3``, ``spare_21_gate1`` and ``spare_21_gate2`` on the bus side, ``spare_16_flop``, ``spare_20_flop``, ``spare_21_flop``, ``spare_14_flop``, ``spare_7_flop``, ``spare_8_gate1``, ``spare_8_gate2`` and ``spare_8_gate4`` in the core), which only non-scan cells observe;
+* the faults of the token comparisons that only unequal tokens would show, in ``spare_15_gate4``, ``spare_16_gate1``, ``spare_2_gate2`` and ``spare_3_gate3`` and at the inputs of ``spare_15_gate1``, ``spare_3_gate2`` and ``spare_3_gate4`` that take them;
+* the data cones of ``waiting``, ``arrival_token``, ``core_running_q`` and ``answer_ok`` (``spare_4_gate1``, ``spare_4_gate2``, ``spare_10_gate1``, ``spare_10_gate2``, ``spare_10_gate3``, ``spare_3_gate5``, ``spare_9_gate2``, ``spare_9_gate3`` and ``spare_11_gate3``), which only non-scan cells observe;
+* with those four flip-flops masked, also the arrival token's comparison (``spare_16_gate2``, ``spare_16_gate3``), the refusal term (``spare_10_gate4`` and the B inputs of ``_070435_``), the error bit of a done pulse (``_070438_``) and the data input of the status synchronizer's first stage;
+* the stuck-at-1 fault of ``_059980_/B``, now tied high.
+
+The list is derived from the changed netlist's structure. No pattern generator has been run on release 2.0.1, so the loss is not counted.

@@ -53,16 +53,16 @@ dba2_eco,bench_placed_bursts_per_kcycle,1000
 dba2_eco,cell_area_um2,10230.7
 dba2_eco,core_area_um2,31357.5
 dba2_eco,die_area_um2,32148.9
-dba2_eco,excepted_endpoints,356
+dba2_eco,excepted_endpoints,364
 dba2_eco,exceptions,18
 dba2_eco,hold_slack_ns,0.008143
 dba2_eco,max_delays_ns,16.25
 dba2_eco,period_ns,1.25
-dba2_eco,power_mw,43.3415
+dba2_eco,power_mw,43.3389
 dba2_eco,setup_slack_ns,0.051661
-dba2_eco,synth_cells,52603
-dba2_eco,timed_endpoints,60190
-dba2_eco,wire_length_um,396561
+dba2_eco,synth_cells,52115
+dba2_eco,timed_endpoints,60214
+dba2_eco,wire_length_um,397877
 dba2_low_power,bench_accepted_requests_per_kcycle,1000
 dba2_low_power,bench_close_latency_cycles,11
 dba2_low_power,bench_placed_bursts_per_kcycle,1000

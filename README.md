@@ -280,7 +280,7 @@ The layout figures equal those of release 1.0 mended (run 32) except where the r
 
 The sign-off's power check takes every instance's power from Liberty, the macros' included (26.9 mW for the eight), and then adds the figures that the specification states for the macros (3 mW a map store and 2.5 mW an ONU table, 22.0 mW in all) to each macro instance.
 Its 55.7 mW is therefore 6.9 mW of standard cells, 26.9 mW of macros by Liberty and 22.0 mW of macros by the stated figures, and its drop analysis draws the same currents.
-Counted once, the block draws 33.7 mW with the macros' Liberty power or 28.8 mW with the stated figures; the integration notes give the top 33.9 mW from the release before the mend, which covers it.
+Counted once, the block draws 33.7 mW with the macros' Liberty power or 28.9 mW with the stated figures; the integration notes give the top 33.9 mW from the release before the mend, which covers it.
 
 ## Status
 
