@@ -219,12 +219,12 @@ v201-leaf-clock: $(V201_FINAL).odb
 	exit $$status
 
 # Picture of the change for the README, committed with this rule as its generator: the nets that the ECO routed again
-# over the bridge's cells and the spare cells on those nets, down to the die's south edge
+# over the bridge's cells and the spare cells on those nets, down to the die's south edge, over the 14 spare clusters used
 .PHONY: v201-doc-picture
 V201_PICTURE_NETS = $(shell sed -n 's/^spare_eco: [0-9]* nets to route again .* new.: //p' $(V201_FINAL).log)
 $(V201_BUILD)/change.png: $(V201_FINAL).odb flow/v201/picture.tcl
 	test -n "$(V201_PICTURE_NETS)"
-	PICTURE_DEF=$(V201_FINAL).def PICTURE_PNG=$@ PICTURE_AREA='42.5 -2.5 90.5 35' PICTURE_RESOLUTION=0.075 PICTURE_NETS='$(V201_PICTURE_NETS)' \
+	PICTURE_DEF=$(V201_FINAL).def PICTURE_PNG=$@ PICTURE_AREA='5 -2.5 112 62' PICTURE_RESOLUTION=0.1 PICTURE_NETS='$(V201_PICTURE_NETS)' \
 		FLOW_BUILD=$(V201_BUILD) FLOW_PLATFORM=$(V201_PLATFORM) $(call draw,flow/v201/picture.tcl) > $(V201_BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(V201_BUILD)/picture.log; exit 1; }
 v201-doc-picture: $(V201_BUILD)/change.png

@@ -101,41 +101,42 @@ Open for release 2.2:
 ## Release 2.0.1
 
 Release 2.0.1 is release 2.0 with release 2.1's fix of the register bridge around a core reset, made as a metal-only ECO of release 2.0's final database on its spare cells, so that later wafers of release 2.0 change only metal and via masks (specification, Release 2.0.1).
-Every cell keeps its master, place and orientation: 33 input pins move onto 12 spare cells and existing nets, and only the 38 nets whose pins change are routed again. Two spare flip-flops have their clock pins moved to fabric clock leaves to form the bus side's view of the core reset, and a third keeps the answer's error bit.
+Release 2.0.1 mended builds the bridge with the reset token on release 2.0 mended: every cell keeps its master, place and orientation, 96 input pins move onto 42 spare cells of 14 clusters and existing nets, and only the 89 nets whose pins change are routed again. Seven of its 14 spare flip-flops have their clock pins moved to fabric clock leaves; the others stay on the core clock. Spare cluster 5 stays with release 2.0's own mend.
 The RTL change is `eco/bridge_201.patch`, applied to a copy of release 2.0's RTL and written to the spare-cell mapping `flow/v201/mapping.tsv`; the ECO stage is `flow/v201/spare_eco.tcl` (`make v201-eco`), the sign-off configuration `signoff/dba2_eco.toml`, and the views `views/2.0.1/`.
-<img src="doc/images/change_2.0.1.png" width="320" alt="A 48 by 37.5 um frame of the release 2.0.1 block at its south edge. The 38 nets that the ECO routed again are drawn in cyan (one of them is left with only its driver and has no wire, and one leaves the top of the frame toward a gate farther north). Green boxes labelled u_bridge are the bridge's cells, and yellow boxes labelled spare_3, spare_4 and spare_9 are the spare cells on those nets. The lower grey line is the die edge and the upper one the core edge. Other cells and wires are hidden.">
+<img src="doc/images/change_2.0.1.png" width="320" alt="A 107 by 64.5 um frame of the release 2.0.1 block from its south edge. The 89 nets that the ECO routed again are drawn in cyan, the bridge's cells in green labelled u_bridge at the bottom centre, and the spare clusters on those nets in yellow, labelled spare_1 to spare_21, on a grid around the bridge. The lower grey line is the die edge. Other cells and wires are hidden.">
 
-| Figure | Release 2.0.1 (runs 23 and 24) | Release 2.0 (run 17) | Source |
+| Figure | Release 2.0.1 mended (run 37) | Release 2.0 mended (run 34) | Source |
 | --- | --- | --- | --- |
 | Cells added, removed, resized, moved | 0, 0, 0, 0 (goals of 0) | | sign-off `frozen` |
-| Nets routed again | 38, the bound derived in the specification | | sign-off `frozen` |
-| Kept against release 2.0's final layout | ports, pins, pin order, outline, base layers, clock tree but for the two moved flip-flops | | sign-off `frozen` |
+| Nets routed again | 89, the bound derived in the specification | | sign-off `frozen` |
+| Kept against release 2.0's final layout | ports, pins, pin order, outline, base layers, clock tree but for the seven moved flip-flops | | sign-off `frozen` |
 | Masks that change | M1 (V1 landing pads only), V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7; none below M1 | | own check `make v201-gds-changes`, seen to fail on a moved cell |
 | Footprint and abstract | release 2.0's, byte for byte | | own check `make v201-footprint`, seen to fail on a moved pin |
-| Setup, core clock, SS (TT, FF) | +51.7 ps (+181.1, +236.4) | +51.7 ps (+181.1, +235.0) | sign-off slack |
-| Hold, SS / TT / FF | +28.1 / +16.7 / +8.1 ps | +28.8 / +17.0 / +8.1 ps | sign-off slack |
+| Setup, core clock, SS (TT, FF) | +51.7 ps (+182.9, +235.2) | +51.7 ps (+180.9, +234.9) | sign-off slack |
+| Hold, SS / TT / FF | +28.1 / +17.1 / +8.1 ps | +28.8 / +17.0 / +8.1 ps | sign-off slack |
 | Shift mode setup, SS | +4.395 ns | +4.395 ns | sign-off slack |
 | Power as the sign-off counts it, static IR drop | 43.3 mW, 1.00% | 43.3 mW, 1.00% | sign-off power and ir |
-| Cells after synthesis of the RTL | 52,603 | 52,145 | sign-off size and goals |
-| Coverage, mutants | 100%; 30 of 30, 20 of 20, the three in the changed bridge caught | 100%; 30 of 30, 19 of 20 | sign-off |
-| Equivalence of the ECO's netlist and the patched RTL | every compare point proven; of the RTL check's 928 random-cycle points none is in the bridge | | sign-off `equiv`, `rtl` |
+| Cells after synthesis of the RTL | 52,115 | 52,744 | sign-off size and goals |
+| Coverage, mutants | 100%; 30 of 30, 20 of 20 | 100%; 30 of 30, 19 of 20 | sign-off |
+| Equivalence of the ECO's netlist and the patched RTL | every compare point proven; none of the RTL check's random-cycle points is in the bridge or the spare cells | | sign-off `equiv`, `rtl` |
 | DRC, LVS, routing | 0 in 69 sampled windows of 345, LVS 7 of 7, 0 router violations | the same | sign-off |
-| Every access exactly once around a core reset | 96 of 96 runs of release 2.0.1's bridge testbench in both simulators, with `refused_while_waiting` judged at all 16 clock pairs (80 of 80 before its `second_reset` run was added); 1,423 of 1,424 clock-ratio runs with the one listed miss that every release shares | fails at every clock pair | `make v201-bridge`, `make v201-ratio` |
-| Served from the first fabric edge after a core reset, with a fabric period of at least twice the core's | 52 of 52 runs of the first-edge testbench in both simulators, 689,604 accesses, ERROR only for the unmapped word or inside the interface's window at a faster fabric clock | fails every run | `make v201-first-edge` |
+| Every access exactly once around a core reset, never served after a later core reset within the interface's limits | 96 of 96 runs of release 2.0.1's bridge testbench in both simulators, judged by the token rule; its patch before the mend passes 19; the short clock-ratio run passes (the whole run, 1,423 of 1,424 with the one listed miss that every release shares, was made before the mend) | fails at every clock pair | `make v201-bridge`, `make v201-ratio` |
+| Served from the second fabric edge after a core reset, with a fabric period of at least twice the core's; the first edge either served or ERROR with no effect | 52 of 52 runs of the first-edge testbench in both simulators | fails every run | `make v201-first-edge` |
 | Release 2.0's testbench at 1.25 ns | 12 of 12 in Verilator and the four-state simulator | 12 of 12 | `make v201-bench`, sign-off bench and gatesim |
 
-Release 2.0.1 removes every outcome of the erratum: no access is applied twice, none that ends with ERROR has taken effect (the `ONU_CONFIG` exception of release 2.1 aside), no repeated write lands on ONU 0, and an access whose address phase is accepted on the first fabric edge after `core_rst_n` rises is served, no longer refused, at the rated clocks.
-It still differs from release 2.1, as the interface gives (Release 2.0.1 and the AHB port): its view of the core reset samples the pin on fabric edges, so a core reset that no fabric edge meets is not seen on the bus side, and with a fabric clock faster than half the core clock an access that follows such a reset can reach the core before it runs again and end with ERROR, not applied; it refuses only when `core_rst_n` is low at a fabric edge that its decision reads, and waits for the core running, up to four core cycles longer than release 2.1; its view has no test bypass, and its three new flip-flops are outside the scan chains, so release 2.0's test patterns must be generated again (integration notes, Release 2.0.1).
+Release 2.0.1 removes every outcome of the erratum: no access is applied twice, none that ends with ERROR has taken effect (the `ONU_CONFIG` exception of release 2.1 aside), no write lands on ONU 0 because a core reset cleared `ONU_SELECT` under it, within the limits that the interface gives for core resets in quick succession, and an access whose address phase is accepted on the second fabric edge after `core_rst_n` rises is served at the rated clocks. Before the mend it served from the first edge; the token costs that edge, since an access accepted there can reach the core before the bus side has seen the reset's token.
+It still differs from release 2.1, as the interface gives (Release 2.0.1 and the AHB port): its view of the core reset samples the pin on fabric edges, so a core reset that no fabric edge meets is not seen on the bus side, but its token is; it refuses a waiting access when its view or the token shows a core reset, and waits for the core running, up to four core cycles longer than release 2.1; a core reset that comes while the previous token's take is still on its way to the core issues no token, so the rule holds only for core resets at least four fabric and five core cycles apart (design review, row F4); its view has no test bypass, and its 14 new flip-flops are outside the scan chains, so release 2.0's test patterns must be generated again (integration notes, Release 2.0.1).
 Releases 1.0, 1.1 and 2.0 keep the erratum and its software workaround; releases 1.0 and 1.1 have no spare flip-flops to carry the fix.
 The block's `ID` register is the same in releases 2.0 and 2.0.1, so software tells the parts apart by the chip's own revision (integration notes).
 
-Run 23 was the whole sign-off of the working checkout before its views and record row were committed (29 passed, rebuilt and record failing), and run 24 the whole sign-off with `--record`.
-Release run 27 (`make signoff SIGNOFF_ARGS=--release` in a clean clone of a4a894a, with the lock compared) signs off release 2.0.1: SIGNOFF PASS for dba2_eco with the release bars, 31 passed, lock, rebuilt, frozen and record included, beside SIGNOFF PASS for dba, dba_eco, dba2 and dba2_900, in 239 minutes with memory in use peaking at 40,734 MiB of 48,330 MiB. Its figures are run 24's: setup +51.7 ps at SS, hold +8.1 ps at FF, 52,603 cells after synthesis, 43.342 mW. Before it, release run 25 (b77e826) failed dba2_eco's size, equiv, gatesim, goals and record alone, because `make signoff-v201` did not synthesize the patched RTL; commit aa4ab8e adds that step, and run 26 passed dba2_eco on run 25's build after it.
-`make signoff-v201` runs release 2.0.1 alone after release 2.0's flow: its testbenches, bridge testbench, release 2.1's bridge testbench unchanged on it (which must fail in `refused` alone), its first-edge testbench (added after run 25's commit), the clock-ratio run, its layout checks and its sign-off run.
+Run 37 is `make signoff-v201` with `--record` on the working checkout: SIGNOFF PASS, 30 passed, in 37 minutes. Before the mend, run 23 was the whole sign-off of the working checkout before its views and record row were committed (29 passed, rebuilt and record failing), and run 24 the whole sign-off with `--record`.
+Release run 27 (`make signoff SIGNOFF_ARGS=--release` in a clean clone of a4a894a, with the lock compared) signed off release 2.0.1 before the mend: SIGNOFF PASS for dba2_eco with the release bars, 31 passed, lock, rebuilt, frozen and record included, beside SIGNOFF PASS for dba, dba_eco, dba2 and dba2_900, in 239 minutes with memory in use peaking at 40,734 MiB of 48,330 MiB. Its figures are run 24's: setup +51.7 ps at SS, hold +8.1 ps at FF, 52,603 cells after synthesis, 43.342 mW. Before it, release run 25 (b77e826) failed dba2_eco's size, equiv, gatesim, goals and record alone, because `make signoff-v201` did not synthesize the patched RTL; commit aa4ab8e adds that step, and run 26 passed dba2_eco on run 25's build after it.
+`make signoff-v201` runs release 2.0.1 alone after release 2.0's flow: its testbenches, bridge testbench, release 2.1's bridge testbench unchanged on it (which must fail only in checks of release 2.1's view and token timing), its first-edge testbench (added after run 25's commit), the clock-ratio run, its layout checks and its sign-off run.
 
 Open for release 2.0.1:
 
-* Release 2.0.1's first-edge testbench (`make v201-first-edge`) judges service from the first fabric edge after a core reset only at its 13 clock pairs and four phases of the fabric clock, with one access after each reset, and inside the fast-fabric window it accepts either outcome without predicting which.
+* Release 2.0.1's first-edge testbench (`make v201-first-edge`) judges service from the second fabric edge after a core reset only at its 13 clock pairs and four phases of the fabric clock, with one access after each reset, and on the first edge and inside the fast-fabric window it accepts either outcome without predicting which.
+* Core resets closer together than four fabric and five core cycles can let a waiting access be served after the second (design review, row F4); the bridge testbench judges `after_reset` only outside that case, and no run requires release 2.0.1 to refuse a waiting access on its token alone.
 * Scan patterns for release 2.0.1 are not generated here, and the faults that scan no longer reaches are listed in the integration notes, not counted.
 * No bench runs test mode, since the interface gives no outcome for an access while the core's reset synchronizer is bypassed.
 * The bridge testbench's `taken` check reads the interface's "the core sees the request on the fourth core edge" as the bridge's core side raising the request then, so that the register unit takes it on the fifth.
