@@ -8,8 +8,11 @@ It is one flat block, `dba_top`, on ASAP7 with the metal stack cut to M1-M7, at 
 
 | Release | Commit | Sign-off | Run |
 | --- | --- | --- | --- |
+| 2.2 mended, with the reset token and the bus port's mend, laid out again | 88e1b67 | not signed off: 29 checks pass and the macros' Liberty power misses its goal by 0.0001 mW (run 35, `make signoff-v22` with `--record`; tb/pending) | run 35 |
 | 2.2, the 800 MHz part with release 2.1's bridge and 63% less standard-cell power in release 2.0's footprint | 1bf0eff | SIGNOFF PASS (run 30, whole sign-off of the working checkout); not yet signed off by a release run | run 30 (runs 28 and 29 before it) |
+| 2.0.1 mended, the bridge with the reset token as a metal-only ECO of release 2.0 mended | 008245f | SIGNOFF PASS (run 37, `make signoff-v201` with `--record`); not yet signed off by a release run | run 37 |
 | 2.0.1, a metal-only ECO of 2.0 on its spare cells that gives its bridge release 2.1's rule around a core reset | a4a894a | SIGNOFF PASS with the release bars, lock included | run 27 (runs 24 to 26 before it) |
+| 2.1 mended, with the reset token and the bus port's mend, laid out again | 88e1b67 | SIGNOFF PASS (run 36, `make signoff-v21` with `--record`); not yet signed off by a release run | run 36 |
 | 2.1, the 900 MHz speed grade of 2.0 in its footprint, with a bridge that answers every access once around a core reset | d081daa | SIGNOFF PASS with the release bars, lock included; again from a4a894a in run 27 | run 22 |
 | 2.0, a cost-down derivative: descriptors in a register file a channel, gated macro clocks, its own outline and spare cells | 1950e2a | SIGNOFF PASS with the release bars, lock included; again from d081daa in run 22 and from a4a894a in run 27 | run 17 |
 | 2.0 mended, the bus port's mend as a metal-only change of release 2.0's layout on spare cells | 5a72280 | SIGNOFF PASS (run 34, `make signoff-v2` on the working checkout with `--record`); not yet signed off by a release run | run 34 |
