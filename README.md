@@ -96,6 +96,8 @@ The saving holds under traffic because the gates open on 1% to 17% of its cycles
 Open for release 2.2:
 
 * No release run of `make signoff SIGNOFF_ARGS=--release` from a clean checkout has yet run release 2.2 beside the other configurations, so release 2.2 is not yet signed off as a release (tb/pending).
+* Release 2.2 mended misses the goal on the macros' Liberty power by 0.0001 mW (run 35), so it is not signed off at that goal; no layout change for it has been tried yet.
+* Release 2.2 mended holds at FF with +1.0 ps beyond the 10 ps uncertainty (run 35), on a scan input into its chain, against +7.3 ps before the mend; the top's flat timing should check that path.
 * Scan patterns are not generated; the chains and their order differ from release 2.0's, and a clock gate stuck open is not seen by capture where the registers keep their own load logic.
 * No directed run resets the core while the reciprocal or the ingress counts sit behind closed gates and then reads them back; the RTL assertions cover these loads, but the sign-off's mutants leave assertions out (design review, row Z9).
 * The trace comparison sees map beats only on transfers and read data only at the end of a read, and runs in the two-state simulator.
