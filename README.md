@@ -30,7 +30,7 @@ Two faults of the AHB port were found after these releases were signed off, and 
 
 Release 1.0 has no spare cells, so it is laid out again from its mended RTL with its flow and settings unchanged, and release 1.1's ECO is made again on that layout. Release 2.0 takes its mend as a metal-only change on four spare cells, so its place in the top keeps its layout and port timing, and release 2.0.1's ECO is made again on top of it. Releases 2.1 and 2.2 are laid out again.
 A release name with "mended" in the table is the release with these changes; the commit names the record of its sign-off run. The changes are not yet signed off by a release run (tb/pending), and the commits above it name the releases as they were before.
-Each release run is `make signoff SIGNOFF_ARGS=--release` from a clean checkout (runs/runs.rst). Run 22, on d081daa, signed off all four releases in 207 minutes, releases 1.0 and 1.1 side by side and then releases 2.0 and 2.1 side by side, lock included; the machine used at most 39.4 GB. Run 27, on a4a894a, signed off all five configurations (releases 1.0, 1.1, 2.0, 2.0.1 and 2.1) in 239 minutes, releases 1.0 and 1.1 side by side, then release 2.0 followed by release 2.0.1 beside release 2.1, never three sign-off runs at once, lock included; memory in use, sampled every 30 seconds, peaked at 40,734 MiB of the machine's 48,330 MiB. Releases 1.0, 1.1 and 2.0 keep the RTL, stages, settings, constraints and sign-off configurations with which run 17 signed them off, and their records held every figure to theirs. Releases 1.0, 1.1 and 2.0 keep release 2.0's bridge, whose behaviour around a core reset is an erratum with a software workaround (interface, Erratum of releases 1.0, 1.1 and 2.0).
+Each release run is `make signoff SIGNOFF_ARGS=--release` from a clean checkout (runs/runs.rst). Run 22, on d081daa, signed off all four releases in 207 minutes, releases 1.0 and 1.1 side by side and then releases 2.0 and 2.1 side by side, lock included; the machine used at most 39.4 GB. Run 27, on a4a894a, signed off all five configurations (releases 1.0, 1.1, 2.0, 2.0.1 and 2.1) in 239 minutes, releases 1.0 and 1.1 side by side, then release 2.0 followed by release 2.0.1 beside release 2.1, never three sign-off runs at once, lock included; memory in use, sampled every 30 seconds, peaked at 40,734 MiB of the machine's 48,330 MiB. Up to the mends below, releases 1.0, 1.1 and 2.0 kept the RTL, stages, settings, constraints and sign-off configurations with which run 17 signed them off, and their records held every figure to theirs. Releases 1.0, 1.1 and 2.0 keep release 2.0's bridge, whose behaviour around a core reset is an erratum with a software workaround (interface, Erratum of releases 1.0, 1.1 and 2.0).
 
 ## Release 2.2
 
