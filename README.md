@@ -191,7 +191,7 @@ Before the mend, run 21 was the whole sign-off of the working checkout with `--r
 Beside the sign-off, release 2.1 has three benches of its own.
 Release 2.0's testbench runs on it at 1.111 ns (`make v21-bench`), all 12 runs passing, in Verilator and in the four-state simulator.
 The directed bridge testbench (`make v21-bridge`, tests/v21/bridge/README.rst) pulses the core reset from 0.2 core cycles to two fabric cycles at each step of an access and sweeps its release in 0.1 ns steps at 16 clock pairs, and judges each access by the interface's token rule; release 2.1 mended passes all 80 runs in both simulators, its bridge before the mend passes 16 (its failures are accesses served after a later core reset), and release 2.0's passes 16.
-The clock-ratio run (`make v21-ratio`, tests/v21/ratio/README.rst) runs the locked testbench's `core_reset` and `fabric_reset` runs at 15 clock pairs with every release phase in steps of at most 0.25 ns on releases 2.1, 2.0 and 1.1, and the whole run list at 1.111 ns against fabric clocks of 4.8 and 5.3 ns. Release 2.1 passes every run but one listed miss, a `fabric_reset` seed whose own traffic leaves the run's check nothing to see on every release.
+The clock-ratio run (`make v21-ratio`, tests/v21/ratio/README.rst) runs the locked testbench's `core_reset` and `fabric_reset` runs at 15 clock pairs with every release phase in steps of at most 0.25 ns on releases 2.1, 2.0 and 1.1, and the whole run list at 1.111 ns against fabric clocks of 4.8 and 5.3 ns. Release 2.1 passes every run but one listed miss, a `fabric_reset` seed whose own traffic leaves the run's check nothing to see on every release; on the mended RTL that is 1,395 runs passing and the listed miss failing.
 
 Open for release 2.1:
 
