@@ -47,6 +47,50 @@ proc size_for_target {clock name pins target sizes} {
     puts [format "port_arrival: %s %s sized %s from %s, %.1f ps from the target" $clock $name [lindex $best 0] $kept [lindex $best 1]]
 }
 
+# Give two cells of a clock's root the pair of sizes that brings the port registers nearest the target
+proc size_pair_for_target {clock first second pins target sizes} {
+    set cells [list [get_cells $first] [get_cells $second]]
+    set kept [lmap cell $cells { get_property $cell ref_name }]
+    set best ""
+    foreach size_first $sizes {
+        replace_cell [lindex $cells 0] $size_first
+        foreach size_second $sizes {
+            replace_cell [lindex $cells 1] $size_second
+            estimate_parasitics -placement
+            set error [expr {abs([port_register_mean $pins] - $target)}]
+            if {$best eq "" || $error < [lindex $best 2]} { set best [list $size_first $size_second $error] }
+        }
+    }
+    lassign $best size_first size_second error
+    replace_cell [lindex $cells 0] $size_first
+    replace_cell [lindex $cells 1] $size_second
+    estimate_parasitics -placement
+    puts [format "port_arrival: %s %s sized %s from %s and %s sized %s from %s, %.1f ps from the target" $clock \
+        $first $size_first [lindex $kept 0] $second $size_second [lindex $kept 1] $error]
+}
+
+# Give the tree's root the slowest size that still brings the port registers to the target or earlier
+# The sizes step by up to 18 ps at the small end, so the nearest size can leave the registers late by more than the
+# tolerance, which no buffer at the root takes back. From this size the delay buffers make up the difference.
+proc size_early {clock name pins target sizes} {
+    set cell [get_cells $name]
+    set kept [get_property $cell ref_name]
+    set best ""
+    set fastest ""
+    foreach size $sizes {
+        replace_cell $cell $size
+        estimate_parasitics -placement
+        set mean [port_register_mean $pins]
+        if {$fastest eq "" || $mean < [lindex $fastest 1]} { set fastest [list $size $mean] }
+        if {$mean <= $target && ($best eq "" || $mean > [lindex $best 1])} { set best [list $size $mean] }
+    }
+    if {$best eq ""} { set best $fastest }
+    replace_cell $cell [lindex $best 0]
+    estimate_parasitics -placement
+    puts [format "port_arrival: %s %s sized %s from %s, %.1f ps, at or before the target" $clock $name [lindex $best 0] $kept \
+        [expr {$target - [lindex $best 1]}]]
+}
+
 # Delay a clock's whole tree at its root with buffers until its port registers come nearest the target at SS
 # The tree's own skew is kept, and only the root's net changes. The last buffer is then sized for the finer step.
 proc hold_port_arrival {clock pins target buffer sizes tolerance} {
@@ -59,6 +103,10 @@ proc hold_port_arrival {clock pins target buffer sizes tolerance} {
     # Size the tree's own root first, which moves every register by less than a buffer's delay
     set tree_root [[[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst] getName]
     size_for_target $clock $tree_root $pins $target $sizes
+    estimate_parasitics -placement
+    if {[port_register_mean $pins] - $target > $tolerance} {
+        size_early $clock $tree_root $pins $target $sizes
+    }
 
     while 1 {
         estimate_parasitics -placement
@@ -83,9 +131,9 @@ proc hold_port_arrival {clock pins target buffer sizes tolerance} {
     }
     if {!$added} { return 0 }
 
-    # Size the last buffer, and then the tree's root again, for the mean nearest the target
-    size_for_target $clock [lindex $delays end] $pins $target $sizes
-    size_for_target $clock $tree_root $pins $target $sizes
+    # Size the last buffer and the tree's root together, for the mean nearest the target
+    # Sized one after the other, each size's step of up to 18 ps left the fabric clock's port registers 7.5 ps late.
+    size_pair_for_target $clock [lindex $delays end] $tree_root $pins $target $sizes
     puts [format "port_arrival: %s %d root buffers, port registers at %.1f ps at SS, target %.1f ps" \
         $clock $added [port_register_mean $pins] $target]
     return $added

@@ -9,6 +9,13 @@ source flow/v2/settings.tcl
 # Threshold voltages: release 2.0's two, and no SLVT, whose leakage at SS is about 40 times an RVT cell's
 set flow_vts {LVT RVT}
 
+# Global placement: weight of the nets that the macros' outputs drive
+# Sign-off counts the switching of these nets into the macros' Liberty power, which release 2.2 holds to release
+# 2.0's. Unweighted, timing-driven placement left channel 0's map-store readers about 35 um off the macro's pins,
+# with 3,048 um of half-perimeter on its 64 output nets against release 2.0's 2,089. A weight of 2 on the 768 nets
+# pulls the readers back to the pins without a longer total wire.
+set macro_output_net_weight 2
+
 # Global routing: detailed routing starts only with setup within 1% of the period
 set route_setup_floor -12.5
 
