@@ -6,8 +6,8 @@
 # by the clock arrival at the block's reference register, at SS for -max and at FF for -min.
 # Setup read at TT or FF, and hold read at SS or TT, is therefore moved by the difference in arrival
 # between the corners, which makes input checks harder and output checks easier.
-#   core_clk: SS late 279.5 ps, early 232.5 ps; FF late 167.9 ps, early 143.8 ps
-#   fabric_clk: SS late 123.5 ps, early 102.7 ps; FF late 72.3 ps, early 61.5 ps
+#   core_clk: SS late 280.0 ps, early 233.1 ps; FF late 168.3 ps, early 142.3 ps
+#   fabric_clk: SS late 139.3 ps, early 116.9 ps; FF late 80.1 ps, early 68.3 ps
 
 # Core clock
 create_clock -name core_clk -period 1250 [get_ports core_clk]
@@ -35,32 +35,32 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # Request streams
-set_input_delay -clock core_clk -max 841.5 [get_ports {req*_valid req*_data[*]}]
-set_input_delay -clock core_clk -min 143.8 [get_ports {req*_valid req*_data[*]}]
-set_output_delay -clock core_clk -max 329.5 [get_ports {req*_ready}]
-set_output_delay -clock core_clk -min -167.9 [get_ports {req*_ready}]
+set_input_delay -clock core_clk -max 842.0 [get_ports {req*_valid req*_data[*]}]
+set_input_delay -clock core_clk -min 142.3 [get_ports {req*_valid req*_data[*]}]
+set_output_delay -clock core_clk -max 328.9 [get_ports {req*_ready}]
+set_output_delay -clock core_clk -min -168.3 [get_ports {req*_ready}]
 
 # Framer map ports
-set_input_delay -clock core_clk -max 1091.5 [get_ports {map*_ready}]
-set_input_delay -clock core_clk -min 143.8 [get_ports {map*_ready}]
-set_output_delay -clock core_clk -max 579.5 [get_ports {map*_valid map*_first map*_last map*_data[*]}]
-set_output_delay -clock core_clk -min -167.9 [get_ports {map*_valid map*_first map*_last map*_data[*]}]
+set_input_delay -clock core_clk -max 1092.0 [get_ports {map*_ready}]
+set_input_delay -clock core_clk -min 142.3 [get_ports {map*_ready}]
+set_output_delay -clock core_clk -max 578.9 [get_ports {map*_valid map*_first map*_last map*_data[*]}]
+set_output_delay -clock core_clk -min -168.3 [get_ports {map*_valid map*_first map*_last map*_data[*]}]
 
 # AHB-Lite
-set_input_delay -clock fabric_clk -max 2623.5 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock fabric_clk -min 61.5 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock fabric_clk -max 2397.3 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_output_delay -clock fabric_clk -min -72.3 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay -clock fabric_clk -max 2639.3 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock fabric_clk -min 68.3 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock fabric_clk -max 2383.1 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_output_delay -clock fabric_clk -min -80.1 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
 # Scan ports
-set_input_delay -clock core_clk -max 904.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock core_clk -min 143.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock core_clk -max 392.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock core_clk -min -167.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock fabric_clk -max 748.5 [get_ports {scan_in[15]}]
-set_input_delay -clock fabric_clk -min 61.5 [get_ports {scan_in[15]}]
-set_output_delay -clock fabric_clk -max 522.3 [get_ports {scan_out[15]}]
-set_output_delay -clock fabric_clk -min -72.3 [get_ports {scan_out[15]}]
+set_input_delay -clock core_clk -max 905.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock core_clk -min 142.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock core_clk -max 391.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock core_clk -min -168.3 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock fabric_clk -max 764.3 [get_ports {scan_in[15]}]
+set_input_delay -clock fabric_clk -min 68.3 [get_ports {scan_in[15]}]
+set_output_delay -clock fabric_clk -max 508.1 [get_ports {scan_out[15]}]
+set_output_delay -clock fabric_clk -min -80.1 [get_ports {scan_out[15]}]
 
 # Asynchronous resets
 # A reset asserts at once, through the synchronizer's set pin to every register and to the port
