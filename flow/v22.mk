@@ -406,6 +406,17 @@ v22-power-tables:
 	python3 checks/v22/power_breakdown.py build/signoff/dba2_low_power_traffic --label "2.2 traffic" --limits signoff/dba.limits.toml \
 		--tsv $(V22_POWER)/2.2_traffic.tsv --compare $(V22_POWER)/2.0_traffic.tsv
 
+# Routed length of the nets that the macros' outputs drive, on release 2.2's and release 2.0's final layouts
+# Sign-off counts their switching into the macros' Liberty power; the report judges nothing.
+.PHONY: v22-macro-nets
+v22-macro-nets: $(V22_FINAL).odb
+	mkdir -p $(V22_POWER)
+	MACRO_NETS_DB=$(V22_FINAL).odb $(call v22_stage,checks/v22/macro_nets.tcl) > $(V22_POWER)/macro_nets_2.2.log 2>&1 \
+		|| { tail -5 $(V22_POWER)/macro_nets_2.2.log; exit 1; }
+	MACRO_NETS_DB=$(V2_FINAL).odb $(call v22_stage,checks/v22/macro_nets.tcl) > $(V22_POWER)/macro_nets_2.0.log 2>&1 \
+		|| { tail -5 $(V22_POWER)/macro_nets_2.0.log; exit 1; }
+	@for release in 2.2 2.0; do echo "release $$release: $$(grep -h '^macro_nets: [0-9]' $(V22_POWER)/macro_nets_$$release.log)"; done
+
 # The breakdown on a copy of release 2.0's per-instance file with one row taken out, which must fail
 v22-power-bad:
 	python3 checks/v22/power_breakdown.py build/signoff/dba2 --label 2.0 --limits signoff/dba.limits.toml \
@@ -434,7 +445,8 @@ signoff-v22:
 	exit $$status
 
 # Release 2.2's regressions that judge no sign-off figure: the port trace comparison with its planted fault, release
-# 2.1's bridge testbench on its RTL, and the power tables of the whole workload and its traffic window beside release 2.0's
+# 2.1's bridge testbench on its RTL, the power tables of the whole workload and its traffic window beside release 2.0's,
+# and the routed length of the macros' output nets
 .PHONY: v22-regressions
 v22-regressions:
 	status=0; \
@@ -443,6 +455,7 @@ v22-regressions:
 	$(MAKE) --no-print-directory v22-power-windows || status=1; \
 	$(MAKE) --no-print-directory v22-power-tables || status=1; \
 	$(MAKE) --no-print-directory v22-power-bad || status=1; \
+	$(MAKE) --no-print-directory v22-macro-nets || status=1; \
 	exit $$status
 
 # Hold buffers on the 100 worst core_clk setup paths at SS of release 2.2's sign-off run, and the same with one planted

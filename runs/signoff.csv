@@ -66,21 +66,21 @@ dba2_eco,wire_length_um,397877
 dba2_low_power,bench_accepted_requests_per_kcycle,1000
 dba2_low_power,bench_close_latency_cycles,11
 dba2_low_power,bench_placed_bursts_per_kcycle,1000
-dba2_low_power,cell_area_um2,10181.8
+dba2_low_power,cell_area_um2,10165.7
 dba2_low_power,core_area_um2,31357.5
 dba2_low_power,die_area_um2,32148.9
 dba2_low_power,excepted_endpoints,368
 dba2_low_power,exceptions,18
-dba2_low_power,hold_slack_ns,0.000973
-dba2_low_power,macro_liberty_power_mw,4.33541
+dba2_low_power,hold_slack_ns,0.007486
+dba2_low_power,macro_liberty_power_mw,4.33126
 dba2_low_power,max_delays_ns,16.25
 dba2_low_power,period_ns,1.25
-dba2_low_power,power_mw,38.792
-dba2_low_power,setup_slack_ns,0.048867
-dba2_low_power,standard_cell_power_mw,2.45655
+dba2_low_power,power_mw,38.8262
+dba2_low_power,setup_slack_ns,0.033761
+dba2_low_power,standard_cell_power_mw,2.49493
 dba2_low_power,synth_cells,52243
 dba2_low_power,timed_endpoints,60293
-dba2_low_power,wire_length_um,402488
+dba2_low_power,wire_length_um,391420
 dba_eco,bench_accepted_requests_per_kcycle,1000
 dba_eco,bench_close_latency_cycles,11
 dba_eco,bench_placed_bursts_per_kcycle,1000
