@@ -9,7 +9,7 @@ Rows V1 to V14 are the cases that reviewers who had no part in release 2.0's pla
 Rows W1 to W10 are the cases that reviewers who had no part in release 2.1's plan found in it; they saw the requirements, the plan (specification, Release 2.1), its constraints and the reports of its first layout.
 Rows X1 to X10 are the cases that a reviewer who had no part in release 2.1's bridge found in it; the reviewer saw the requirements, the interface and the change, and ran scratch benches of the bridge with the real bus port, register unit and reset synchronizers at core periods from 0.5 to 40 ns, a lock-step comparison of release 2.0's and 2.1's bridges, four-state power-up runs and the sign-off's crossing check on a trial layout.
 Rows Y1 to Y10 are the cases that a reviewer who had no part in release 2.0.1's change found in it; the reviewer saw the requirements, the interface, the change and the logs of its first layout, and ran a scratch bench of the patched bridge with the real bus port and reset synchronizers at 14 clock pairs from 1.25 ns against 0.7 ns to 1.0 ns against 5.3 ns, with four-state power-up runs and mutants of the bridge.
-Rows Z1 to Z6 are cases that the review of release 2.2's work order raised, and rows Z7 to Z22 the cases that a reviewer who had no part in release 2.2's plan found in it; the reviewer saw the requirements, the interface, the plan (specification, Release 2.2) and its first RTL, and ran the locked testbench with a counter on every clock gate and 22 planted enable faults in scratch copies. Rows Z23 and Z24 are the two control mutants that survive release 2.2's sign-off.
+Rows Z1 to Z6 are cases that the review of release 2.2's work order raised, and rows Z7 to Z22 the cases that a reviewer who had no part in release 2.2's plan found in it; the reviewer saw the requirements, the interface, the plan (specification, Release 2.2) and its first RTL, and ran the locked testbench with a counter on every clock gate and 22 planted enable faults in scratch copies. Rows Z23 and Z24 are the two control mutants that survive release 2.2's sign-off, and row Z25 the macro goal's miss on release 2.2 mended's first layout.
 Rows F1 to F7 are faults of the signed-off releases found after their sign-off, by directed runs at the ports and by reasoning, with the mends and the checks that cover them.
 Test names are the testbench's runs (see the testbench guide), the directed cases in tests/cases, and the runs of the descriptor store's unit testbench (tb/v2).
 
@@ -452,6 +452,11 @@ Test names are the testbench's runs (see the testbench guide), the directed case
      - minor
      - Equivalent: the drain is entered only with the skid empty, S1 takes only drains during it and a reset clears the state and ``s2_valid``, so S2 never holds a record in ``CLOSE_DRAIN`` and the term never decides. The RTL assertion for it never fires, and the mutant's ports and ``drain_done`` equal the RTL's cycle by cycle in 12 of 12 runs. No formal proof was run.
      - ``make v22-mutants``
+   * - Z25
+     - The macros' Liberty power counts the switching of the nets that their outputs drive, so a new layout with the same macro accesses can fail the macro goal: release 2.2 mended's first layout (run 35) came to 4.33541 mW against 4.3354, its macros' internal power equal to release 2.0's, with channel 0's map-store readers placed about 35 um off the macro's pins.
+     - minor
+     - Global placement weights the 768 nets of the macros' outputs at 2 (specification, Macro output nets); the 624 of them that have loads route in 8,616 um against 16,627 um on release 2.0 mended's (``make v22-macro-nets``) and 16,278 um on run 35's layout (the same report on that layout's build), and the port clock roots are sized as a pair so that the port registers stay within 5 ps of release 2.0's.
+     - Goal ``macro_liberty_power_mw`` (run 39); ``make v22-port-clock``
    * - F1
      - In releases 2.0.1, 2.1 and 2.2 a core reset that falls after the edge whose view of the core reset the bus side's decision reads, and ends before the request has crossed into the core, lets the core serve that request after the reset with ``ONU_SELECT`` cleared, so an ``ONU_CONFIG`` write lands on ONU 0 of channel 0 with OKAY.
      - critical

@@ -543,11 +543,10 @@ Release 2.2
 
 Release 2.2 drops into release 2.0's place: the outline, every pin, the pin order and the M7 supply straps are release 2.0's, which the sign-off's frozen check holds against release 2.0's final layout and ``make v22-footprint`` checks against ``views/2.0/dba_top.lef``.
 Its views are in ``views/2.2`` and are built by ``make v22-views``. Its RTL has release 2.1's bridge, reset token included, so the erratum of releases 1.0, 1.1 and 2.0 is gone, as in release 2.1, and the interface's text for release 2.1 around a core reset applies (interface, Core reset and the AHB port).
-Release 2.2 was laid out again with the bus port's mend and the reset token. Its views from before the mend (run 30's layout) must not be used.
-Run 35, the sign-off of the new layout, passed every check but ``goals``: the macros' Liberty power came to 4.33541 mW against the goal of at most 4.3354 mW, so the new layout is not yet signed off.
+Release 2.2 was laid out again with the bus port's mend and the reset token, and with the nets of the macros' outputs weighted in global placement. Run 39 signed that layout off. Its views from before the mend (run 30's layout) and from the first layout of the mended RTL (run 35) must not be used.
 The clock periods, port budgets, registers and ``FRAME_CYCLES`` reset value are release 2.0's, so software and the top's constraints stay release 2.0's.
 
-The port registers are clocked where the mended release 2.0's are (``make v22-port-clock`` in run 35, one session a corner):
+The port registers are clocked where the mended release 2.0's are (``make v22-port-clock`` in run 38, one session a corner):
 
 .. list-table::
    :header-rows: 1
@@ -557,27 +556,27 @@ The port registers are clocked where the mended release 2.0's are (``make v22-po
      - ``fabric_clk`` port registers (86): mean, spread (ps)
      - Release 2.0: core, fabric means (ps)
    * - SS
-     - 291.4, 19.4
-     - 151.2, 4.1
+     - 289.3, 17.3
+     - 153.8, 2.7
      - 288.6, 150.5
    * - TT
-     - 216.8, 18.3
-     - 108.3, 4.8
+     - 214.1, 14.0
+     - 111.3, 2.8
      - 215.9, 107.1
    * - FF
-     - 174.8, 17.9
-     - 84.2, 5.1
+     - 172.0, 12.4
+     - 86.9, 3.1
      - 174.7, 82.8
 
-A top balanced to release 2.0's views therefore keeps its balance within 3 ps at SS, TT and FF, and release 2.2's own models give the exact figures. Its hand-off constraints differ from those of release 2.2 before the mend by at most 4.1 ps.
-Run 35 gives setup +48.9 ps at SS and hold +1.0 ps at FF, against +68.2 ps and +7.3 ps before the mend (run 30). The least hold is on the path from ``scan_in[4]`` into its chain, so the top must keep the hand-off constraints' minimum input delay on the scan inputs. Flat timing at the top, which reads hold inside a block up to 6 ps worse, may show that path as a hold violation.
+A top balanced to release 2.0's views therefore keeps its balance within 4.2 ps at SS, TT and FF, and release 2.2's own models give the exact figures. Its hand-off constraints differ from those of run 35's layout by up to 15.8 ps, since the fabric port register that they take as their reference is reached 15.8 ps later at SS (139.3 against 123.5 ps), while the fabric port registers' mean moved by 2.6 ps.
+Run 39 gives setup +33.8 ps at SS and hold +7.5 ps at FF, against +68.2 ps and +7.3 ps before the mend (run 30). The least hold is on a write-data input of channel 0's map store. Flat timing at the top, which reads hold inside a block up to 6 ps worse, may show hold on that path with under 2 ps to spare.
 
-Power for the grid falls: counted once by Liberty at the workload, the block draws 6.8 mW (cells 2.5, macros 4.3) against release 2.0's 11.3 mW, and with each macro at the larger of Liberty and its stated figure about 34.5 mW against 39.0 mW (run 35 against run 34). These are workload figures on frames of 1,024 core cycles, a third of them AHB set-up. The product's frames of 100,000 cycles leave the gates closed for longer.
-The sign-off's drop with the straps held along their length is 1.00%, as in release 2.0, and with feed points 18 um apart the block's own drop is 1.22% on VDD and 1.24% on VSS at the sign-off's 38.8 mW (``signoff/dba2_low_power_feed_18.toml`` in run 35), against release 2.0's 1.25%, so the top's grid and feed points stay as they are.
+Power for the grid falls: counted once by Liberty at the workload, the block draws 6.8 mW (cells 2.5, macros 4.3) against release 2.0's 11.3 mW, and with each macro at the larger of Liberty and its stated figure about 34.5 mW against 39.0 mW (run 39 against run 34). These are workload figures on frames of 1,024 core cycles, a third of them AHB set-up. The product's frames of 100,000 cycles leave the gates closed for longer.
+The sign-off's drop with the straps held along their length is 1.00%, as in release 2.0, and with feed points 18 um apart the block's own drop is 1.22% on VDD and 1.24% on VSS at the sign-off's 38.8 mW (``signoff/dba2_low_power_feed_18.toml`` in run 38), against release 2.0's 1.25%, so the top's grid and feed points stay as they are.
 
 Almost every register now stands behind one of the block's 713 clock gates, the kit's ICGx1 in its LVT flavour, each with ``scan_en`` as test enable, so the scan chains shift through every flip-flop.
-The chains are stitched again by the final places: chains 1, 5, 9 and 13 hold 926 flip-flops and deliver their data as shifted in, the other core chains hold 925 and deliver it inverted, and the fabric chain holds 146 and delivers it as shifted in (``make v22-checks`` in run 35).
-Their order differs from release 2.0's and from that of release 2.2 before the mend, so neither set of patterns may be used. Generate them from release 2.2's new final netlist.
+The chains are stitched again by the final places: chains 1, 5, 9 and 13 hold 926 flip-flops and deliver their data as shifted in, the other core chains hold 925 and deliver it inverted, and the fabric chain holds 146 and delivers it as shifted in (``make v22-checks`` in run 38).
+Their order differs from release 2.0's and from those of release 2.2's earlier layouts, so none of those patterns may be used. Generate them from release 2.2's new final netlist.
 Change ``scan_en`` and ``test_mode`` only with the clocks stopped, since every gate takes ``scan_en`` at once. The gates latch their enables while the clock is low, so an enable that changes with the core reset gives no glitch.
 The spare cells are release 2.0's in count, mix and spread, placed again with the new layout.
 

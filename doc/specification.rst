@@ -1443,10 +1443,17 @@ Clock tree and port registers
 
 The top times its paths against the port registers' clock arrival in release 2.0's views, so release 2.2 keeps the mean arrival of the core and fabric port registers within 5 ps of release 2.0's at SS and FF (core 288.6 and 174.7 ps, fabric 150.2 and 82.6 ps, by the project's port register report on release 2.0's final layout), and takes the tree's savings below them.
 The tree builder balances every branch, so a tree whose registers mostly stand behind gates reaches them all through a gate's delay. On release 2.2's placement the flow's tree, built as release 2.0's with a skew limit of 60 ps, reaches the port registers at 297.3 ps at SS by the placement's estimate, and the fabric port registers at 157.0 ps.
-Both are earlier than release 2.0's tree reached its own by the same estimate (315.8 and 162.4 ps, which routing turned into 288.6 and 150.2 ps), so the flow delays each clock at its root: it sizes the root buffer and, where the port registers are still more than 2.5 ps early, adds a buffer in front of it and sizes that buffer and the root again, until their mean is nearest the target.
+Both are earlier than release 2.0's tree reached its own by the same estimate (315.8 and 162.4 ps, which routing turned into 288.6 and 150.2 ps), so the flow delays each clock at its root: it sizes the root buffer; where the nearest size leaves the port registers more than 2.5 ps late, it takes the slowest size that brings them to the target or earlier; where they are still more than 2.5 ps early, it adds a buffer in front of the root and sizes that buffer and the root as a pair, for the mean nearest the target. The small sizes step by up to 18 ps, so sized one after the other they left the fabric port registers of the current layout 6.8 ps late at SS after routing.
 The target is release 2.0's routed arrival plus the amount by which the estimate exceeds the routed arrival: 27.2 ps for release 2.0's core clock, 30.9 ps for release 2.2's, whose registers mostly sit behind gates (its first layout with buffered scan ports), and 12.2 ps for the fabric clock, which release 2.2's layouts repeated within 1 ps.
 Every register of the clock moves with its port registers, so the tree's skew and the port registers' place in it stay as built, and the power that the root's cells add is a few microwatts.
 ``make v22-port-clock`` measures the port registers' mean arrival on the routed layout of both releases by the same script, one corner a session, and fails where release 2.2's lies more than 5 ps from release 2.0's at SS or FF.
+
+Macro output nets
+~~~~~~~~~~~~~~~~~
+
+The sign-off counts the switching power of the nets that the macros' outputs drive into the macros' Liberty power, which release 2.2 holds to release 2.0's (goal ``macro_liberty_power_mw``). The macros' accesses and so their internal power are release 2.1's, so the layout decides the rest.
+Global placement gives the nets of the 768 macro outputs a weight of 2 (``macro_output_net_weight`` in ``flow/v22/settings.tcl``); 624 of them have loads. Unweighted, timing-driven placement left the cells that read channel 0's map store about 35 um off the macro's pins, and the first layout of release 2.2 mended (run 35) missed the goal by 0.0001 mW with the macros' internal power equal to release 2.0's.
+With the weight the 624 nets route in 8,616 um, against 16,627 um on release 2.0 mended's (``make v22-macro-nets``) and 16,278 um on run 35's layout (the same report on that layout's kept build), and the placement's total half-perimeter falls from 319,522 to 309,253 um (the global placement logs of runs 35 and 38).
 
 Scan chains
 ~~~~~~~~~~~
@@ -1475,12 +1482,13 @@ The threshold voltage recovery was not taken, since the standard cells came out 
 Results at release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.2 mended, with the reset token and the bus port's mend, was laid out again by the same flow; run 35 (``make signoff-v22`` with ``--record``) passed 29 checks and missed one goal.
-The standard cells draw 2.457 mW at SS on the locked workload, 64.9% below the baseline and within the bound of 5.956 mW.
-The macros' Liberty power is 4.33541 mW against release 2.0's 4.33531 mW, over its goal by 0.0001 mW: their internal power is the same, and the difference is the switching power of the nets that the macro outputs drive, whose wires the new layout changed (channel 0's map store +0.00065 mW, the others -0.0003 to +0.0002 mW). The layout before the mend gave 4.3347 mW (run 30). The goal stays as set, and the miss is listed.
-Setup is +48.9 ps at SS, hold +17.3, +8.0 and +1.0 ps at SS, TT and FF, with 52,243 cells after synthesis in release 2.0's outline and 1.00% of static drop with the straps held along their length.
-The registers fell from 3.089 to 0.438 mW and the clock buffers from 3.316 to 1.308 mW, more than the plan's estimates, since the gates open on a few percent of the cycles and only 862 sinks stay on the full-rate tree; the LVT gates and the open list's 512 full-rate gates make the gates' own power rise from 0.155 to 0.244 mW.
-The port registers lie within 2.8 and 0.7 ps of release 2.0's mean arrival at SS and within 0.1 and 1.4 ps at FF, for the core and fabric clocks.
-Over the traffic window the standard cells draw 2.737 mW against release 2.0's 7.201 mW, 62.0% less, so the saving does not rest on the workload's idle set-up.
-With feed points 18 um apart the block's own drop is 1.24% at the sign-off's 38.8 mW, within its share of 1.5%.
+Release 2.2 mended, with the reset token and the bus port's mend, was laid out again with the macros' output nets weighted in global placement (Macro output nets, above); run 39 (the sign-off run with ``--record``, after run 38's ``make signoff-v22``) gave SIGNOFF PASS with 30 checks passing.
+The standard cells draw 2.495 mW at SS on the locked workload, 64.4% below the baseline and within the bound of 5.956 mW.
+The macros' Liberty power is 4.3313 mW against release 2.0's 4.3353 mW, within its goal. The first layout of the mended RTL (run 35) gave 4.33541 mW and missed the goal by 0.0001 mW with the same internal power, since its map-store output nets of channel 0 were longer (channel 0's map store +0.00065 mW of switching against release 2.0's).
+Setup is +33.8 ps at SS, hold +31.2, +16.4 and +7.5 ps at SS, TT and FF, with 52,243 cells after synthesis in release 2.0's outline and 1.00% of static drop with the straps held along their length.
+The registers fell from 3.089 to 0.437 mW and the clock buffers from 3.316 to 1.352 mW, more than the plan's estimates, since the gates open on a few percent of the cycles and only 862 sinks stay on the full-rate tree; the LVT gates and the open list's 512 full-rate gates make the gates' own power rise from 0.155 to 0.242 mW.
+The port registers lie within 0.7 and 3.3 ps of release 2.0's mean arrival at SS and within 2.7 and 4.1 ps at FF, for the core and fabric clocks (run 38).
+Over the traffic window the standard cells draw 2.772 mW against release 2.0's 7.201 mW, 61.5% less, so the saving does not rest on the workload's idle set-up.
+With feed points 18 um apart the block's own drop is 1.24% at the sign-off's 38.8 mW, within its share of 1.5% (run 38).
+Run 35's layout, before the weighting, gave 2.457 mW for the standard cells, setup +48.9 ps and hold +1.0 ps at FF.
 Before the mend, run 30 gave SIGNOFF PASS with 2.570 mW for the standard cells, setup +68.2 ps and hold +7.3 ps at FF.

@@ -8,7 +8,7 @@ It is one flat block, `dba_top`, on ASAP7 with the metal stack cut to M1-M7, at 
 
 | Release | Commit | Sign-off | Run |
 | --- | --- | --- | --- |
-| 2.2 mended, with the reset token and the bus port's mend, laid out again | 88e1b67 | not signed off: 29 checks pass and the macros' Liberty power misses its goal by 0.0001 mW (run 35, `make signoff-v22` with `--record`; tb/pending) | run 35 |
+| 2.2 mended, with the reset token and the bus port's mend, laid out again with its macro output nets weighted in placement | 5f554e9 | SIGNOFF PASS (run 39, the sign-off run with `--record` after `make signoff-v22` in run 38); not yet signed off by a release run | run 39 (run 35 before it, on the first layout) |
 | 2.2, the 800 MHz part with release 2.1's bridge and 63% less standard-cell power in release 2.0's footprint | 1bf0eff | SIGNOFF PASS (run 30, whole sign-off of the working checkout); not yet signed off by a release run | run 30 (runs 28 and 29 before it) |
 | 2.0.1 mended, the bridge with the reset token as a metal-only ECO of release 2.0 mended | 008245f | SIGNOFF PASS (run 37, `make signoff-v201` with `--record`); not yet signed off by a release run | run 37 |
 | 2.0.1, a metal-only ECO of 2.0 on its spare cells that gives its bridge release 2.1's rule around a core reset | a4a894a | SIGNOFF PASS with the release bars, lock included | run 27 (runs 24 to 26 before it) |
@@ -40,64 +40,64 @@ The layout stitches the scan chains after detailed placement, builds the tree wi
 Its flow is `flow/v22.mk` and `flow/v22/`, its sign-off configuration `signoff/dba2_low_power.toml` with the locked `signoff/dba.limits.toml`, and its views `views/2.2/`.
 <img src="doc/images/routed_2.2.png" width="200" alt="Routed release 2.2 block: release 2.0's floorplan">
 
-Release 2.2 mended adds the reset token to the bridge and the bus port's mend, and is laid out again by the same flow and settings (run 35, `make signoff-v22` with `--record` on the working checkout).
-Its sign-off passes 29 checks and misses one goal: the macros' Liberty power is 4.33541 mW against release 2.0's 4.33531 mW. The macros' internal power is the same in both; the 0.0001 mW is the switching power of the nets that the macro outputs drive, whose wires differ with the new layout (run 30's layout gave 4.3347 mW). Release 2.2 mended is therefore not signed off at that goal, which tb/pending lists.
+Release 2.2 mended adds the reset token to the bridge and the bus port's mend, and is laid out again by the same flow (run 39, `signoff run signoff/dba2_low_power.toml` with `--record` on the working checkout, after run 38's `make signoff-v22`; SIGNOFF PASS, 30 checks).
+The first layout of the mended RTL (run 35) missed the goal on the macros' Liberty power by 0.0001 mW: the macros' internal power equalled release 2.0's, and the difference was the switching power of the nets that the macro outputs drive, which the sign-off counts as the macros'. Global placement now weights those nets at 2 (specification, Macro output nets): they route in 8,616 um against 16,627 um on release 2.0 mended's (`make v22-macro-nets`) and 16,278 um on run 35's layout (the same report on that layout's build), and the macros come to 4.3313 mW. With the new placement the fabric clock's root fell between two sizes, so the flow now sizes the root and the delay buffer in front of it as a pair.
 
-| Target | Limit or goal | Release 2.2 mended (run 35) | Release 2.0 mended (run 34) | Source |
+| Target | Limit or goal | Release 2.2 mended (run 39) | Release 2.0 mended (run 34) | Source |
 | --- | --- | --- | --- | --- |
-| Standard-cell power at SS, locked workload (`power_mw - macro_power_mw`) | at most 5.956 mW, 15% below 7.007 | 2.457 mW (64.9% below) | 7.007 mW | sign-off goals |
-| Macros' Liberty power (`macro_power_mw` less the stated 32.0) | at most 4.3354 mW | missed: 4.33541 mW | 4.33531 mW | sign-off goals |
+| Standard-cell power at SS, locked workload (`power_mw - macro_power_mw`) | at most 5.956 mW, 15% below 7.007 | 2.495 mW (64.4% below) | 7.007 mW | sign-off goals |
+| Macros' Liberty power (`macro_power_mw` less the stated 32.0) | at most 4.3354 mW | 4.3313 mW | 4.3353 mW | sign-off goals |
 | Power as the sign-off counts it | none set | 38.8 mW | 43.3 mW | sign-off power |
-| Setup, core clock, SS (TT, FF) | 1.25 ns | +48.9 ps (+168.0, +224.4) | +51.7 ps (+180.9, +234.9) | sign-off slack |
-| Hold, SS / TT / FF | 10 ps uncertainty | +17.3 / +8.0 / +1.0 ps | +28.8 / +17.0 / +8.1 ps | sign-off slack |
-| Shift mode setup, SS | 10 ns | +4.405 ns | +4.395 ns | sign-off slack |
-| Clock latency, skew, port skew, slew at SS | none set | 271.4 ps, 30.2 ps, 12.4 ps, 25.3 ps | 262.9 ps, 40.8 ps, 32.3 ps, 31.2 ps | sign-off clocks |
-| Port registers' mean arrival, core / fabric, SS and FF | within 5 ps of release 2.0's | SS 291.4 / 151.2 ps, FF 174.8 / 84.2 ps | SS 288.6 / 150.5 ps, FF 174.7 / 82.8 ps | own check `make v22-port-clock`, seen to fail on a planted shift |
+| Setup, core clock, SS (TT, FF) | 1.25 ns | +33.8 ps (+159.1, +216.7) | +51.7 ps (+180.9, +234.9) | sign-off slack |
+| Hold, SS / TT / FF | 10 ps uncertainty | +31.2 / +16.4 / +7.5 ps | +28.8 / +17.0 / +8.1 ps | sign-off slack |
+| Shift mode setup, SS | 10 ns | +4.406 ns | +4.395 ns | sign-off slack |
+| Clock latency, skew, port skew, slew at SS | none set | 274.4 ps, 21.8 ps, 9.4 ps, 29.2 ps | 262.9 ps, 40.8 ps, 32.3 ps, 31.2 ps | sign-off clocks |
+| Port registers' mean arrival, core / fabric, SS and FF | within 5 ps of release 2.0's | SS 289.3 / 153.8 ps, FF 172.0 / 86.9 ps | SS 288.6 / 150.5 ps, FF 174.7 / 82.8 ps | own check `make v22-port-clock`, seen to fail on a planted shift |
 | Footprint: outline, pins, pin order | release 2.0's | kept | | sign-off `frozen` |
 | M7 supply shapes of the abstract | release 2.0's | equal: 600 signal pins, 20 supply shapes | | own check `make v22-footprint` |
 | Cells after synthesis, die area | at most 55,200, 32,149 um2 | 52,243, 32,149 um2 | 52,744 | sign-off size and goals |
 | Static IR drop, straps held along their length | 3% | 1.00% | 1.00% | sign-off ir |
-| Block's drop with feed points 18 um apart | 1.5% | 1.22% on VDD, 1.24% on VSS, at the sign-off's 38.8 mW | 1.25% (run 17) | `signoff/dba2_low_power_feed_18.toml` with `--only ir` |
-| SLVT share, threshold voltage mix | none set | 0%, LVT 14.0%, RVT 86.0% | 0% | own check `make v22-vt-share` |
-| Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on the worst (+48.9 ps); 18 paths carry 25, at most 80.0 ps on one, mostly into the ONU tables' write data, each with at least +79.6 ps | 1 path | `make v22-hold-report` |
+| Block's drop with feed points 18 um apart | 1.5% | 1.22% on VDD, 1.24% on VSS, at the sign-off's 38.8 mW (run 38) | 1.25% (run 17) | `signoff/dba2_low_power_feed_18.toml` with `--only ir` |
+| SLVT share, threshold voltage mix | none set | 0%, LVT 13.5%, RVT 86.5% | 0% | own check `make v22-vt-share` |
+| Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on the worst (+33.8 ps); 3 paths carry one each, at most 48.8 ps, into channel 2's ONU table write data, each with at least +89.7 ps | 1 path | `make v22-hold-report` |
 | Coverage, mutants | 90%; as limited | 100% lines, 99.8% branches; 30 of 30, 18 of 20, the two survivors in design review rows Z23 and Z24 | 100%; 30 of 30, 19 of 20 | sign-off |
 | DRC, LVS, routing | clean | 0 in the sampled windows, LVS 7 of 7, 0 router violations | the same | sign-off |
 | Ports against release 2.1's RTL | transfer for transfer | 92 of 92 runs equal on the mended RTL of both (12 of the locked testbench, 80 of the bridge testbench); a copy whose ingress gate misses one load differs in 11 of them | | `make v22-trace` |
 | Bridge testbench on release 2.2's RTL | 80 of 80 | 80 of 80 in Verilator and in the four-state simulator, judged by the token rule | | `make v22-bridge` |
 
 The power figures are the sign-off's on the locked workload, whose frames are 1,024 core cycles long where the product's are 100,000, and whose first third is the AHB set-up.
-By kind, in mW at SS on that workload (sign-off run 35 against release 2.0's run 34, split by `checks/v22/power_breakdown.py`):
+By kind, in mW at SS on that workload (sign-off run 39 against release 2.0's run 34, split by `checks/v22/power_breakdown.py`):
 
 | Standard cells | Release 2.2 mended | Release 2.0 mended | Change |
 | --- | --- | --- | --- |
-| Clock buffers and inverters | 1.308 | 3.316 | -2.007 |
-| Clock gates | 0.244 | 0.155 | +0.089 |
-| Registers | 0.438 | 3.089 | -2.652 |
-| Combinational logic | 0.187 | 0.190 | -0.003 |
-| Leakage | 0.280 | 0.258 | +0.023 |
-| Total | 2.457 | 7.007 | -4.551 |
+| Clock buffers and inverters | 1.352 | 3.316 | -1.964 |
+| Clock gates | 0.242 | 0.155 | +0.087 |
+| Registers | 0.437 | 3.089 | -2.653 |
+| Combinational logic | 0.188 | 0.190 | -0.002 |
+| Leakage | 0.276 | 0.258 | +0.019 |
+| Total | 2.495 | 7.007 | -4.512 |
 
-The clock tree runs 168 buffers at the full rate, against 792 in release 2.0, to 153 flip-flops and 709 clock gates, against 3,880 and 675; the other 13,958 registers and every macro clock pin stand behind gates.
-Over the traffic window, from the end of the AHB set-up at 8,413.7 ns to the end of the 25,753.7 ns run (`signoff/dba2_traffic.toml` and `signoff/dba2_low_power_traffic.toml`, the sign-off's power check alone on the layouts of runs 34 and 35):
+The clock tree runs 152 buffers at the full rate, against 792 in release 2.0, to 153 flip-flops and 709 clock gates, against 3,880 and 675; the other 13,958 registers and every macro clock pin stand behind gates.
+Over the traffic window, from the end of the AHB set-up at 8,413.7 ns to the end of the 25,753.7 ns run (`signoff/dba2_traffic.toml` and `signoff/dba2_low_power_traffic.toml`, the sign-off's power check alone on the layouts of runs 34 and 39):
 
 | Standard cells, traffic window | Release 2.2 mended | Release 2.0 mended | Change |
 | --- | --- | --- | --- |
-| Clock buffers and inverters | 1.365 | 3.343 | -1.978 |
-| Clock gates | 0.247 | 0.157 | +0.090 |
-| Registers | 0.574 | 3.167 | -2.593 |
-| Combinational logic | 0.272 | 0.277 | -0.005 |
-| Leakage | 0.279 | 0.257 | +0.022 |
-| Total | 2.737 | 7.201 | -4.464 (62.0%) |
+| Clock buffers and inverters | 1.405 | 3.343 | -1.938 |
+| Clock gates | 0.245 | 0.157 | +0.088 |
+| Registers | 0.573 | 3.167 | -2.594 |
+| Combinational logic | 0.275 | 0.277 | -0.002 |
+| Leakage | 0.275 | 0.257 | +0.018 |
+| Total | 2.772 | 7.201 | -4.428 (61.5%) |
 
 The saving holds under traffic because the gates open on 1% to 17% of its cycles; it is larger still in service, whose frames hold at most 128 requests a channel in 100,000 cycles.
 
-`make signoff-v22` runs release 2.2 alone: its testbench in both simulators with the log check, its own checks, its sign-off run, the hold-buffer report and the drop with feed points 18 um apart. In a clean clone beside release 2.0's final build it took 57 minutes, with memory in use peaking at 15,133 MiB of 48,330 (run 31), and rebuilt run 30's final layout byte for byte. `make v22-regressions` runs the trace comparison, the bridge testbench on its RTL and the power tables.
+`make signoff-v22` runs release 2.2 alone: its testbench in both simulators with the log check, its own checks, its sign-off run, the hold-buffer report and the drop with feed points 18 um apart. In a clean clone beside release 2.0's final build it took 57 minutes at four sign-off jobs, with memory in use peaking at 15,133 MiB of 48,330 (run 31), and rebuilt run 30's final layout byte for byte. On the working checkout at eight sign-off jobs it took 37 minutes, peaking at 18,864 MiB (run 38), and its flow rebuilt the trial build's final layout byte for byte. `make v22-regressions` runs the trace comparison, the bridge testbench on its RTL, the power tables and the report of the macros' output nets.
 
 Open for release 2.2:
 
 * No release run of `make signoff SIGNOFF_ARGS=--release` from a clean checkout has yet run release 2.2 beside the other configurations, so release 2.2 is not yet signed off as a release (tb/pending).
-* Release 2.2 mended misses the goal on the macros' Liberty power by 0.0001 mW (run 35), so it is not signed off at that goal; no layout change for it has been tried yet.
-* Release 2.2 mended holds at FF with +1.0 ps beyond the 10 ps uncertainty (run 35), on a scan input into its chain, against +7.3 ps before the mend; the top's flat timing should check that path.
+* Release 2.2 mended holds at FF with +7.5 ps beyond the 10 ps uncertainty (run 39), on a write-data input of channel 0's map store; the top's flat timing, which reads hold inside a block up to 6 ps worse, should check that path.
+* The fabric port registers are 4.1 ps later than release 2.0's at FF (run 38's `make v22-port-clock`), within the 5 ps band with 0.9 ps to spare.
 * Scan patterns are not generated; the chains and their order differ from release 2.0's, and a clock gate stuck open is not seen by capture where the registers keep their own load logic.
 * No directed run resets the core while the reciprocal or the ingress counts sit behind closed gates and then reads them back; the RTL assertions cover these loads, but the sign-off's mutants leave assertions out (design review, row Z9).
 * The trace comparison sees map beats only on transfers and read data only at the end of a read, and runs in the two-state simulator.
