@@ -503,7 +503,7 @@ What the top keeps and what it must change:
 With feed points 18 um apart the block's own static drop is 1.37% on VDD and 1.39% on VSS at SS, at the sign-off's 47.8 mW (``signoff/dba2_900_feed_18.toml`` in run 36), which counts each macro at its Liberty power plus the stated figure and so lies above the 43.3 mW that the grid is planned for.
 The 18 um spacing therefore stays within the block's share of 1.5%, but the top's own drop was planned at release 2.0's 39.0 mW and must be checked again with 43.3 mW before release 2.1 is placed.
 The top's share grows with the current, by about 11%: a top grid that took 1.5% at 39.0 mW takes about 1.67% at 43.3 mW, which with the block's 1.39% exceeds the 3% limit, so such a top needs a denser grid or closer feed points.
-Other spacings were run only on run 21's layout, before the mend, where 36 um gave 1.91% and 9 um 1.24% (``signoff/dba2_900_feed_*.toml``, runs record, Release 2.1 bridge).
+At other spacings the block's own drop is 1.91% at 36 um and 1.24% at 9 um on the mended layout, as on run 21's before the mend (``signoff/dba2_900_feed_*.toml``, runs record, Mended releases).
 Counted once by Liberty at the workload, the block draws 11.8 mW (cells 7.3, macros 4.5) in run 36.
 
 Insertion delay and skew at the port registers of release 2.1 (``make v21-port-clock`` in run 36, one session a corner):

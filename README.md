@@ -125,7 +125,7 @@ The RTL change is `eco/bridge_201.patch`, applied to a copy of release 2.0's RTL
 | Coverage, mutants | 100%; 30 of 30, 20 of 20 | 100%; 30 of 30, 19 of 20 | sign-off |
 | Equivalence of the ECO's netlist and the patched RTL | every compare point proven; none of the RTL check's random-cycle points is in the bridge or the spare cells | | sign-off `equiv`, `rtl` |
 | DRC, LVS, routing | 0 in 69 sampled windows of 345, LVS 7 of 7, 0 router violations | the same | sign-off |
-| Every access exactly once around a core reset, never served after a later core reset within the interface's limits | 96 of 96 runs of release 2.0.1's bridge testbench in both simulators, judged by the token rule; its patch before the mend passes 19; the short clock-ratio run passes (the whole run, 1,423 of 1,424 with the one listed miss that every release shares, was made before the mend) | fails at every clock pair | `make v201-bridge`, `make v201-ratio` |
+| Every access exactly once around a core reset, never served after a later core reset within the interface's limits | 96 of 96 runs of release 2.0.1's bridge testbench in both simulators, judged by the token rule; its patch before the mend passes 19; the whole clock-ratio run on the mended RTL passes 1,379 runs, and fails only the one listed miss that every release shares (1,423 of 1,424 before the mend) | fails at every clock pair | `make v201-bridge`, `make v201-ratio` |
 | Served from the second fabric edge after a core reset, with a fabric period of at least twice the core's; the first edge either served or ERROR with no effect | 52 of 52 runs of the first-edge testbench in both simulators | fails every run | `make v201-first-edge` |
 | Release 2.0's testbench at 1.25 ns | 12 of 12 in Verilator and the four-state simulator | 12 of 12 | `make v201-bench`, sign-off bench and gatesim |
 
@@ -176,7 +176,7 @@ Release 2.0's bridge, which releases 1.0 to 2.0 keep, could serve the first acce
 | Power as the sign-off counts it | none set | 47.8 mW | 43.3 mW | sign-off power |
 | Power for the top's grid (each macro once, the larger of Liberty and its scaled stated figure) | none set | 43.3 mW | 39.0 mW | integration notes |
 | Static IR drop, straps held along their length | 3% | 1.12% | 1.00% | sign-off ir |
-| Block's drop with feed points 18 um apart | 1.5% | 1.37% on VDD, 1.39% on VSS, at the sign-off's 47.8 mW | 1.25% (run 17) | `signoff/dba2_900_feed_18.toml`; before the mend 36 um gave 1.91% and 9 um 1.24% (runs record, Release 2.1 bridge) |
+| Block's drop with feed points 18 um apart | 1.5% | 1.37% on VDD, 1.39% on VSS, at the sign-off's 47.8 mW | 1.25% (run 17) | `signoff/dba2_900_feed_18.toml`; 36 um gives 1.91% and 9 um 1.24% on the mended layout, as before the mend (`make v21-regressions`'s spacings, runs record, Mended releases) |
 | Hold buffers on the 100 worst core_clk setup paths at SS | none on the worst | none on any of them (worst +39.6 ps) | 1 path | `make v21-hold-report` |
 | Close latency, throughput, acceptance | 16 cycles, 1000, 1000 | missed: 15 worst in the locked testbench's frames, but 264 with 127 two-pass bursts drained ahead of the first placed one; 1000, 1000 (at 1.112 ns, the bench's rounding) | 16 and 264, 1000, 1000 | sign-off goals, `make close-bound` |
 | Frame timer at 112,500 cycles | 125 us | within 125 us +- 0.1% on all four channels in 24 intervals, 111.1 us after a core reset until the rewrite and 125 us after it; the reset value fails the check | | `make v21-frame` |
