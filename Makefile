@@ -23,6 +23,7 @@ help:
 	@echo "make cases            regenerate the directed cases from the reference model"
 	@echo "make fabric-reset     the AHB port around a fabric reset, every release; fabric-reset-bad on RTL without the mend"
 	@echo "make core-reset-access ONU_CONFIG accesses across a short core reset, releases 2.1, 2.2, 2.0.1; -bad without the token"
+	@echo "make gate-reset        core resets with release 2.2's gates closed, both simulators; -bad its planted gates"
 	@echo "make v22-mutants      release 2.2's surviving mutants: the S2 gate check and the equivalence runs"
 	@echo "make close-bound      close to first structure with bursts drained ahead, every release; close-bound-bad its planted value"
 	@echo "make gate-checks      scan shift through every chain and the reset check on the placed netlist"
@@ -103,6 +104,15 @@ fabric-reset-bad:
 .PHONY: v22-mutants
 v22-mutants:
 	tests/v22/mutants/run.sh
+
+# Core resets with release 2.2's clock gates closed in both simulators, and each planted gate without its reset term,
+# which must fail
+.PHONY: gate-reset gate-reset-bad
+gate-reset:
+	tests/v22/gate_reset/run.sh
+	FOUR_STATE=1 tests/v22/gate_reset/run.sh
+gate-reset-bad:
+	tests/v22/gate_reset/faults.sh
 
 # ONU_CONFIG accesses across a short core reset on releases 2.1, 2.2 and 2.0.1 in both simulators, the short set for
 # CI, and the short set on release 2.1's bridge without its reset token, which must fail

@@ -86,14 +86,15 @@ bench_lane=(
 lane "${bench_lane[@]}" &
 bench_job=$!
 
-# Release 2.2's testbench, the short port trace comparison, and the short reset and close-bound testbenches, each with
-# its planted fault, in a third lane
+# Release 2.2's testbench, the short port trace comparison, the short reset and close-bound testbenches and the
+# gate-reset testbench, each with its planted faults, in a third lane
 v22_lane=(
     "v22-bench:make V22_BUILD=build/ci-v22 v22-bench && make V22_BUILD=build/ci-v22 v22-bench-logs-bad"
     "v22-trace:make v22-trace-short"
     "fabric-reset:make fabric-reset-short && make fabric-reset-bad"
     "core-reset-access:make core-reset-access-short && make core-reset-access-bad"
     "close-bound:tests/close_bound/run.sh 1.0 2.2 && make close-bound-bad"
+    "gate-reset:make gate-reset && make gate-reset-bad"
 )
 lane "${v22_lane[@]}" &
 v22_job=$!

@@ -375,8 +375,8 @@ Test names are the testbench's runs (see the testbench guide), the directed case
    * - Z9
      - A gate that lost its reset term passes the locked testbench where nothing loads during the reset: the divider gate keeps the old reciprocal after a core reset with no division running, the ingress gate keeps the accepted count, merge's close gate keeps the active limits.
      - major
-     - Every gate whose registers have a reset takes the reset in its enable, and the assertions compare the gated registers with copies on the free clock. No run resets the core with the reciprocal idle and then reads ``PROFILE_RECIP``, and the sign-off's mutants leave assertions out.
-     - RTL assertions in both simulators; open: no directed run
+     - Every gate whose registers have a reset takes the reset in its enable, and the assertions compare the gated registers with copies on the free clock. A directed testbench resets the core twice with the units idle, once after set-up and once mid-frame with every register and counter away from its reset value, and checks every register, counter, port and the next maps. It fails on each of 15 copies that lack one gate's reset term, in both simulators, 10 of which the RTL assertions do not see (the five single-register gates, guard, code, counters, the profile set and the map port). Six gates' reset terms cannot show at the ports (``tests/v22/gate_reset``, Gates).
+     - ``make gate-reset`` (765 checks pass in both simulators); ``make gate-reset-bad`` (32 of 32: the real tree without the RTL checks, and 15 faults in two simulators)
    * - Z10
      - The ingress and placement assertions restated the gate's enable, so they could never fire on a load that the enable lacks.
      - major

@@ -99,7 +99,7 @@ Open for release 2.2:
 * Release 2.2 mended holds at FF with +7.5 ps beyond the 10 ps uncertainty (run 39), on a write-data input of channel 0's map store; the top's flat timing, which reads hold inside a block up to 6 ps worse, should check that path.
 * The fabric port registers are 4.1 ps later than release 2.0's at FF (run 38's `make v22-port-clock`), within the 5 ps band with 0.9 ps to spare.
 * Scan patterns are not generated; the chains and their order differ from release 2.0's, and a clock gate stuck open is not seen by capture where the registers keep their own load logic.
-* No directed run resets the core while the reciprocal or the ingress counts sit behind closed gates and then reads them back; the RTL assertions cover these loads, but the sign-off's mutants leave assertions out (design review, row Z9).
+* The gate-reset testbench (`make gate-reset`) covers the reset term of 15 gates at the ports, one clock pair, one reset width and idle units alone. The reset terms of six gates cannot show at the ports, and its map port check holds the RTL's zero on `map{c}_first`, `map{c}_last` and `map{c}_data` while `map{c}_valid` is low, which the interface does not define (design review, row Z9).
 * The trace comparison sees map beats only on transfers and read data only at the end of a read, and runs in the two-state simulator.
 * As for release 2.0, the macros' power and paths rest on typical-only views, and power leaves glitches out.
 
@@ -339,6 +339,7 @@ CI (`make ci`, about 20 minutes) runs the checks that need no routed layout; `ma
 | `ONU_CONFIG` accesses across a short core reset, releases 2.1, 2.2 and 2.0.1 (`tests/core_reset_access`) | short set, and the short set on release 2.1's bridge without its reset token, which must fail | no: whole in `make core-reset-access` |
 | Close to first structure with bursts drained ahead (`tests/close_bound`) | releases 1.0 and 2.2, and the planted value | no: every release in `make close-bound` |
 | Release 2.2's surviving mutants (`tests/v22/mutants`) | no | no: `make v22-mutants` |
+| Core resets with release 2.2's clock gates closed (`tests/v22/gate_reset`) | whole, in both simulators, and each of its 15 planted gates without its reset term, which must fail | no: `make gate-reset` and `make gate-reset-bad` |
 | Drop with feed points 18 um apart (releases 2.1 and 2.2) | no | yes; the other spacings are in `make v21-regressions` |
 | Sign-off lock, design and bench checks | release 1.0 (with coverage), 1.1, 2.0, 2.0.1; releases 2.1 and 2.2 lock, design and bench | whole sign-off of every release |
 | Sign-off mutant check | no: release 1.0's took 25 minutes of CI and moved to `make signoff` | every release |
@@ -367,7 +368,7 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command (below, Where each check runs): model tests, reciprocal proof, case regeneration check, release 1.0's lock, design, bench and coverage checks, its flow through detailed placement with its checks and equivalence, release 1.1's model, cases and testbench on the patched RTL with its design and bench checks, scan shift and reset checks of the placed netlist, release 2.0's testbench, unit testbench with its faults, hold-length runs, design and bench checks and flow through placement with equivalence, release 2.1's lock, design and bench checks, testbench, short bridge testbench and clock-ratio run, frame bench and flow through placement with equivalence, release 2.0.1's design and bench checks, short bridge testbench and short clock-ratio run, release 2.2's lock, design and bench checks, testbench with its log check, short port trace comparison with its planted fault and flow through placement with equivalence, the short fabric-reset and core-reset-access sets and the close bound on releases 1.0 and 2.2, each with its planted fault, and early sign-off on the placed layout |
+| `make ci` | The test command (below, Where each check runs): model tests, reciprocal proof, case regeneration check, release 1.0's lock, design, bench and coverage checks, its flow through detailed placement with its checks and equivalence, release 1.1's model, cases and testbench on the patched RTL with its design and bench checks, scan shift and reset checks of the placed netlist, release 2.0's testbench, unit testbench with its faults, hold-length runs, design and bench checks and flow through placement with equivalence, release 2.1's lock, design and bench checks, testbench, short bridge testbench and clock-ratio run, frame bench and flow through placement with equivalence, release 2.0.1's design and bench checks, short bridge testbench and short clock-ratio run, release 2.2's lock, design and bench checks, testbench with its log check, short port trace comparison with its planted fault and flow through placement with equivalence, the short fabric-reset and core-reset-access sets, the close bound on releases 1.0 and 2.2 and release 2.2's gate-reset testbench, each with its planted faults, and early sign-off on the placed layout |
 | `make bench` | Every testbench run of release 1.0 in Verilator |
 | `make route eco` | Clock trees, routing, and the post-route ECO on the extracted wires, whose database is release 1.0's final one |
 | `make views`, `make views-commit` | Release 1.0's hand-off views with their checks, and the copy of the committed ones into views/ |
@@ -388,6 +389,6 @@ Make `build/` a link to a folder outside the checkout if you want the build kept
 | `make signoff-v2` | Release 2.0 alone: testbenches, layout, views, own checks, its whole sign-off run and the hold-buffer report |
 | `make picture doc-picture` | Pictures of the placed and routed block, and the small one above |
 | `make cases` | Regenerate release 1.0's directed cases from the reference model |
-| `make fabric-reset`, `make core-reset-access`, `make close-bound`, `make v22-mutants` | The fabric reset testbench on every release and the core reset access testbench on releases 2.1, 2.2 and 2.0.1, each in both simulators, the close-bound testbench on every release, and the tests of release 2.2's two surviving mutants; the `-bad` forms of the first three run their planted faults |
+| `make fabric-reset`, `make core-reset-access`, `make close-bound`, `make v22-mutants`, `make gate-reset` | The fabric reset testbench on every release and the core reset access testbench on releases 2.1, 2.2 and 2.0.1, each in both simulators, the close-bound testbench on every release, the tests of release 2.2's two surviving mutants, and release 2.2's core resets with its clock gates closed in both simulators; the `-bad` forms of the first three and of the last run their planted faults |
 | `make v2-mend` | Release 2.0's bus-port mend on spare cluster 5 of its routed layout, and the result's timing in both modes |
 | `make early` | Early sign-off of constraints and taps on the placed layout |
