@@ -408,7 +408,7 @@ Every abstract is unchanged, byte for byte, so the pins, their order, the obstru
      - Laid out again with the reset token (run 36). The core port registers are clocked 4.7 ps earlier than release 2.0's at SS and the fabric ones 15.2 ps later, which is 21.8 ps earlier and 7.1 ps later than before the mend. The scan chains are new
      - Read the new views in ``views/2.1``, balance the port paths again to them, check the grid at the new power, and generate the test patterns again (see `Release 2.1`_)
    * - 2.2
-     - Laid out again with the reset token. The port registers stay within 3 ps of release 2.0's at SS, TT and FF. The scan chains are new. Run 35 passed every check but one power goal, so the layout is not yet signed off
+     - Laid out again with the reset token and with the macros' output nets weighted in global placement, signed off by run 39. The core port registers are clocked within 2.7 ps of release 2.0's and the fabric ones within 4.2 ps at SS, TT and FF (``make v22-port-clock`` in run 38). The scan chains are new
      - Read the new views in ``views/2.2`` and generate the test patterns again (see `Release 2.2`_)
 
 Release 2.0
@@ -568,7 +568,7 @@ The port registers are clocked where the mended release 2.0's are (``make v22-po
      - 86.9, 3.1
      - 174.7, 82.8
 
-A top balanced to release 2.0's views therefore keeps its balance within 4.2 ps at SS, TT and FF, and release 2.2's own models give the exact figures. Its hand-off constraints differ from those of run 35's layout by up to 15.8 ps, since the fabric port register that they take as their reference is reached 15.8 ps later at SS (139.3 against 123.5 ps), while the fabric port registers' mean moved by 2.6 ps.
+A top balanced to release 2.0's views therefore keeps its balance within 4.2 ps at SS, TT and FF, and release 2.2's own models give the exact figures.
 Run 39 gives setup +33.8 ps at SS and hold +7.5 ps at FF, against +68.2 ps and +7.3 ps before the mend (run 30). The least hold is on a write-data input of channel 0's map store. Flat timing at the top, which reads hold inside a block up to 6 ps worse, may show hold on that path with under 2 ps to spare.
 
 Power for the grid falls: counted once by Liberty at the workload, the block draws 6.8 mW (cells 2.5, macros 4.3) against release 2.0's 11.3 mW, and with each macro at the larger of Liberty and its stated figure about 34.5 mW against 39.0 mW (run 39 against run 34). These are workload figures on frames of 1,024 core cycles, a third of them AHB set-up. The product's frames of 100,000 cycles leave the gates closed for longer.

@@ -287,6 +287,7 @@ In release 2.0 the reopen passes share the descriptor store's read port with the
 If the framer is ready, the first beat of the map of ``F`` appears on ``map{c}_valid`` 10 + S + (Q - 1) + P core cycles after the close.
 S is the number of requests still in the skid buffer at the close (0 to 2), Q is the number of recost passes of the first placed burst, and P is the sum of the recost passes of the bursts drained ahead of it, each dropped or deferred because it does not fit even at StartTime 0.
 A burst with E eligible profiles takes ceil(E / CANDIDATES) passes, and one pass if it has none.
+A map with no placed burst has only its end beat, which appears 4 core cycles after the close if the frame had no burst, and 9 + S + P cycles after it otherwise, P then being the sum of the recost passes of all the frame's bursts, so within 16 cycles while S + P is at most 7.
 The requirement of 16 cycles is therefore met only while S + (Q - 1) + P is at most 6, for example with three two-pass bursts drained ahead of a one-pass burst.
 With 127 two-pass bursts drained ahead the first beat comes up to 267 cycles after the close (334 ns at 800 MHz, 297 ns at 900 MHz).
 The close cycle is the last cycle before ``req{c}_ready`` goes low for the hold.

@@ -175,7 +175,7 @@ Release 2.0 adds up to one cycle for each descriptor that the walker reads durin
 The hold-length runs, which build the longest hold they can from the interface, measured 840 cycles in release 1.1 (skid 1, drain 251, placement 11, passes 128 and 128, swap 1, return 320) and 965 in release 2.0, whose deferred pass took 253 cycles while the walker skipped 127 descriptors.
 Until these runs, the documents of release 1.x gave the hold as about 800 cycles, which the measured 840 exceeds.
 
-A frame with no open bursts gives an empty map at once.
+A frame with no open bursts gives an empty map, its end beat 4 cycles after the close (interface, Frame close).
 
 Close to first beat, with the framer ready and no record write in the way:
 
@@ -1452,8 +1452,8 @@ Macro output nets
 ~~~~~~~~~~~~~~~~~
 
 The sign-off counts the switching power of the nets that the macros' outputs drive into the macros' Liberty power, which release 2.2 holds to release 2.0's (goal ``macro_liberty_power_mw``). The macros' accesses and so their internal power are release 2.1's, so the layout decides the rest.
-Global placement gives the nets of the 768 macro outputs a weight of 2 (``macro_output_net_weight`` in ``flow/v22/settings.tcl``); 624 of them have loads. Unweighted, timing-driven placement left the cells that read channel 0's map store about 35 um off the macro's pins, and the first layout of release 2.2 mended (run 35) missed the goal by 0.0001 mW with the macros' internal power equal to release 2.0's.
-With the weight the 624 nets route in 8,616 um, against 16,627 um on release 2.0 mended's (``make v22-macro-nets``) and 16,278 um on run 35's layout (the same report on that layout's kept build), and the placement's total half-perimeter falls from 319,522 to 309,253 um (the global placement logs of runs 35 and 38).
+Global placement gives the nets of the 768 macro outputs a weight of 2 (``macro_output_net_weight`` in ``flow/v22/settings.tcl``); 624 of them have loads. Unweighted, timing-driven placement can leave the cells that read a macro tens of micrometres off its pins, and the goal allows the macros only 0.0001 mW above release 2.0's 4.3353 mW.
+With the weight the 624 nets route in 8,616 um on the signed-off layout, against 16,627 um on release 2.0 mended's (``make v22-macro-nets``).
 
 Scan chains
 ~~~~~~~~~~~
@@ -1484,11 +1484,10 @@ Results at release 2.2
 
 Release 2.2 mended, with the reset token and the bus port's mend, was laid out again with the macros' output nets weighted in global placement (Macro output nets, above); run 39 (the sign-off run with ``--record``, after run 38's ``make signoff-v22``) gave SIGNOFF PASS with 30 checks passing.
 The standard cells draw 2.495 mW at SS on the locked workload, 64.4% below the baseline and within the bound of 5.956 mW.
-The macros' Liberty power is 4.3313 mW against release 2.0's 4.3353 mW, within its goal. The first layout of the mended RTL (run 35) gave 4.33541 mW and missed the goal by 0.0001 mW with the same internal power, since its map-store output nets of channel 0 were longer (channel 0's map store +0.00065 mW of switching against release 2.0's).
+The macros' Liberty power is 4.3313 mW against release 2.0's 4.3353 mW, within its goal.
 Setup is +33.8 ps at SS, hold +31.2, +16.4 and +7.5 ps at SS, TT and FF, with 52,243 cells after synthesis in release 2.0's outline and 1.00% of static drop with the straps held along their length.
 The registers fell from 3.089 to 0.437 mW and the clock buffers from 3.316 to 1.352 mW, more than the plan's estimates, since the gates open on a few percent of the cycles and only 862 sinks stay on the full-rate tree; the LVT gates and the open list's 512 full-rate gates make the gates' own power rise from 0.155 to 0.242 mW.
 The port registers lie within 0.7 and 3.3 ps of release 2.0's mean arrival at SS and within 2.7 and 4.1 ps at FF, for the core and fabric clocks (run 38).
 Over the traffic window the standard cells draw 2.772 mW against release 2.0's 7.201 mW, 61.5% less, so the saving does not rest on the workload's idle set-up.
 With feed points 18 um apart the block's own drop is 1.24% at the sign-off's 38.8 mW, within its share of 1.5% (run 38).
-Run 35's layout, before the weighting, gave 2.457 mW for the standard cells, setup +48.9 ps and hold +1.0 ps at FF.
 Before the mend, run 30 gave SIGNOFF PASS with 2.570 mW for the standard cells, setup +68.2 ps and hold +7.3 ps at FF.

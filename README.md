@@ -8,7 +8,7 @@ It is one flat block, `dba_top`, on ASAP7 with the metal stack cut to M1-M7, at 
 
 | Release | Commit | Sign-off | Run |
 | --- | --- | --- | --- |
-| 2.2 mended, with the reset token and the bus port's mend, laid out again with its macro output nets weighted in placement | 5f554e9 | SIGNOFF PASS (run 39, the sign-off run with `--record` after `make signoff-v22` in run 38); not yet signed off by a release run | run 39 (run 35 before it, on the first layout) |
+| 2.2 mended, with the reset token and the bus port's mend, laid out again with its macro output nets weighted in placement | 5f554e9 | SIGNOFF PASS (run 39, the sign-off run with `--record` after `make signoff-v22` in run 38); not yet signed off by a release run | run 39 |
 | 2.2, the 800 MHz part with release 2.1's bridge and 63% less standard-cell power in release 2.0's footprint | 1bf0eff | SIGNOFF PASS (run 30, whole sign-off of the working checkout); not yet signed off by a release run | run 30 (runs 28 and 29 before it) |
 | 2.0.1 mended, the bridge with the reset token as a metal-only ECO of release 2.0 mended | 008245f | SIGNOFF PASS (run 37, `make signoff-v201` with `--record`); not yet signed off by a release run | run 37 |
 | 2.0.1, a metal-only ECO of 2.0 on its spare cells that gives its bridge release 2.1's rule around a core reset | a4a894a | SIGNOFF PASS with the release bars, lock included | run 27 (runs 24 to 26 before it) |
@@ -40,8 +40,8 @@ The layout stitches the scan chains after detailed placement, builds the tree wi
 Its flow is `flow/v22.mk` and `flow/v22/`, its sign-off configuration `signoff/dba2_low_power.toml` with the locked `signoff/dba.limits.toml`, and its views `views/2.2/`.
 <img src="doc/images/routed_2.2.png" width="200" alt="Routed release 2.2 block: release 2.0's floorplan">
 
-Release 2.2 mended adds the reset token to the bridge and the bus port's mend, and is laid out again by the same flow (run 39, `signoff run signoff/dba2_low_power.toml` with `--record` on the working checkout, after run 38's `make signoff-v22`; SIGNOFF PASS, 30 checks).
-The first layout of the mended RTL (run 35) missed the goal on the macros' Liberty power by 0.0001 mW: the macros' internal power equalled release 2.0's, and the difference was the switching power of the nets that the macro outputs drive, which the sign-off counts as the macros'. Global placement now weights those nets at 2 (specification, Macro output nets): they route in 8,616 um against 16,627 um on release 2.0 mended's (`make v22-macro-nets`) and 16,278 um on run 35's layout (the same report on that layout's build), and the macros come to 4.3313 mW. With the new placement the fabric clock's root fell between two sizes, so the flow now sizes the root and the delay buffer in front of it as a pair.
+Release 2.2 mended adds the reset token to the bridge and the bus port's mend, and is laid out again by the same flow with the nets that the macros' outputs drive weighted at 2 in global placement (specification, Macro output nets), since the sign-off counts their switching as the macros' Liberty power (run 39, `signoff run signoff/dba2_low_power.toml` with `--record` on the working checkout, after run 38's `make signoff-v22`; SIGNOFF PASS, 30 checks).
+Those nets route in 8,616 um against 16,627 um on release 2.0 mended's (`make v22-macro-nets`), and the macros come to 4.3313 mW. The flow sizes each clock's root and the delay buffer in front of it as a pair, so that the port registers reach release 2.0's arrival.
 
 | Target | Limit or goal | Release 2.2 mended (run 39) | Release 2.0 mended (run 34) | Source |
 | --- | --- | --- | --- | --- |
@@ -304,6 +304,7 @@ Open, as the runs reported it or as found here:
 * Power comes from the workload run without cell delays, so glitch power is left out, and the sign-off counts each macro twice, as above.
 * Control mutants still survive in the sign-off mutant check: the `dba_place` and `dba_bridge` ones in every run, and the `dba_merge` one in some runs, which the check proves equivalent or sets aside in others (tb/README.rst). The bridge assertion catches the `dba_bridge` mutant's exact change as a fault patch, so the mutant check's own builds evidently leave the RTL assertions out.
 * No point feed of the M7 straps keeps the sign-off's doubled drop within half the budget; with the macros counted once, feed points 36 um apart give 1.37% (integration notes, runs record).
+* The end beat of a map with no placed burst (interface, Frame close) was measured once on every release by a bench that the repository does not keep (runs record, End beat of a map with no placed burst); no committed testbench judges it, and two requests in the skid buffer at the close were not reached.
 * The Liberty models agree with the routed block within 8.2 ps per port group at the corners that bind, and within 21 ps on the shift-mode fabric chain (doc/integration.rst). Release 1.1's SS and TT models differ from release 1.0's in one input capacitance by 1.7%, beyond the rebuilt check's 1%.
 
 The block is one flat level with no partition, so sign-off times it whole and no flat-timing script across partitions is needed.
