@@ -337,12 +337,14 @@ v2-hold:
 	tests/v2/hold/run.sh
 	tests/v2/hold/run.sh --bad
 
-# Release 2.0 to GDS and views, its own checks, and its sign-off run
+# Release 2.0 to GDS and views, its own checks, the synthesis of its mended RTL that its sign-off judges, and its
+# sign-off run
 signoff-v2:
 	status=0; \
 	$(MAKE) --no-print-directory v2-bench || status=1; \
 	$(MAKE) --no-print-directory v2-unit || status=1; \
 	$(MAKE) --no-print-directory v2-checks || status=1; \
+	$(MAKE) --no-print-directory v2-synth || status=1; \
 	signoff run signoff/dba2.toml -j $(V2_SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(V2_BUILD)/signoff.log 2>&1 || status=1; \
 	tail -45 $(V2_BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory v2-hold-report || status=1; \
