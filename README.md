@@ -364,6 +364,7 @@ doc/integration.rst gives the pins, power straps and their feed spacing, clocks,
 ## Use
 
 The project needs the sign-off command `signoff` and the tools that tools/README.rst lists, with the ASAP7 platform under `$FLOW_HOME`.
+The model tests that `make ci` and `make signoff` run also need Python's pytest (`python3 -m pip install pytest`, as .ci/run does).
 The tools' own commands are kept in tools/, so the rest of the flow names only steps (synthesis, placement, routing, equivalence).
 Make `build/` a link to a folder outside the checkout if you want the build kept between clones.
 
